@@ -50,7 +50,7 @@ The findings are listed in the following table.
      - high
      - Compare against the update stage too, treat a hit on the replaced
        slot as a miss, hold the victim's +n in a one-entry register.
-     - ``test=folding``
+     - ``test=filter``
    * - 3
      - Updates resumed only after the list was streamed and merged, giving
        about 95% of the ideal throughput.
@@ -106,14 +106,14 @@ The findings are listed in the following table.
      - high
      - ``headN_active`` clears the sender's credits. Frames are separated by
        an idle cycle, and a node leaving reset waits for one.
-     - ``test=reset_clk``, ``test=reset_ring``
+     - ``test=reset``, ``test=ringreset``
    * - 11
      - The SRAMs are not reset, so occupancy and tables disagree after
        ``rst_n`` and four-state simulation shows X on the valid outputs.
      - high
      - Each slice clears its tables in 128 cycles before granting its first
        credit.
-     - ``test=reset_clk``; four-state reset simulation (open)
+     - ``test=reset``; four-state reset simulation (open)
    * - 12
      - The migration engine holds ``mig_ready`` low for two epochs, the
        merge stalls, the slices stop and the heads lose their credits.
@@ -128,7 +128,7 @@ The findings are listed in the following table.
      - medium
      - One copy in the ``clk`` domain behind a handshake. A synchronized
        reset flag completes such an access with status 1.
-     - ``test=registers``, ``test=reset_clk``
+     - ``test=registers``, ``test=reset``
    * - 14
      - Four SRAMs with pins on one long side need 134 um of edge to face the
        logic, and the slice is 81 um wide.
@@ -170,7 +170,7 @@ The findings are listed in the following table.
      - high
      - The head stalls, with records held in its credited input buffer,
        until the register has been sent (Interface, section 5).
-     - ``test=folding``
+     - ``test=filter``
    * - 20
      - The slice hash was the set folded to two bits XOR ``page[1:0]``, so
        pages with equal low bits reach a quarter of the sets of a slice.
@@ -193,4 +193,4 @@ The findings are listed in the following table.
      - medium
      - ``mig_active`` falls in reset, and the engine discards an unfinished
        report (Interface, section 6.3).
-     - ``test=reset_clk``
+     - ``test=reset``

@@ -219,7 +219,9 @@ The filter compares each record with its state after every earlier record
 of the same head, so two consecutive records of a new page give one update
 of n = 1 and one fold. When a replaced fold count cannot be sent in the
 cycle of the miss, the head stalls and sends it first, so no access is lost.
-The sum of all increments sent equals the number of records accepted.
+The sum of all increments sent equals the number of records accepted. The
+order of a replaced entry's update against the new record's own update, and
+the order of the updates sent at an epoch end, are free.
 
 Every record is counted in the epoch in which the filter accepts it. An
 update sent at an epoch end counts in the ending epoch. A record that the
@@ -280,14 +282,15 @@ being read, then sent on the migration port as soon as no other report is
 being sent. Reports are sent in epoch order. The merge never waits for the
 reader: if a report is due while one report is being read and another is
 complete but not yet sent, the new report is written over the unsent one,
-the dropped count rises by one, and the new report is sent next. A report
-being read is never overwritten.
+the dropped count rises by one, and the new report is sent next. The header
+of the new report already counts that drop. A report is being read from the
+cycle its header is first offered on the port, and is never overwritten.
 
 6.3 Reset and the migration port
 --------------------------------
 
-``mig_active`` is 0 while the ``clk`` domain is in reset and rises with the
-first cycle after it. When ``mig_active`` falls, the engine must discard any
+``mig_active`` is 0 while the ``clk`` domain is in reset, and rises within
+8 cycles after ``rst_n`` rises. When ``mig_active`` falls, the engine must discard any
 report that it has not received completely. The first word after
 ``mig_active`` rises is always a header.
 
@@ -317,7 +320,7 @@ slices (node 4 + slice index). A request passes the top, the ingress and the
 slices 0, 1, 3 and 2, each adding one cycle, and leaves through the top. The
 addressed node removes the request and later sends its response, with the
 same node and address, from its own position. A response carries the read
-value, or the written value for a write. Status codes are 0 (done), 1 (the
+value, or for a write the value that the register then holds. Status codes are 0 (done), 1 (the
 ``clk`` domain is in reset) and 2 (no such register, or a write to a
 read-only one). A request for a node that does not exist leaves the ring
 unchanged.
@@ -329,7 +332,9 @@ Registers are 32 bits wide. Registers of the ``clk`` domain exist once, in
 that domain. A ring access to one of them waits for a handshake with the
 ``clk`` domain; while the ``clk`` domain is in reset it completes at once
 with status 1 and has no effect. ``SCRATCH`` lives in the ``ring_clk``
-domain of each node. Counters wrap at 2^32 unless stated.
+domain of each node. Counters wrap at 2^32 unless stated. Bits that a
+register does not hold read 0. ``EPOCH_CYCLES`` takes bits 19:0 of the
+written value and then raises a value below 1024 to 1024.
 
 The registers of the top (node 0) are listed in the following table.
 
@@ -381,7 +386,8 @@ Each quota applies in every slice. After reset every quota is 256. With
 four slices have reported, from the epoch's demand summed over the slices:
 the host of highest demand gets 448, the next 256, the next 192 and the
 lowest 128. Among equal demands the lower host ranks higher. With bit 0 at 1,
-the quotas are the ``QUOTA_FIXED`` values, taken at the next epoch end. A
+the quotas are the ``QUOTA_FIXED`` values, taken at the next epoch end. The
+new quotas reach every slice within 800 cycles after the epoch end. A
 slice applies new quotas from the cycle they arrive; an entry held above a
 new quota stays until it is replaced or freed.
 
@@ -423,7 +429,10 @@ While the ``clk`` domain is in reset, and for up to 4 cycles after
 All counts, filters, queues, lists, reports, quotas and ``clk`` registers
 return to their reset values; the ``ring_clk`` domain keeps running, and a
 ring access to a ``clk`` register during the reset completes with status 1.
-The first record accepted after reset is counted in epoch 0.
+``headN_active`` rises within 8 cycles after ``rst_n`` rises. Epoch 0
+starts in the first cycle after the ``clk`` domain leaves reset, and the
+first epoch end follows ``EPOCH_CYCLES`` (4,096) cycles later. The first
+record accepted after reset is counted in epoch 0.
 
 8.3 Reset of the ``ring_clk`` domain
 ------------------------------------
@@ -432,7 +441,9 @@ The first record accepted after reset is counted in epoch 0.
 Counting and reports go on. A frame in flight is lost, and a write that had
 already been passed to the ``clk`` domain may or may not take effect. After
 reset each node ignores ring bytes until it has seen an idle cycle, so a
-frame cut by the reset is never decoded from its middle. While the
+frame cut by the reset is never decoded from its middle. A frame whose first
+byte arrives 8 or more ``ring_clk`` cycles after ``ring_rst_n`` rises, with
+the ring idle in between, is served. An earlier one may be lost. While the
 ``ring_clk`` domain is in reset ``ring_out_valid`` is 0.
 
 9 Partition ports

@@ -1,0 +1,235 @@
+.. ============================================================================
+.. plan.rst : Murrelet-HMU specification, floorplan and budgets
+.. ============================================================================
+
+=====================
+Murrelet-HMU Plan
+=====================
+
+1 Design
+========
+
+Murrelet-HMU is the per-host page-hotness monitor of a four-headed CXL memory
+expander. It sits between the four CXL controllers on the west edge and the
+page-migration engine on the east edge. Access records from the four heads
+are folded by a recent-page filter, hashed to four count slices and counted
+in SRAM tables. At each epoch end every slice halves its counts and streams
+its hottest entries, and the top merges the four streams into a report that
+the migration engine reads. A register ring on its own clock threads every
+partition. The behaviour at the ports and registers is specified in the
+Murrelet-HMU Interface.
+
+The design is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C) and signed off at the slow and fast corners. It is split into three
+levels, whose names are also those of the Verilog modules and sign-off
+configurations. The levels are listed in the following table.
+
+================  ========================  =========================
+Level             Instances                 SRAMs
+================  ========================  =========================
+``hmu_ingress``   ``u_ingress``             none
+``hmu_slice``     ``u_slice0`` to ``u_slice3``  4 ``fakeregfile_128x64``
+``murrelet_hmu``  top                       2 ``fakeram_256x64``
+================  ========================  =========================
+
+2 Units and pipelines
+=====================
+
+2.1 Ingress partition
+---------------------
+
+Each head has an input buffer of 8 records, covered by its credits, a
+12-entry recent-page filter and four queues, one for each slice. The filter
+compares a record against its entries and against the entry that the
+previous record is writing, so a record always sees the result of the one
+before it. A replaced entry's fold count leaves through a one-entry
+register. When that register is still full at the next miss that replaces a
+folded entry, the head stalls for one cycle. Each slice has a round-robin
+arbiter over its four queues, with an end barrier that sends one end marker
+once every head has delivered its own.
+
+The pipeline from a head pin to a slice pin has five stages: input register,
+filter compare, filter update and hash, queue, and arbiter output register.
+
+2.2 Count slice
+---------------
+
+Way ``w`` of the 256-set table is held in SRAM ``w``. Word ``set[7:1]``
+holds two sets, and ``set[0]`` selects the 32-bit half through the write
+mask. All four ways are read in parallel. The update pipeline has five
+stages: input register, SRAM read, read-data register, update and SRAM
+write. The update stage compares tags, forwards, selects the way, adds with
+saturation and updates occupancy in one cycle, so back-to-back updates of
+one entry retire one per cycle. Forwarding covers every write that the read
+of the same set cannot see.
+
+The sweep reads one set per cycle, writes the halved counts back and offers
+up to four entries a cycle to the per-host sorted lists. Each list keeps
+``LIST_DEPTH/4`` entries and merges up to four new ones a cycle by rank.
+After the sweep the lists stream to the top from their own registers while
+updates resume.
+
+2.3 Top
+-------
+
+The top holds the reset synchronizers, the epoch timer, the four-way merge,
+the report writer with its two report banks, the migration reader, the quota
+unit and its own ring node. The merge writes each entry to its host region
+and, for the first 64, to the global region through a write queue, so the
+merge never waits for the reader.
+
+3 Sizes
+=======
+
+The cell counts at the first synthesis are listed in section 3.1 of the run
+records. ``LIST_DEPTH`` is the sizing parameter of the slice. It is set to
+bring the slice nearest its estimate of 20,000 cells, within the accepted
+range of 24 to 40.
+
+4 Clocks, resets and modes
+==========================
+
+The clocks are listed in the following table.
+
+============  =============  ==============  ====================
+Clock         Period (func)  Period (shift)  Source pin
+============  =============  ==============  ====================
+``clk``       1.0 ns         5.0 ns          north, centre
+``ring_clk``  8.0 ns         5.0 ns          south
+============  =============  ==============  ====================
+
+The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps, with 5% derates early and late on cells and nets. In
+``shift`` mode ``scan_en`` is 1 by case analysis; in ``func`` it is 0.
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is asserted asynchronously at its pin and synchronized once at
+the top. The synchronized reset then passes one register stage in the top
+and one at the boundary of every partition, and the top's own logic takes
+the same number of stages, so every level leaves reset in the same cycle.
+Every other register has a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one.
+
+Every path between the two clocks, and from the reset pins, is bounded by a
+maximum delay of 1.0 ns without clock latency, with no hold check. The
+crossings are the ring nodes' request and acknowledge toggles, through
+two-flop synchronizers, the held address and data that those toggles
+qualify, and the reset-state flag of each ``clk`` domain.
+
+5 Port budgets
+==============
+
+5.1 Top ports
+-------------
+
+The outside delays of the top ports come from the requirements and count
+from the mean clock arrival at the port registers. The port driver is
+``BUFx4_ASAP7_75t_L`` and the load 10 fF. The budgets are listed in the
+following table.
+
+==================  ==========  ==============  =================
+Ports               Clock       Outside delay   Inside (setup)
+==================  ==========  ==============  =================
+``head*``           ``clk``     450 ps          520 ps
+``mig_*``           ``clk``     550 ps          420 ps
+``ring_in_*``       ``ring_clk`` 3,200 ps       4,770 ps
+``ring_out_*``      ``ring_clk`` 3,200 ps       4,770 ps
+==================  ==========  ==============  =================
+
+The inside share is the period less the outside delay and the 30 ps setup
+uncertainty. A head input therefore has 520 ps from its pin to the input
+register of the ingress partition, most of it wire across the west edge.
+
+5.2 Partition ports
+-------------------
+
+Every signal between partitions is registered on both sides, so a boundary
+path is a clock-to-output delay, two short buffer chains and a channel wire.
+The split of the period between sender, channel and receiver is derived in
+the constraints of each partition and kept in its sign-off configuration.
+
+6 Floorplan
+===========
+
+The outline is a rectangle. The data flow runs west to east in three
+columns: the ingress partition, the 2 by 2 slice array and the top's own
+logic with the report SRAMs. Channels between partitions are at most 12 um.
+The south row of slices is mirrored (MX), so the pins of every slice, all on
+its south edge, face the horizontal channel. In a slice the four SRAMs stand
+in two stacks of two, the west stack mirrored (MY) against the west core
+edge and the east stack in R0 against the east core edge, so every SRAM pin
+edge faces the update logic between them.
+
+The outlines come from the synthesized area at the planned utilization:
+54% in a slice and 52% in the ingress partition, counting standard cells and
+macros over the core. The measured outlines are listed in the run records.
+
+7 Clock tree
+============
+
+A scripted H-tree carries ``clk`` from the north pin on an M7 trunk down the
+vertical channel to the crossing of the channels at the centre of the slice
+array. Each slice has its clock pin at the middle of its south edge, so the
+arms to the four slice pins run only in channels. The fifth tap, the ingress
+clock pin on its east edge at the height of the horizontal channel, is
+reached by its own branch from the root, sized to match the slice taps. A
+sixth branch feeds the top's own tree. The tree wires use a double-width,
+double-spacing rule on M6 and M7.
+
+The insertion budget at the slow corner is derived in the following table.
+
+=====================================  =========
+Part                                   Delay
+=====================================  =========
+Port driver ``BUFx4_ASAP7_75t_L``      25 ps
+Pin to tap (trunk, root, arm)          150 ps
+Tap to any flop or SRAM clock pin      300 ps
+Sum                                    475 ps
+With the 5% late derate                499 ps
+Cap                                    600 ps
+=====================================  =========
+
+The 100 ps left under the cap absorbs the spread of the ingress branch and
+the top's own tree. Tap arrivals must lie within 20 ps of each other and
+skew within 100 ps. The SRAM clock pins are hung on the register tree about
+60 ps ahead of the register leaves, which meets their 50 ps hold time
+without buffers. With 5% derates on both branches, the uncommon part of a
+boundary path (about 450 ps of tree) costs about 45 ps of hold slack, which
+the receiving partition repairs within its input budget.
+
+8 Power
+=======
+
+Every level has M1 and M2 rails. The partitions add M5 straps over the SRAMs
+and logic and bring their supply pins out on M5. The top adds M6 and M7
+straps at a narrow pitch to reach the partitions' M5 pins, and wide M8 and
+M9 straps.
+
+The static drop limit of 2% per rail is shared as 0.5% inside a partition
+and 1.5% at the top, because the drops add. At the typical corner (0.70 V)
+that is 3.5 mV in a partition and 10.5 mV at the top. Each
+``fakeregfile_128x64`` is taken at 3 mW and each ``fakeram_256x64`` at 4 mW,
+so the SRAMs alone draw 56 mW.
+
+The top is fed at bump points on the M9 straps. The derivation of their
+pitch and pad size from the current is given in the run records once the
+workload power is known.
+
+9 Flow
+======
+
+Synthesis runs in OpenROAD-flow-scripts at the slow corner. Every later
+stage is the project's own Tcl: floorplan with macro and pin placement, tap
+cells, power grid, scan flop swap, placement, clock tree, routing, ECO and
+hand-off views. Partitions are built first, their abstracts are written one
+corner to a session, and the top is built on them.
+
+10 Verification
+===============
+
+One self-checking testbench tests every level where it stands, in at most
+twelve runs. Its sustained workload offers a record on every head in every
+cycle that holds a credit, with unique pages spread evenly over the slices,
+at 4,096-cycle epochs. The ideal figure is 3,750 records per 1,000 cycles,
+because each slice retires one update per cycle less 256 sweep cycles per
+epoch, and the goal is 98% of it (3,675).
