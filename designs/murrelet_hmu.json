@@ -64,7 +64,9 @@
   },
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "hmu_ingress",
+    "hmu_slice"
   ],
   "flow": {
     "config": "flow/murrelet_hmu/config.mk",
