@@ -475,7 +475,7 @@ Port               Dir    Width   Function
 ``upd_data``       in     39      Update
 ``upd_credit``     out    1       One credit to the ingress
 ``lst_valid``      out    1       List word to the top
-``lst_data``       out    42      List word, format below
+``lst_data``       out    41      List word, format below
 ``lst_credit``     in     1       One credit from the top
 ``quota_valid``    in     1       New quotas
 ``quota_data``     in     44      Quota of host h in bits 11h+10:11h
@@ -484,11 +484,13 @@ Port               Dir    Width   Function
 =================  =====  ======  =============================================
 
 Both partitions also have ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
-``scan_en`` and the ring ports of section 2. The update word ``upd_data``
+``scan_en`` and the ring ports of section 2. The ring input of a partition
+passes one multiplexer ahead of its node's output register, so that a node
+adds exactly one cycle. The update word ``upd_data``
 holds an end marker flag in bit 38, host in 37:36, tag in 35:16, set in
 15:8 and n in 7:0; an end marker has all other bits zero. Each slice
 receives exactly one end marker per epoch, behind every update of that
-epoch. A list word ``lst_data`` holds a kind in bits 41:40. Kind 0 is an
+epoch. A list word ``lst_data`` holds its kind in bit 40. Kind 0 is an
 entry, with host in 39:38, tag in 37:18, set in 17:10 and key in 9:0.
 Kind 1 ends the stream and holds the epoch's demand of host h in bits
 10h+9:10h. Each slice streams its list entries in the order of section 4.4

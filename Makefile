@@ -1,0 +1,167 @@
+# ============================================================================
+# Makefile : Murrelet-HMU build by level and stage
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS   ?= 4
+
+OPENROAD ?= openroad
+YOSYS    ?= yosys
+PYTHON   ?= python3
+
+PARTITIONS := hmu_ingress hmu_slice
+TOP        := murrelet_hmu
+LEVELS     := $(PARTITIONS) $(TOP)
+
+# Stages after synthesis, each run by flow/scripts/STAGE.tcl
+STAGES            := floorplan place abstract
+floorplan_FROM    := synth
+floorplan_OUTPUTS := 2_floorplan.odb
+place_FROM        := floorplan
+place_OUTPUTS     := 3_1_gpl.odb 3_place.odb
+abstract_FROM     := place
+abstract_OUTPUTS   = abstract/$1.lef $(foreach corner,$(ABSTRACT_CORNERS),abstract/$1_$(corner).lib)
+
+# Sign-off times the top at SS, TT and FF, so each partition has three
+# views. They are written one corner a session: with several corners
+# loaded, the fast view would take the slow clock-to-output.
+ABSTRACT_CORNERS := slow typical fast
+
+# Flow Tcl that is not a stage of its own is sourced by the stages.
+FLOW_HELPERS := $(filter-out $(STAGES:%=flow/scripts/%.tcl),$(wildcard flow/scripts/*.tcl))
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage runs when the hash of its inputs differs from the one recorded by
+# its last good run, or when an output is missing. File dates are never
+# compared, because build/ outlives checkouts.
+#
+# $(call stamp,FILES,SETTINGS,DONE,OUTPUTS) is the recipe of STAGE.inputs.
+# The stamp keeps the date of DONE while nothing changed, so DONE stays
+# up to date. Paths are relative to the project root.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $1; printf '%s\n' $2; } > $@.new
+	@if [ -f $3 ] && cmp -s $@.new $3 && ls $4 > /dev/null 2>&1; then \
+	  mv $@.new $@; touch -r $3 $@; \
+	else \
+	  mv $@.new $@; echo "$@: inputs changed"; \
+	fi
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# OpenROAD-flow-scripts synthesis only. DONT_USE_CELLS goes on the command
+# line, since the platform overwrites a value from config.mk. Added to the
+# platform's list: DFFHQx4, which has no scan twin, and the SLVT buffers.
+# ABC otherwise builds its fanout trees from SLVT buffers, which took the
+# slice to 28.3% SLVT. Without them it was 20.2%, at the same slack after
+# placement, and placement rebuilds those trees anyway.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL
+SLVT_LIMIT     := 28
+
+SYNTH_TOOLING := $(FLOW_HOME)/scripts/synth.tcl \
+                 $(FLOW_HOME)/scripts/synth_preamble.tcl \
+                 $(FLOW_HOME)/scripts/synth_canonicalize.tcl \
+                 $(FLOW_HOME)/platforms/asap7/config.mk
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
+       WORK_HOME=$(CURDIR)/build/$1/orfs \
+       NUM_CORES=$(THREADS) \
+       DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+orfs_results = build/$1/orfs/results/asap7/$1/base
+
+# The top's netlist is taken straight from Yosys: ORFS's own synth step
+# loads it into OpenROAD, which needs the partitions' LEF abstracts.
+synth_goal = $(if $(filter $1,$(TOP)),$(CURDIR)/$(call orfs_results,$1)/1_2_yosys.v,synth)
+
+# The top reads the partitions' abstracts once they exist (see its config.mk).
+synth_views = $(if $(filter $1,$(TOP)),$$$$(ls build/hmu_*/abstract/*.lef build/hmu_*/abstract/*_slow.lib 2> /dev/null || true))
+
+define synth_rules
+build/$1/synth.inputs: FORCE
+	$$(call stamp,$$(sort $$(wildcard rtl/*.v)) flow/$1/config.mk flow/sdc/$1_func.sdc $(SYNTH_TOOLING) $(call synth_views,$1),\
+	  '$$(SYNTH_DONT_USE)' "$$$$($(YOSYS) -V)",build/$1/synth.done,build/$1/1_synth.v)
+
+build/$1/synth.done: build/$1/synth.inputs
+	$$(call orfs,$1) clean_synth
+	$$(call orfs,$1) $$(call synth_goal,$1)
+	netlist=$$(call orfs_results,$1)/1_synth.v; \
+	[ -f $$$$netlist ] || netlist=$$(call orfs_results,$1)/1_2_yosys.v; \
+	cmp -s $$$$netlist build/$1/1_synth.v || cp $$$$netlist build/$1/1_synth.v
+	$(PYTHON) scripts/count_cells.py build/$1/1_synth.v --max-slvt $(SLVT_LIMIT) | tee build/$1/synth_cells.txt
+	cp $$< $$@
+
+.PHONY: synth-$1
+synth-$1: build/$1/synth.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# Each stage runs the project's Tcl in one OpenROAD session with LEVEL set.
+# The layout flow reads the functional SDC with scan_en left free, so that
+# shift paths are timed and get hold repair; sign-off holds it in each mode.
+export SDC_SCAN_FREE := 1
+
+stage_outputs = $(foreach output,$(call $2_OUTPUTS,$1),build/$1/$(output))
+
+stage_upstream = $(call stage_outputs,$1,$($2_FROM)) \
+                 $(if $(filter synth,$($2_FROM)),build/$1/1_synth.v)
+
+# The top is built on the partitions' abstracts.
+stage_views = $(if $(filter $1,$(TOP)),$(foreach partition,$(PARTITIONS),$(call stage_outputs,$(partition),abstract)))
+stage_views_done = $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/abstract.done))
+
+stage_files = $(call stage_upstream,$1,$2) $(call stage_views,$1) \
+              flow/scripts/$2.tcl $(wildcard flow/$1/$2.tcl) $(FLOW_HELPERS) \
+              $(wildcard flow/sdc/$1_*.sdc)
+
+# Views are written without input drivers, one corner a session.
+stage_command = $(if $(filter abstract,$2),\
+  mkdir -p build/$1/abstract; \
+  for corner in $(ABSTRACT_CORNERS); do \
+    LEVEL=$1 CORNER=$$$$corner SDC_NO_DRIVER=1 $(OPENROAD) -exit -threads $(THREADS) \
+      -log build/$1/abstract_$$$$corner.log flow/scripts/abstract.tcl; \
+  done,\
+  LEVEL=$1 $(OPENROAD) -exit -threads $(THREADS) -log build/$1/$2.log flow/scripts/$2.tcl)
+
+define stage_rules
+build/$1/$2.inputs: build/$1/$($2_FROM).done $(call stage_views_done,$1) FORCE
+	$$(call stamp,$(call stage_files,$1,$2),"$$$$($(OPENROAD) -version)",build/$1/$2.done,$(call stage_outputs,$1,$2))
+
+build/$1/$2.done: build/$1/$2.inputs
+	$(call stage_command,$1,$2)
+	ls $(call stage_outputs,$1,$2) > /dev/null
+	cp $$< $$@
+
+.PHONY: $2-$1
+$2-$1: build/$1/$2.done
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,floorplan place,$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level),abstract)))
+
+# ============================================================================
+# Aggregates
+# ============================================================================
+.PHONY: synth floorplan place abstract
+synth:     $(LEVELS:%=synth-%)
+floorplan: $(LEVELS:%=floorplan-%)
+place:     $(LEVELS:%=place-%)
+abstract:  $(PARTITIONS:%=abstract-%)

@@ -1,0 +1,51 @@
+# ============================================================================
+# config.mk : count slice synthesis settings
+# ============================================================================
+
+export DESIGN_NAME     = hmu_slice
+export DESIGN_NICKNAME = hmu_slice
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# rtl/models holds simulation models of the SRAMs and is left out: the
+# macros are taken from their Liberty views.
+PROJECT_DIR         := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+RTL_DIR             ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SDC_FILE      = $(PROJECT_DIR)/flow/sdc/hmu_slice_func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The 1.0 GHz target holds at the slow corner, and the platform maps at the
+# fast one unless told otherwise.
+export CORNER       = WC
+
+# The first flavour gives the flops, ties and clock buffers, so flops are LVT.
+# SLVT serves the deepest logic paths. Its share is held under 28% after
+# every synthesis, with SLVT buffers barred (see the project Makefile).
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Four count-table ways, one fakeregfile_128x64 each
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock, so
+# adders are left to the generic mapping. -noabc drops the generic ABC pass
+# ahead of the technology mapping, which still runs ABC with the speed script
+# against the SDC's clk period.
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export SYNTH_HIERARCHICAL = 0
+
+# DONT_USE_CELLS is given on make's command line by the project Makefile,
+# because the platform sets it after this file. It adds DFFHQx4, which has
+# no scan twin, and the SLVT buffers to the platform's list.
+
+export NUM_CORES ?= 4

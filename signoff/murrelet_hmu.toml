@@ -1,0 +1,82 @@
+# ============================================================================
+# murrelet_hmu.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/murrelet_hmu.limits.toml"
+design  = "designs/murrelet_hmu.json"
+patience = 4
+
+[files]
+synth = "build/murrelet_hmu/1_synth.v"
+odb   = "build/murrelet_hmu/6_final.odb"
+gds   = "build/murrelet_hmu/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/murrelet_hmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/murrelet_hmu_shift.sdc"]
+
+# Macros
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "hmu_ingress"
+lef  = "build/hmu_ingress/abstract/hmu_ingress.lef"
+gds  = "build/hmu_ingress/6_final.gds"
+lib  = { slow = "build/hmu_ingress/abstract/hmu_ingress_slow.lib", typical = "build/hmu_ingress/abstract/hmu_ingress_typical.lib", fast = "build/hmu_ingress/abstract/hmu_ingress_fast.lib" }
+
+[[macro]]
+name = "hmu_slice"
+lef  = "build/hmu_slice/abstract/hmu_slice.lef"
+gds  = "build/hmu_slice/6_final.gds"
+lib  = { slow = "build/hmu_slice/abstract/hmu_slice_slow.lib", typical = "build/hmu_slice/abstract/hmu_slice_typical.lib", fast = "build/hmu_slice/abstract/hmu_slice_fast.lib" }
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched in the layout flow"
+
+# Port budgets beyond the specification's
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "mig_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
