@@ -1,0 +1,67 @@
+# ============================================================================
+# pdn.tcl : power grid of a partition or of the top
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {!$is_top} {
+  # --------------------------------------------------------------------------
+  # Partition: rails and M5 straps, supply pins on M5
+  # --------------------------------------------------------------------------
+  define_pdn_grid -name core -voltage_domains CORE -pins M5
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  # SRAM supply pins are M4 straps, met by the M5 straps above them.
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [[$inst getMaster] getName]
+    }
+  }
+  set srams [lsort -unique $srams]
+  if {[llength $srams]} {
+    define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE \
+      -halo [lrepeat 4 $macro_halo]
+    add_pdn_connect -grid sram -layers {M4 M5}
+  }
+} else {
+  # --------------------------------------------------------------------------
+  # Top: rails, M5 over its own logic, M6/M7 mesh, M8/M9 trunk, pins on M9
+  # --------------------------------------------------------------------------
+  # The M6 straps cross every partition's M5 supply pins at a narrow pitch.
+  # V6 and V8 arrays at pdngen's default pitch break the cut spacing rules,
+  # hence the cut pitches on M6-M7 and M8-M9.
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 25.0 -offset 5.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Partitions: the M6 straps drop onto their M5 pins
+  define_pdn_grid -name partition -macro -cells $partitions -voltage_domains CORE \
+    -grid_over_boundary -halo [lrepeat 4 0]
+  add_pdn_connect -grid partition -layers {M5 M6}
+
+  # Report SRAMs
+  define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+pdngen

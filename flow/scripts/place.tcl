@@ -1,0 +1,76 @@
+# ============================================================================
+# place.tcl : global placement, repair and detailed placement
+# ============================================================================
+
+set design_file 2_floorplan.odb
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+
+# The platform's list less SDF*, so the scan flops can be sized; DFFHQx4 has
+# no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# scan_en is held by case analysis in both sign-off modes, so only its hold
+# and design rules count; a setup path through the enable tree at 1 GHz would
+# steer placement and repair for nothing.
+set_false_path -setup -from [get_ports scan_en]
+
+# Placement density per level, a few points over the floorplan's utilization
+set density [dict get {hmu_slice 0.64 hmu_ingress 0.62 murrelet_hmu 0.60} $level]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+write_db $build_dir/3_1_gpl.odb
+
+# ----------------------------------------------------------------------------
+# Repair, both corners
+# ----------------------------------------------------------------------------
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build_dir/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Slow corner for setup, fast for hold; derate and uncertainty come from the SDC.
+puts "\n==== setup, slow corner"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -corner slow -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -corner slow -path_delay max -fields {fanout capacitance slew} -digits 1
+
+puts "\n==== hold, fast corner"
+report_worst_slack -min -digits 1
+report_checks -corner fast -path_delay min -group_path_count 3 -format end -digits 1
+
+puts "\n==== design rules"
+# The scan input tie is left unbuffered until the chains are stitched.
+report_check_types -max_slew -max_capacitance -max_fanout
+
+puts "\n==== area"
+report_design_area
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && ![string match TAPCELL* $master]} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]

@@ -1,0 +1,74 @@
+# ============================================================================
+# scan_swap.tcl : plain flops to scan flops, chains unstitched
+# ============================================================================
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
+  error "scan_swap: no scan_en port on $level"
+}
+set scan_en_net [$scan_en_port getNet]
+
+# Shared scan input tie
+# Every SI is tied to one logic-0 net until the chains are stitched. The net
+# is kept from repair and marked SCAN, so the placer does not pull the flops
+# together over one net of several thousand pins.
+set tie_net  [odb::dbNet_create $block scan_tie_lo]
+set tie_inst [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_tie_lo]
+[$tie_inst findITerm L] connect $tie_net
+$tie_net setSigType SCAN
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+# SDFH has only QN. DFFHQNx1-x3 keep their QN net; a DFFHQx4 takes an
+# inverter on D, so its QN carries the old Q and the launch is untouched.
+# Flops with an asynchronous reset (the top's reset synchronizers) have no
+# scan twin and are left as they are.
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set swapped [dict create]
+
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFFHQNx[123]|DFFHQx4)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> plain flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $plain]_ASAP7_75t_$flavour] $name]
+  [$scan findITerm CLK] connect [dict get $nets CLK]
+  [$scan findITerm SE] connect $scan_en_net
+  [$scan findITerm SI] connect $tie_net
+
+  if {$plain eq "DFFHQx4"} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$flavour] ${name}_d_inv]
+    set inverted [odb::dbNet_create $block ${name}_d_n]
+    [$inverter findITerm A] connect [dict get $nets D]
+    [$inverter findITerm Y] connect $inverted
+    [$scan findITerm D] connect $inverted
+    if {[dict exists $nets Q]} {
+      [$scan findITerm QN] connect [dict get $nets Q]
+    }
+  } else {
+    [$scan findITerm D] connect [dict get $nets D]
+    if {[dict exists $nets QN]} {
+      [$scan findITerm QN] connect [dict get $nets QN]
+    }
+  }
+  dict incr swapped $plain
+}
+
+$tie_net setDoNotTouch 1
+
+dict for {plain count} $swapped {
+  puts [format "scan_swap: %-9s -> %-7s %6d" $plain [dict get $scan_twin $plain] $count]
+}
