@@ -6,16 +6,16 @@ module hmu_top_list_fifo (
   input         clk,
   input         rst_n,
   input         lst_valid,
-  input  [41:0] lst_data,
+  input  [40:0] lst_data,
   output reg    lst_credit,
   input         pop,
   output        head_valid,
-  output [41:0] head_data
+  output [40:0] head_data
 );
 
   // Port register
   reg        in_valid;
-  reg [41:0] in_data;
+  reg [40:0] in_data;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -31,7 +31,7 @@ module hmu_top_list_fifo (
 
   // Four entries in a ring; a pop only moves the read pointer, which keeps
   // the merge decision off the entry registers
-  reg [167:0] entry;
+  reg [163:0] entry;
   reg [2:0]   write_pointer;
   reg [2:0]   read_pointer;
 
@@ -54,20 +54,20 @@ module hmu_top_list_fifo (
     for (i = 0; i < 4; i = i + 1) begin : g_entry
       always @(posedge clk) begin
         if (in_valid & (write_pointer[1:0] == i)) begin
-          entry[42*i+41:42*i] <= in_data;
+          entry[41*i+40:41*i] <= in_data;
         end
       end
     end
   endgenerate
 
-  reg [41:0] head;
+  reg [40:0] head;
 
   always @(*) begin
     case (read_pointer[1:0])
-      2'd0:    head = entry[41:0];
-      2'd1:    head = entry[83:42];
-      2'd2:    head = entry[125:84];
-      default: head = entry[167:126];
+      2'd0:    head = entry[40:0];
+      2'd1:    head = entry[81:41];
+      2'd2:    head = entry[122:82];
+      default: head = entry[163:123];
     endcase
   end
 

@@ -7,10 +7,10 @@ module hmu_top_merge (
   input             rst_n,
   input             enable,
   input      [3:0]  head_valid,
-  input      [41:0] head0_data,
-  input      [41:0] head1_data,
-  input      [41:0] head2_data,
-  input      [41:0] head3_data,
+  input      [40:0] head0_data,
+  input      [40:0] head1_data,
+  input      [40:0] head2_data,
+  input      [40:0] head3_data,
   output     [3:0]  pop,
   output            any_head,
   output            end_now,
@@ -21,10 +21,10 @@ module hmu_top_merge (
 );
 
   // Head classification and keys
-  wire [3:0] is_entry = {head3_data[41:40] == 2'b00,
-                         head2_data[41:40] == 2'b00,
-                         head1_data[41:40] == 2'b00,
-                         head0_data[41:40] == 2'b00};
+  wire [3:0] is_entry = {~head3_data[40],
+                         ~head2_data[40],
+                         ~head1_data[40],
+                         ~head0_data[40]};
 
   wire [9:0] key0 = head0_data[9:0];
   wire [9:0] key1 = head1_data[9:0];

@@ -148,23 +148,23 @@ module murrelet_hmu (
   // ==========================================================================
 
   wire        lst0_valid;
-  wire [41:0] lst0_data;
+  wire [40:0] lst0_data;
   wire        lst0_credit;
   wire        lst1_valid;
-  wire [41:0] lst1_data;
+  wire [40:0] lst1_data;
   wire        lst1_credit;
   wire        lst2_valid;
-  wire [41:0] lst2_data;
+  wire [40:0] lst2_data;
   wire        lst2_credit;
   wire        lst3_valid;
-  wire [41:0] lst3_data;
+  wire [40:0] lst3_data;
   wire        lst3_credit;
 
   wire [3:0]  head_valid;
-  wire [41:0] head0_data;
-  wire [41:0] head1_data;
-  wire [41:0] head2_data;
-  wire [41:0] head3_data;
+  wire [40:0] head0_data;
+  wire [40:0] head1_data;
+  wire [40:0] head2_data;
+  wire [40:0] head3_data;
   wire [3:0]  head_pop;
 
   hmu_top_list_fifo u_list0 (

@@ -1,0 +1,435 @@
+// ============================================================================
+// hmu_slice_pipeline.v : count table and update pipeline
+// ============================================================================
+
+module hmu_slice_pipeline (
+  input              clk,
+  input              rst_n,
+
+  // issue
+  input              clearing,
+  input      [6:0]   clear_address,
+  input              issue_update,
+  input              issue_sweep,
+  input      [7:0]   sweep_set,
+  input              sweep_last,
+  input      [37:0]  queue_head,
+
+  // quotas
+  input              quota_load,
+  input      [43:0]  quota_value,
+
+  // status
+  output     [43:0]  occupancy,
+  output reg         event_update,
+  output reg         event_decay,
+  output reg         event_noway,
+  output reg [39:0]  epoch_demand,
+
+  // sweep offers, position 4h+w for host h and way w
+  output reg [15:0]  offer_valid,
+  output reg [39:0]  offer_key,
+  output reg [79:0]  offer_tag,
+  output reg [7:0]   offer_set,
+  output reg         offer_last
+);
+
+  // a < b on 11 bits, as a prefix tree
+  function below;
+    input [10:0] a;
+    input [10:0] b;
+    reg   [10:0] less;
+    reg   [10:0] equal;
+    integer      span;
+    integer      position;
+    begin
+      less  = ~a & b;
+      equal = ~(a ^ b);
+      for (span = 1; span < 11; span = span * 2) begin
+        for (position = 0; position + span < 11; position = position + 2 * span) begin
+          less[position]  = less[position+span] | (equal[position+span] & less[position]);
+          equal[position] = equal[position+span] & equal[position];
+        end
+      end
+      below = less[0];
+    end
+  endfunction
+
+  // Table entry in each 32-position half of a word: tag 31:12, host 11:10,
+  // count 9:0. Set 2k is held in bits 31:0 and set 2k+1 in bits 63:32.
+
+  // ==========================================================================
+  // Pipeline registers
+  // ==========================================================================
+
+  // input register
+  reg         input_update;
+  reg         input_sweep;
+  reg         input_last;
+  reg [1:0]   input_host;
+  reg [19:0]  input_tag;
+  reg [7:0]   input_set;
+  reg [7:0]   input_increment;
+
+  // read stage
+  reg         access_update;
+  reg         access_sweep;
+  reg         access_last;
+  reg         access_match_write;
+  reg         access_match_retired;
+  reg [1:0]   access_host;
+  reg [19:0]  access_tag;
+  reg [7:0]   access_set;
+  reg [7:0]   access_increment;
+
+  // read-data register
+  reg         stage_update;
+  reg         stage_sweep;
+  reg         stage_last;
+  reg         stage_forward;
+  reg [1:0]   stage_host;
+  reg [19:0]  stage_tag;
+  reg [7:0]   stage_set;
+  reg [7:0]   stage_increment;
+  reg [127:0] stage_data;
+  reg [21:0]  stage_flags;
+  reg [11:0]  stage_free;
+
+  // write register and retired result
+  reg         write_valid;
+  reg [3:0]   write_way;
+  reg [7:0]   write_set;
+  reg [127:0] write_data;
+  reg [127:0] retired_data;
+
+  wire input_valid  = input_update | input_sweep;
+  wire access_valid = access_update | access_sweep;
+  wire stage_valid  = stage_update | stage_sweep;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      input_update <= 1'b0;
+      input_sweep  <= 1'b0;
+      input_last   <= 1'b0;
+    end else begin
+      input_update <= issue_update;
+      input_sweep  <= issue_sweep;
+      input_last   <= issue_sweep & sweep_last;
+    end
+  end
+
+  always @(posedge clk) begin
+    input_host      <= queue_head[37:36];
+    input_tag       <= queue_head[35:16];
+    input_set       <= issue_sweep ? sweep_set : queue_head[15:8];
+    input_increment <= queue_head[7:0];
+  end
+
+  // ==========================================================================
+  // Table
+  // ==========================================================================
+
+  wire [255:0] read_word;
+  wire [63:0]  half_mask     = clearing ? {64{1'b1}} : (write_set[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
+  wire [6:0]   write_address = clearing ? clear_address : write_set[7:1];
+
+  genvar w;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_table
+      wire [31:0] write_entry = write_data[32*w +: 32] & {32{~clearing}};
+
+      hmu_sram_128x64 u_way (
+        .clk           (clk),
+        .read_enable   (input_valid),
+        .read_address  (input_set[7:1]),
+        .read_data     (read_word[64*w +: 64]),
+        .write_enable  (write_way[w] | clearing),
+        .write_address (write_address),
+        .write_data    ({write_entry, write_entry}),
+        .write_mask    (half_mask)
+      );
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Read stage
+  // ==========================================================================
+
+  // Forwarding is decided while the read is issued: by the time the data
+  // returns, the update now in the stage has moved to the write register
+  // and the one in the write register has retired, and the read saw
+  // neither write.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      access_update        <= 1'b0;
+      access_sweep         <= 1'b0;
+      access_last          <= 1'b0;
+      access_match_write   <= 1'b0;
+      access_match_retired <= 1'b0;
+    end else begin
+      access_update        <= input_update;
+      access_sweep         <= input_sweep;
+      access_last          <= input_last;
+      access_match_write   <= input_valid & stage_valid & (input_set == stage_set);
+      access_match_retired <= input_valid & write_valid & (input_set == write_set);
+    end
+  end
+
+  always @(posedge clk) begin
+    access_host      <= input_host;
+    access_tag       <= input_tag;
+    access_set       <= input_set;
+    access_increment <= input_increment;
+  end
+
+  // set data with the two newest results merged in
+  wire [127:0] read_set_data;
+  wire [127:0] merged;
+
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_half
+      assign read_set_data[32*w +: 32] = access_set[0] ? read_word[64*w+32 +: 32] : read_word[64*w +: 32];
+    end
+  endgenerate
+
+  assign merged = access_match_write ? write_data : (access_match_retired ? retired_data : read_set_data);
+
+  // compare flags for the update stage
+  wire [21:0] read_flags;
+
+  hmu_slice_match u_read_match (
+    .entries    (merged),
+    .host       (access_host),
+    .tag        (access_tag),
+    .increment  (access_increment),
+    .filled     (read_flags[3:0]),
+    .hit        (read_flags[7:4]),
+    .own        (read_flags[11:8]),
+    .low_enough (read_flags[15:12]),
+    .order      (read_flags[21:16])
+  );
+
+  // entries the sweep frees (count 1), per host
+  wire [11:0] free_count;
+
+  genvar h;
+  generate
+    for (h = 0; h < 4; h = h + 1) begin : g_free
+      wire [3:0] ends;
+
+      for (w = 0; w < 4; w = w + 1) begin : g_way
+        assign ends[w] = (merged[32*w +: 10] == 10'd1) & (merged[32*w+10 +: 2] == h);
+      end
+
+      assign free_count[3*h+2] = &ends;
+      assign free_count[3*h+1] = ((ends[0] ^ ends[1]) & (ends[2] ^ ends[3])) | ((ends[0] & ends[1]) ^ (ends[2] & ends[3]));
+      assign free_count[3*h]   = ^ends;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Read-data register
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_update  <= 1'b0;
+      stage_sweep   <= 1'b0;
+      stage_last    <= 1'b0;
+      stage_forward <= 1'b0;
+    end else begin
+      stage_update  <= access_update;
+      stage_sweep   <= access_sweep;
+      stage_last    <= access_last;
+      stage_forward <= access_valid & stage_valid & (access_set == stage_set);
+    end
+  end
+
+  always @(posedge clk) begin
+    stage_host      <= access_host;
+    stage_tag       <= access_tag;
+    stage_set       <= access_set;
+    stage_increment <= access_increment;
+    stage_data      <= merged;
+    stage_flags     <= read_flags;
+    stage_free      <= free_count;
+  end
+
+  // ==========================================================================
+  // Update stage
+  // ==========================================================================
+
+  wire [3:0]   under;
+  wire [127:0] result;
+  wire [3:0]   result_way;
+  wire         miss;
+  wire         gain;
+  wire [3:0]   loss;
+  wire         drop_decay;
+  wire         drop_noway;
+
+  hmu_slice_update u_update (
+    .update      (stage_update),
+    .sweep       (stage_sweep),
+    .host        (stage_host),
+    .tag         (stage_tag),
+    .increment   (stage_increment),
+    .forward     (stage_forward),
+    .stage_data  (stage_data),
+    .stage_flags (stage_flags),
+    .write_data  (write_data),
+    .under       (under),
+    .result      (result),
+    .write_way   (result_way),
+    .miss        (miss),
+    .gain        (gain),
+    .loss        (loss),
+    .drop_decay  (drop_decay),
+    .drop_noway  (drop_noway)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_way   <= 4'd0;
+    end else begin
+      write_valid <= stage_valid;
+      write_way   <= result_way;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_set    <= stage_set;
+    write_data   <= result;
+    retired_data <= write_data;
+  end
+
+  // ==========================================================================
+  // Quotas and occupancy
+  // ==========================================================================
+
+  reg [43:0] quota;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quota <= {4{11'd256}};
+    end else if (quota_load) begin
+      quota <= quota_value;
+    end
+  end
+
+  // Each possible next occupancy and its quota flag are formed from
+  // registers, and the update's late decision only picks one of them.
+  generate
+    for (h = 0; h < 4; h = h + 1) begin : g_occupancy
+      reg  [10:0] held;
+      reg         room;
+      wire [10:0] limit    = quota_load ? quota_value[11*h +: 11] : quota[11*h +: 11];
+      wire [10:0] plus     = held + 11'd1;
+      wire [10:0] minus    = held - 11'd1;
+      wire [10:0] swept    = held - {8'd0, stage_free[3*h +: 3]};
+      wire        increase = gain & (stage_host == h);
+      wire        decrease = loss[h];
+      wire        to_swept = stage_sweep;
+      wire        to_plus  = ~stage_sweep & increase & ~decrease;
+      wire        to_minus = ~stage_sweep & decrease & ~increase;
+      wire        to_held  = ~to_swept & ~to_plus & ~to_minus;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          held <= 11'd0;
+          room <= 1'b1;
+        end else begin
+          held <= ({11{to_held}} & held) | ({11{to_plus}} & plus) | ({11{to_minus}} & minus) | ({11{to_swept}} & swept);
+          room <= (to_held & below(held, limit)) | (to_plus & below(plus, limit)) | (to_minus & below(minus, limit)) | (to_swept & below(swept, limit));
+        end
+      end
+
+      assign occupancy[11*h +: 11] = held;
+      assign under[h]              = room;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Demand and counter events
+  // ==========================================================================
+
+  // demand of the epoch, restarted by the first sweep step
+  wire [39:0] demand;
+  wire        epoch_turn = stage_sweep & (stage_set == 8'd0);
+
+  generate
+    for (h = 0; h < 4; h = h + 1) begin : g_demand
+      reg [9:0] misses;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          misses <= 10'd0;
+        end else if (epoch_turn) begin
+          misses <= 10'd0;
+        end else if (miss & (stage_host == h) & (misses != 10'd1023)) begin
+          misses <= misses + 10'd1;
+        end
+      end
+
+      assign demand[10*h +: 10] = misses;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_demand <= 40'd0;
+    end else if (epoch_turn) begin
+      epoch_demand <= demand;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      event_update <= 1'b0;
+      event_decay  <= 1'b0;
+      event_noway  <= 1'b0;
+    end else begin
+      event_update <= stage_update;
+      event_decay  <= drop_decay;
+      event_noway  <= drop_noway;
+    end
+  end
+
+  // ==========================================================================
+  // Sweep offers
+  // ==========================================================================
+
+  // Sweep steps never take the forward path (distinct sets, and a gap
+  // ahead of the first), so the offers come straight from the stage data.
+  wire [15:0] offer_next;
+
+  generate
+    for (h = 0; h < 4; h = h + 1) begin : g_offer_host
+      for (w = 0; w < 4; w = w + 1) begin : g_offer_way
+        assign offer_next[4*h+w] = stage_sweep & stage_flags[w] & (stage_data[32*w+10 +: 2] == h);
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 16'd0;
+      offer_last  <= 1'b0;
+    end else begin
+      offer_valid <= offer_next;
+      offer_last  <= stage_sweep & stage_last;
+    end
+  end
+
+  always @(posedge clk) begin
+    offer_key <= {stage_data[105:96], stage_data[73:64], stage_data[41:32], stage_data[9:0]};
+    offer_tag <= {stage_data[127:108], stage_data[95:76], stage_data[63:44], stage_data[31:12]};
+    offer_set <= stage_set;
+  end
+
+endmodule
