@@ -34,7 +34,7 @@ abstract_OUTPUTS   = abstract/$1.lef $(foreach corner,$(ABSTRACT_CORNERS),abstra
 ABSTRACT_CORNERS := slow typical fast
 
 # Flow Tcl that is not a stage of its own is sourced by the stages.
-FLOW_HELPERS := $(filter-out $(STAGES:%=flow/scripts/%.tcl),$(wildcard flow/scripts/*.tcl))
+FLOW_HELPERS := $(filter-out $(STAGES:%=flow/scripts/%.tcl) flow/scripts/gate.tcl,$(wildcard flow/scripts/*.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -165,3 +165,42 @@ synth:     $(LEVELS:%=synth-%)
 floorplan: $(LEVELS:%=floorplan-%)
 place:     $(LEVELS:%=place-%)
 abstract:  $(PARTITIONS:%=abstract-%)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The function checks of every level, the slice's flow through global
+# placement with its gate and floorplan check, and the early constraint
+# check of every level: the slice on its placed database, the others on
+# their synthesized netlists.
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function: $(LEVELS:%=ci-function-%)
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$*-function
+
+ci-flow: floorplan-hmu_slice
+	LEVEL=hmu_slice PLACE_STOP=gpl $(OPENROAD) -exit -threads $(THREADS) -log $(CI_OUT)/hmu_slice-gpl.log flow/scripts/place.tcl
+	LEVEL=hmu_slice $(OPENROAD) -exit -threads $(THREADS) -log $(CI_OUT)/hmu_slice-gate.log flow/scripts/gate.tcl
+	$(OPENROAD) -python -exit scripts/check_floorplan.py hmu_slice build/hmu_slice/3_1_gpl.odb
+	signoff run signoff/hmu_slice.toml --early build/hmu_slice/3_1_gpl.odb -j $(THREADS) --out $(CI_OUT)/hmu_slice-early
+
+ci-early: synth-hmu_ingress synth-murrelet_hmu
+	signoff run signoff/hmu_ingress.toml --early build/hmu_ingress/1_synth.v -j $(THREADS) --out $(CI_OUT)/hmu_ingress-early
+	signoff run signoff/murrelet_hmu.toml --early build/murrelet_hmu/1_synth.v -j $(THREADS) --out $(CI_OUT)/murrelet_hmu-early
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# Targets that signoff does not measure: no control output unknown after
+# reset (Icarus, four-state), and the filter pass-through latency.
+.PHONY: four-state latency
+four-state:
+	tests/four_state/run.sh
+
+latency:
+	tests/latency/run.sh

@@ -24,7 +24,16 @@ set density [dict get {hmu_slice 0.64 hmu_ingress 0.62 murrelet_hmu 0.60} $level
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
+
+# Timing-driven placement adds buffers, whose supply pins the grid's rules
+# must join before the database is written.
+global_connect
 write_db $build_dir/3_1_gpl.odb
+
+# Continuous integration stops here.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair, both corners
@@ -40,6 +49,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+global_connect
 write_db $build_dir/3_place.odb
 
 # ----------------------------------------------------------------------------
