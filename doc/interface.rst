@@ -183,8 +183,8 @@ with ``c`` its count before the sweep:
 * the count becomes ``c >> 1``; an entry that reaches zero is freed and its
   host's occupancy falls by one.
 
-Each slice keeps one sorted list per host of ``LIST_DEPTH/4`` entries (8 at
-the default ``LIST_DEPTH`` of 32). A list holds the entries of the largest
+Each slice keeps one sorted list per host of ``LIST_DEPTH/4`` entries (6 at
+the default ``LIST_DEPTH`` of 24). A list holds the entries of the largest
 keys offered to it in the epoch. Among equal keys the entry offered first
 (lower set, then lower way) ranks higher and is kept. After the sweep the
 slice streams its lists to the top in descending key order; among equal

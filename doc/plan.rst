@@ -81,10 +81,29 @@ merge never waits for the reader.
 3 Sizes
 =======
 
-The cell counts at the first synthesis are listed in section 3.1 of the run
-records. ``LIST_DEPTH`` is the sizing parameter of the slice. It is set to
-bring the slice nearest its estimate of 20,000 cells, within the accepted
-range of 24 to 40.
+``LIST_DEPTH`` is the sizing parameter of the slice, accepted from 24 to 40.
+The slice synthesized to 24,348 cells at 32, 22,482 at 28 and 20,338 at 24,
+so ``LIST_DEPTH`` is 24, six entries per host, the nearest to the estimate of
+20,000. The cell counts at synthesis with that setting are listed in the
+following table. Buffers are counted, ties and SRAMs are not.
+
+================  ==========  =========  =======  =========
+Level             Estimate    Cells      Flops    SLVT
+================  ==========  =========  =======  =========
+``hmu_ingress``   19,000      29,230     5,895    23.2%
+``hmu_slice``     20,000      20,338     2,784    8.3%
+``murrelet_hmu``  11,000      9,866      1,947    12.2%
+All levels        110,000     120,448
+================  ==========  =========  =======  =========
+
+The ingress partition is 54% over its estimate. The estimate counted about
+3,000 flops, mostly the 1,536 flops of filter keys, but the partition also
+holds four credited input buffers of 8 records (1,024 flops of host and
+page), 16 update queues of two entries (1,248 flops), the filters' fold
+counts and valid bits, and the pipeline registers of five stages for four
+heads. The queues were cut from four entries to two, which saved about
+8,000 cells at unchanged throughput. No function was cut to reach the
+estimate, and the ingress stays under its limit of 38,000 cells.
 
 4 Clocks, resets and modes
 ==========================
@@ -145,8 +164,26 @@ register of the ingress partition, most of it wire across the west edge.
 
 Every signal between partitions is registered on both sides, so a boundary
 path is a clock-to-output delay, two short buffer chains and a channel wire.
-The split of the period between sender, channel and receiver is derived in
-the constraints of each partition and kept in its sign-off configuration.
+The period is split as listed in the following table.
+
+=============================  ==========
+Part                           Budget
+=============================  ==========
+Sender, flop to its pin        350 ps
+Channel wire at the top        270 ps
+Setup uncertainty              30 ps
+Receiver, pin to its flop      350 ps
+Period                         1,000 ps
+=============================  ==========
+
+Each partition therefore sees 650 ps of outside delay on every ``clk``
+input and output. The ring ports take the same 65% of 8,000 ps (5,200 ps),
+and in ``shift`` mode 65% of 5,000 ps (3,250 ps). The minimum input delay is
+-40 ps, which is the sender's 10 ps hold margin less the 45 ps of OCV on the
+uncommon clock path between partitions (section 7), repaired by the
+receiver. The ingress head ports take the top's 450 ps plus 50 ps for the
+top's port buffer and wire. These budgets stand in each partition's
+sign-off configuration.
 
 6 Floorplan
 ===========
@@ -162,7 +199,22 @@ edge faces the update logic between them.
 
 The outlines come from the synthesized area at the planned utilization:
 54% in a slice and 52% in the ingress partition, counting standard cells and
-macros over the core. The measured outlines are listed in the run records.
+macros over the core. The outlines of the placement with ``LIST_DEPTH`` 24
+(run 005) are listed in the following table.
+
+================  ===============  ===============  ==============
+Level             Die (um)         Core (um)        Utilization
+================  ===============  ===============  ==============
+``hmu_slice``     87.0 x 90.7      84.9 x 86.4      53.9%
+``hmu_ingress``   49.5 x 192.2     47.3 x 187.9     52.0%
+``murrelet_hmu``  283.0 x 196.6    278.6 x 192.2    no target
+================  ===============  ===============  ==============
+
+The ingress column is 47 um wide, not the 28 um of the first estimate,
+because of the larger flop count of section 3. The slice is about 87 um
+square instead of 81 um. The die grows from about 255 by 180 um to 283 by
+197 um, with channels of 10.6 to 11.0 um. The outlines are fixed at RTL
+freeze.
 
 7 Clock tree
 ============

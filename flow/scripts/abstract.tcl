@@ -2,7 +2,7 @@
 # abstract.tcl : placement-stage LEF and timing view of a partition
 # ============================================================================
 
-# One corner a session (CORNER slow or fast): with both loaded, the
+# One corner a session (CORNER slow, typical or fast): with both loaded, the
 # fast view takes the slow clock-to-output. The SDC drops its input drivers,
 # or write_timing_model counts the clock driver into every arc. The views are
 # functional, with scan_en held low, so the enable tree brings no arcs.

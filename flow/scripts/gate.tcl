@@ -93,6 +93,11 @@ foreach inst [$block getInsts] {
 if {$unpowered > 10} {
   lappend failures "[expr {$unpowered - 10}] more unconnected supply pins"
 }
+# Cells reach the rails only once legal, so a global-placement database is
+# legalized in memory before the grid is traced; nothing is written back.
+if {[string match *gpl* $design_file]} {
+  detailed_placement
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     if {[catch {check_power_grid -net [$net getName]} message]} {

@@ -23,11 +23,12 @@ set density [dict get {hmu_slice 0.64 hmu_ingress 0.62 murrelet_hmu 0.60} $level
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
 
 # Timing-driven placement adds buffers, whose supply pins the grid's rules
-# must join before the database is written.
+# must join before the database is written. Joining them after the
+# parasitics estimate leaves the estimate inconsistent (EST-0104).
 global_connect
+estimate_parasitics -placement
 write_db $build_dir/3_1_gpl.odb
 
 # Continuous integration stops here.
@@ -48,8 +49,8 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
 global_connect
+estimate_parasitics -placement
 write_db $build_dir/3_place.odb
 
 # ----------------------------------------------------------------------------
