@@ -362,21 +362,22 @@ class Hmu:
             return STATUS_ERROR, 0
         return STATUS_DONE, values[addr] & 0xFFFFFFFF
 
+    # a write answers with the value that the register then holds
     def write_reg(self, node, addr, data):
         if addr == 0x10 and node in (0, 1, 4, 5, 6, 7):
             self.scratch[node] = data
-            return STATUS_DONE
+            return STATUS_DONE, data
         if node == 0 and addr == 0x01:
             value = data & 0xFFFFF
             self.epoch_cycles = max(value, EPOCH_CYCLES_MIN)
-            return STATUS_DONE
+            return STATUS_DONE, self.epoch_cycles
         if node == 0 and addr == 0x04:
             self.quota_ctrl = data & 1
-            return STATUS_DONE
+            return STATUS_DONE, self.quota_ctrl
         if node == 0 and 0x05 <= addr <= 0x08:
             self.quota_fixed[addr - 0x05] = data & 0x7FF
-            return STATUS_DONE
-        return STATUS_ERROR
+            return STATUS_DONE, self.quota_fixed[addr - 0x05]
+        return STATUS_ERROR, None
 
     def epoch_count(self):
         return self.epoch_ends & 0xFFFFFFFF

@@ -34,6 +34,7 @@ module hmu_ring_bridge (
 
   reg  [3:0] settle;
   reg        issue;
+  reg        written;
 
   // synchronizers
   hmu_sync #(.RESET_VALUE(1'b0)) u_request_sync (
@@ -66,20 +67,27 @@ module hmu_ring_bridge (
   // handshake
   // While either domain is down the acknowledge follows the request, so no
   // request is replayed and an open one is answered with the reset status.
+  // A write is answered one cycle later, with the value that the register
+  // holds once the write has taken effect.
   wire track = settle[3] | ring_down_seen;
-  wire start = (request_seen ^ ack_toggle) & ~track & ~issue;
+  wire start = (request_seen ^ ack_toggle) & ~track & ~issue & ~written;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       issue      <= 1'b0;
+      written    <= 1'b0;
       ack_toggle <= 1'b0;
       ack_down   <= 1'b1;
       ack_error  <= 1'b0;
     end else if (issue) begin
       issue      <= 1'b0;
-      ack_toggle <= ~ack_toggle;
+      written    <= reg_write;
+      ack_toggle <= reg_write ? ack_toggle : ~ack_toggle;
       ack_down   <= 1'b0;
       ack_error  <= reg_error;
+    end else if (written) begin
+      written    <= 1'b0;
+      ack_toggle <= ~ack_toggle;
     end else if (track) begin
       ack_toggle <= request_seen;
       ack_down   <= 1'b1;
@@ -101,7 +109,7 @@ module hmu_ring_bridge (
 
   // read data capture
   always @(posedge clk) begin
-    if (issue) begin
+    if ((issue & ~reg_write) | written) begin
       ack_data <= reg_rdata;
     end
   end

@@ -28,6 +28,7 @@ module murrelet_hmu_tb;
   localparam logic [7:0] OP_SPACING  = 8'h10;
   localparam logic [7:0] OP_PHASE    = 8'h11;
   localparam logic [7:0] OP_CONFIG   = 8'h12;
+  localparam logic [7:0] OP_RSTREAD  = 8'h13;
 
   localparam int SCRIPT_DEPTH = 32768;
   localparam int REPORT_DEPTH = 64 * 194;
@@ -347,15 +348,16 @@ module murrelet_hmu_tb;
       cycle <= cycle + 1;
       reset_edges = 0;
       release_edges++;
-      if (judging && release_edges == 8 && !mig_active)
+      // rst_n rises before edge 1, so outputs due within 8 cycles are seen at edge 9
+      if (judging && release_edges == 9 && !mig_active)
         fail("mig_active did not rise within 8 cycles of the release of rst_n");
-      if (judging && release_edges == 300)
+      if (judging && release_edges == 9)
         for (int h = 0; h < 4; h++)
           if (!head_active[h])
-            fail($sformatf("head%0d_active did not rise within 300 cycles of the release", h));
-      if (judging && release_edges > 8 && !mig_active)
+            fail($sformatf("head%0d_active did not rise within 8 cycles of the release of rst_n", h));
+      if (judging && release_edges > 9 && !mig_active)
         fail("mig_active fell without a reset");
-      if (judging && release_edges > 300 && head_active != 4'hF)
+      if (judging && release_edges > 9 && head_active != 4'hF)
         fail("headN_active fell without a reset");
     end
   end
@@ -612,6 +614,15 @@ module murrelet_hmu_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // a ring access flagged so starts in the first ring cycle with every head active
+  task automatic wait_active(input bit enable);
+    if (enable) begin
+      while (head_active != 4'hF)
+        @(posedge clk);
+      $display("[%0t] cycle %0d: heads active, ring access starts", $time, cycle);
+    end
+  endtask
+
   task automatic check_deadline(input logic [31:0] deadline, input string what);
     if (deadline != NO_DEADLINE && cycle > int'(deadline))
       fail($sformatf("%s ended at cycle %0d, after the quiet window that closed at %0d", what, cycle,
@@ -637,6 +648,7 @@ module murrelet_hmu_tb;
     node = w[114:112];
     addr = w[111:104];
     what = $sformatf("read of node %0d register %02h", node, addr);
+    wait_active(w[99]);
     ring_access(node, 1'b0, addr, 32'd0, 400, 1'b0, status, value, got);
     if (status != w[97:96])
       fail($sformatf("%s: status %0d, expected %0d", what, status, w[97:96]));
@@ -666,11 +678,12 @@ module murrelet_hmu_tb;
     node = w[114:112];
     addr = w[111:104];
     what = $sformatf("write of %08h to node %0d register %02h", w[31:0], node, addr);
+    wait_active(w[99]);
     ring_access(node, 1'b1, addr, w[31:0], 400, 1'b0, status, value, got);
     if (status != w[97:96])
       fail($sformatf("%s: status %0d, expected %0d", what, status, w[97:96]));
-    if (w[103] && value != w[31:0])
-      fail($sformatf("%s: response carries %08h", what, value));
+    if (w[103] && value != w[63:32])
+      fail($sformatf("%s: response carries %08h, the register holds %08h", what, value, w[63:32]));
     check_deadline(w[95:64], what);
   endtask
 
@@ -705,11 +718,14 @@ module murrelet_hmu_tb;
     ring_tolerant = 1'b0;
   endtask
 
-  // a request in the first ring cycle after ring_rst_n ends
+  // A write whose first byte follows the release of ring_rst_n by a set
+  // number of idle ring cycles. From 8 cycles on it must be served, earlier
+  // it may be lost, and then SCRATCH keeps its reset value.
   task automatic op_ringfirst(input logic [127:0] w);
     logic [7:0]  bytes [6];
     logic [2:0]  node;
     logic [7:0]  addr;
+    logic [31:0] held;
     logic [1:0]  status;
     logic [31:0] value;
     bit          got;
@@ -718,18 +734,25 @@ module murrelet_hmu_tb;
     int          waited;
     node = w[114:112];
     addr = w[111:104];
+    held = w[63:32];
     ring_frame(node, 1'b1, addr, w[31:0], bytes);
     @(negedge ring_clk);
     #(1.3);
     ring_rst_n = 1'b0;
-    repeat (int'(w[79:72])) @(negedge ring_clk);
+    repeat (int'(w[79:72])) @(posedge ring_clk);
+    #(DRIVE);
     start = frames;
     ring_rst_n = 1'b1;
-    ring_in_valid = 1'b1;
-    ring_in_data = bytes[0];
-    for (int i = 1; i < 6; i++) begin
+    repeat (int'(w[87:80])) begin
       @(posedge ring_clk);
       #(DRIVE);
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (i != 0) begin
+        @(posedge ring_clk);
+        #(DRIVE);
+      end
+      ring_in_valid = 1'b1;
       ring_in_data = bytes[i];
     end
     @(posedge ring_clk);
@@ -744,20 +767,47 @@ module murrelet_hmu_tb;
     answered = frames != start;
     if (answered) begin
       if (last_bytes != 6 || last_frame[0] != {2'b01, node, 3'd0} || last_frame[1] != addr ||
-          {last_frame[5], last_frame[4], last_frame[3], last_frame[2]} != w[31:0])
-        fail($sformatf("first access after ring_rst_n answered with %02h %02h %02h%02h%02h%02h",
-                       last_frame[0], last_frame[1], last_frame[5], last_frame[4], last_frame[3],
+          {last_frame[5], last_frame[4], last_frame[3], last_frame[2]} != held)
+        fail($sformatf("write %0d ring cycles after ring_rst_n answered with %02h %02h %02h%02h%02h%02h",
+                       w[87:80], last_frame[0], last_frame[1], last_frame[5], last_frame[4], last_frame[3],
                        last_frame[2]));
-      $display("[%0t] cycle %0d: access in the first ring cycle after ring_rst_n completed", $time, cycle);
+      $display("[%0t] cycle %0d: write %0d ring cycles after ring_rst_n completed", $time, cycle, w[87:80]);
+    end else if (w[88]) begin
+      fail($sformatf("write to node %0d register %02h %0d ring cycles after ring_rst_n was not served",
+                     node, addr, w[87:80]));
     end else begin
-      $display("[%0t] cycle %0d: access in the first ring cycle after ring_rst_n was ignored", $time,
-               cycle);
+      $display("[%0t] cycle %0d: write %0d ring cycles after ring_rst_n was ignored", $time, cycle,
+               w[87:80]);
     end
     repeat (2) @(posedge ring_clk);
     ring_access(node, 1'b0, addr, 32'd0, 400, 1'b0, status, value, got);
-    if (status != 2'd0 || !(value == w[31:0] || (!answered && value == 32'd0)))
-      fail($sformatf("after the first access, node %0d register %02h reads %08h status %0d", node, addr,
+    if (status != 2'd0 || !(value == held || (!answered && value == 32'd0)))
+      fail($sformatf("after the write, node %0d register %02h reads %08h status %0d", node, addr,
                      value, status));
+  endtask
+
+  // A read of a clk register with rst_n falling a set number of ring cycles
+  // after its first byte. It must complete, done or with status 1.
+  task automatic op_reset_read(input logic [127:0] w);
+    logic [2:0]  node;
+    logic [7:0]  addr;
+    logic [1:0]  status;
+    logic [31:0] value;
+    bit          got;
+    node = w[114:112];
+    addr = w[111:104];
+    fork
+      ring_access(node, 1'b0, addr, 32'd0, 400, 1'b0, status, value, got);
+      begin
+        repeat (int'(w[79:72])) @(posedge ring_clk);
+        #(1.3);
+        assert_reset(w[63:32]);
+      end
+    join
+    if (status > 2'd1)
+      fail($sformatf("read of node %0d register %02h cut by rst_n: status %0d", node, addr, status));
+    $display("[%0t] cycle %0d: read of node %0d register %02h cut by rst_n: status %0d", $time, cycle, node,
+             addr, status);
   endtask
 
   // a request for a node that does not exist comes back unchanged
@@ -781,16 +831,20 @@ module murrelet_hmu_tb;
                        last_frame[i]));
   endtask
 
+  task automatic assert_reset(input logic [31:0] pointer);
+    rst_n = 1'b0;
+    for (int h = 0; h < 4; h++)
+      fifo_read[h] = fifo_write[h];
+    if (pointer != NO_DEADLINE)
+      report_pointer = int'(pointer);
+    $display("[%0t] cycle %0d: rst_n asserted", $time, cycle);
+  endtask
+
   task automatic op_reset(input logic [127:0] w);
     if (!w[0]) begin
       @(negedge clk);
       #(clk_half * 0.4);
-      rst_n = 1'b0;
-      for (int h = 0; h < 4; h++)
-        fifo_read[h] = fifo_write[h];
-      if (w[63:32] != NO_DEADLINE)
-        report_pointer = int'(w[63:32]);
-      $display("[%0t] cycle %0d: rst_n asserted", $time, cycle);
+      assert_reset(w[63:32]);
     end else begin
       @(negedge clk);
       rst_n = 1'b1;
@@ -801,13 +855,13 @@ module murrelet_hmu_tb;
   // Runs
   //   workload    even full-rate traffic, throughput
   //   random      strided pages, random-page throughput
-  //   filter      folding, replaced slots, saturation, demand
-  //   quota       decay, own lowest, no way, fallback
-  //   backtoback  same-set distances 1 to 4, after sweep
+  //   filter      folding, replaced slots, saturation in every slot, demand
+  //   quota       decay, own lowest, no way, fallback, wide occupancy
+  //   backtoback  same-set distances 1 to 4, after sweep, list order
   //   report      back-pressure, dropped report, idle host
-  //   reset       rst_n in mid-traffic and mid-report
-  //   ringreset   ring_rst_n in mid-frame and mid-traffic
-  //   registers   every register, clamp, quotas, in reset
+  //   reset       rst_n in mid-traffic, mid-report and mid-access
+  //   ringreset   ring_rst_n in mid-frame and mid-traffic, first frames
+  //   registers   every register, clamp, unused bits, quotas, in reset
   //   mixed       hot and cold pages of four hosts
 
   task automatic run_script();
@@ -898,6 +952,8 @@ module murrelet_hmu_tb;
           $display("[%0t] cycle %0d: phase %0d", $time, cycle, w[31:0]);
         OP_CONFIG:
           watchdog_cycles = longint'(w[31:0]);
+        OP_RSTREAD:
+          op_reset_read(w);
         default:
           fail($sformatf("unknown script operation %02h at %0d", w[127:120], pc - 1));
       endcase

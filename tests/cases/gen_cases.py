@@ -3,6 +3,7 @@
 # gen_cases.py : testbench scripts and expected reports from the model
 # ============================================================================
 
+import copy
 import os
 import random
 import sys
@@ -33,6 +34,7 @@ OP_ABSENT = 0x0F
 OP_SPACING = 0x10
 OP_PHASE = 0x11
 OP_CONFIG = 0x12
+OP_RSTREAD = 0x13
 
 # Read compare modes
 CMP_EQUAL = 0
@@ -47,7 +49,9 @@ KIND_RANDOM = 3
 
 NO_DEADLINE = 0xFFFFFFFF
 RING_COST = 220          # planned clk cycles per ring access
-QUIET_AFTER_END = 800    # quotas of the new epoch are in force by then
+# Quotas reach the slices 800 cycles after the epoch end, and the epoch
+# timer may start up to 9 cycles after the release of rst_n.
+QUIET_AFTER_END = 810
 QUIET_BEFORE_END = 150
 EPOCH = hm.EPOCH_CYCLES_RESET
 
@@ -150,7 +154,8 @@ class Case:
         if deadline != NO_DEADLINE and self.t > deadline:
             raise RuntimeError("%s: drain planned at %d past %d" % (self.name, self.t, deadline))
 
-    def rd(self, node, addr, mode=CMP_EQUAL, tally=0, expect=None, deadline=None, status=None):
+    def rd(self, node, addr, mode=CMP_EQUAL, tally=0, expect=None, deadline=None, status=None,
+           on_active=False):
         clk_register = addr not in (0x00, REG_SCRATCH)
         if deadline is None:
             deadline = self.deadline() if clk_register and not self.in_reset else NO_DEADLINE
@@ -163,24 +168,33 @@ class Case:
             if expect is not None:
                 value = expect
         self.emit(OP_RD, node=((112, 3), node), addr=((104, 8), addr), mode=((100, 3), mode),
-                  status=((96, 2), status), deadline=((64, 32), deadline), tally=((56, 8), tally),
-                  value=((0, 32), value))
+                  on_active=((99, 1), int(on_active)), status=((96, 2), status),
+                  deadline=((64, 32), deadline), tally=((56, 8), tally), value=((0, 32), value))
         self.t += RING_COST
         if deadline != NO_DEADLINE and self.t > deadline:
             raise RuntimeError("%s: read %d/%02x planned at %d past %d"
                                % (self.name, node, addr, self.t, deadline))
 
-    def wr(self, node, addr, data, check=True, deadline=NO_DEADLINE):
+    def wr(self, node, addr, data, deadline=NO_DEADLINE, on_active=False):
         clk_register = addr not in (0x00, REG_SCRATCH)
+        held = None
         if self.in_reset and clk_register:
-            status, check = hm.STATUS_RESET, False
+            status = hm.STATUS_RESET
         else:
-            status = self.model.write_reg(node, addr, data)
-            if status != hm.STATUS_DONE:
-                check = False
-        self.emit(OP_WR, node=((112, 3), node), addr=((104, 8), addr), check=((103, 1), int(check)),
-                  status=((96, 2), status), deadline=((64, 32), deadline), data=((0, 32), data))
+            status, held = self.model.write_reg(node, addr, data)
+        self.emit(OP_WR, node=((112, 3), node), addr=((104, 8), addr),
+                  check=((103, 1), int(held is not None)), on_active=((99, 1), int(on_active)),
+                  status=((96, 2), status), deadline=((64, 32), deadline), held=((32, 32), held or 0),
+                  data=((0, 32), data))
         self.t += RING_COST
+
+    # a write that follows a ring reset after delay idle ring cycles
+    def ring_first(self, node, addr, data, delay, served):
+        status, held = self.model.write_reg(node, addr, data)
+        self.emit(OP_RINGFIRST, node=((112, 3), node), addr=((104, 8), addr), served=((88, 1), int(served)),
+                  delay=((80, 8), delay), hold=((72, 8), 4), held=((32, 32), held), data=((0, 32), data))
+        self.t += 800
+        self.model.reset_ring()
 
     def ready(self, mode, percent=100):
         self.emit(OP_READY, mode=((0, 2), mode), percent=((8, 8), percent))
@@ -223,6 +237,16 @@ class Case:
 
     def reset_assert(self, pointer):
         self.emit(OP_RST, level=((0, 1), 0), pointer=((32, 32), pointer))
+        self.reset_begins()
+
+    # rst_n falls while a read of a clk register is on its way
+    def reset_during_read(self, pointer, node, addr, delay):
+        self.emit(OP_RSTREAD, node=((112, 3), node), addr=((104, 8), addr), delay=((72, 8), delay),
+                  pointer=((32, 32), pointer))
+        self.t += RING_COST
+        self.reset_begins()
+
+    def reset_begins(self):
         self.collect()
         self.in_reset = True
         self.segment = [0] * hm.HEADS
@@ -347,6 +371,22 @@ def build_random(c):
     c.end(len(c.expected) - 2)
 
 
+# Pages of one head, one for each filter slot in allocation order; the
+# pages that land in the chosen slots fold past 255.
+def saturate_slots(c, head, host, slots, count=260):
+    shadow = copy.deepcopy(c.model.filters[head])
+    for pending_host, page in c.model.pending[head]:
+        shadow.record(pending_host, page)
+    left = set(slots)
+    while left:
+        empty = [i for i in range(hm.FILTER_SLOTS) if shadow.slots[i] is None]
+        index = empty[0] if empty else min(range(hm.FILTER_SLOTS), key=lambda i: shadow.age[i])
+        page = c.any_page(index % 4)
+        c.rec(head, host, page, count if index in left else 1)
+        shadow.record(host, page)
+        left.discard(index)
+
+
 def build_filter(c):
     c.config(16000)
     c.window(first=True)
@@ -380,6 +420,8 @@ def build_filter(c):
     q = c.fresh(3)
     c.rec(0, 2, q)
     c.rec(3, 2, q)
+    saturate_slots(c, 0, 0, range(6))
+    saturate_slots(c, 3, 1, range(6, 12))
     c.drain()
     c.end_epoch()
     c.window()
@@ -387,6 +429,7 @@ def build_filter(c):
     c.rec(3, 3, f, 3)
     c.rec(0, 1, a)
     c.rec(0, 2, q, 2)
+    saturate_slots(c, 0, 0, range(6, 12))
     for i in range(1200):
         c.rec(3, 3, c.any_page(2 + i % 2))
     for i in range(1100):
@@ -428,10 +471,12 @@ def build_quota(c):
     c.window()
     c.phase(2)
     sets = c.rng.sample([s for s in range(256) if (0, s) not in c.used], 6)
-    set_x, set_y, set_v, set_u, set_w, _ = sets
+    set_x, set_y, set_v, set_u, set_w, set_o = sets
     c.used.update((0, s) for s in sets)
     hot = c.page(0, set_x)
     c.rec(0, 3, hot, 60)
+    c.rec(0, 3, c.page(0, set_o), 261)
+    c.rec(0, 3, c.page(0, set_o), 5)
     fillers(c, 0, 1, 1)
     c.rec(0, 1, c.page(0, set_y))
     c.rec(0, 3, c.page(0, set_y), 3)
@@ -451,10 +496,11 @@ def build_quota(c):
     for h in range(4):
         c.rd(0, REG_QUOTA + h)
     c.wr(0, REG_QUOTA_FIXED + 1, 2)
-    c.wr(0, REG_QUOTA_FIXED + 3, 100)
+    c.wr(0, REG_QUOTA_FIXED + 3, 600)
     c.wr(0, REG_QUOTA_CTRL, 1)
     c.drain()
     c.phase(3)
+    c.rec(0, 3, c.page(0, set_o))
     for _ in range(20):
         c.rec(0, 3, c.page(0, set_x))
     c.rec(0, 3, c.page(0, set_y))
@@ -484,9 +530,20 @@ def build_quota(c):
     c.rec(0, 1, c.page(0, set_u))
     c.rec(0, 1, c.fresh(0))
     c.rec(0, 0, c.page(0, set_u))
+    c.rec(0, 1, c.fresh(0))
     c.drain()
+    events = [e[0] for e in c.model.slices[0].events[-2:]]
+    if events != ["replace-over", "noway"] or c.model.slices[0].occ[1] < c.model.quota[1]:
+        raise RuntimeError("host 1 does not stay over its quota after a loss: %s" % events)
     for reg in (REG_DROP_DECAY, REG_DROP_NOWAY, REG_OCCUPANCY + 0, REG_OCCUPANCY + 1):
         c.rd(4, reg)
+    c.phase(5)
+    for _ in range(560):
+        c.rec(3, 3, c.any_page(0))
+    c.drain()
+    if c.model.slices[0].occ[3] < 512:
+        raise RuntimeError("host 3 holds only %d ways of slice 0" % c.model.slices[0].occ[3])
+    c.rd(4, REG_OCCUPANCY + 3)
     c.end_epoch()
     c.reports(3, c.epoch_start + 1500)
     c.end(3)
@@ -552,12 +609,67 @@ def build_backtoback(c):
     c.rec(1, 2, last[4])
     c.rec(2, 3, last[5])
     c.drain(deadline=c.epoch_start + 2000)
+    c.phase(5)
+    list_order(c)
+    for slice_index in range(4):
+        for host in range(4):
+            list_tail(c, slice_index, host, (slice_index + host) % 4)
+    c.drain()
     c.at(c.epoch_start + QUIET_AFTER_END)
     c.rd(6, REG_SLICE_UPDATES)
     c.rd(6, REG_OCCUPANCY + 3)
     c.end_epoch()
     c.reports(2, c.epoch_start + 1500)
     c.end(2)
+
+
+def free_run(c, slice_index, length):
+    free = [s for s in range(hm.SETS - length)
+            if all((slice_index, s + i) not in c.used for i in range(length))]
+    return c.rng.choice(free)
+
+
+# Offers of one way that land on the last place of a host list, first an
+# empty one and then a full one. Lower ways of those sets hold another host.
+def list_tail(c, slice_index, host, way, low=20):
+    fill = [((host + 1) % 4, 1)] * way
+    layout = [
+        [(host, low + 9), (host, low + 8), (host, low + 7), (host, low + 6)],
+        [(host, low + 5)],
+        fill + [(host, low + 1)],
+        fill + [(host, low + 3)],
+    ]
+    free = [s for s in range(hm.SETS) if (slice_index, s) not in c.used]
+    for set_index, entries in zip(sorted(c.rng.sample(free, len(layout))), layout):
+        for owner, count in entries:
+            c.rec(host, owner, c.page(slice_index, set_index), count)
+
+
+# Full sets of slice 0 in a row, so that the sweep offers keys of one host
+# in neighbouring sets and ways: near keys across a set boundary, a full list
+# whose last entry meets a higher key, and ties. Then keys above 255 from way
+# 2 that land on every place of a list.
+def list_order(c):
+    base = free_run(c, 0, 12)
+    layout = [
+        (1, [(1, 40), (1, 39), (1, 38), (1, 36)]),
+        (1, [(3, 1), (3, 1), (1, 35)]),
+        (2, [(2, 70), (2, 69), (2, 68), (2, 67)]),
+        (2, [(2, 66), (2, 47)]),
+        (2, []),
+        (2, [(3, 1), (3, 1), (2, 48)]),
+    ]
+    for _ in range(4):
+        layout.append((0, [(0, c.rng.randint(31, 54)) for _ in range(4)]))
+    layout.append((3, [(3, 36), (3, 35), (3, 290), (3, 38)]))
+    layout.append((3, [(3, 37), (3, 39), (3, 31), (3, 38)]))
+    for offset, (head, entries) in enumerate(layout):
+        for host, count in entries:
+            c.rec(head, host, c.page(0, base + offset), count)
+    free = [s for s in range(hm.SETS) if (0, s) not in c.used]
+    for rank, set_index in enumerate(sorted(c.rng.sample(free, 6))):
+        for host, count in ((1, 1), (1, 1), (3, 300 - rank)):
+            c.rec(2 * (rank % 2), host, c.page(0, set_index), count)
 
 
 def busy_host(c, head, host, per_slice, low, high):
@@ -643,27 +755,29 @@ def build_reset(c):
     c.emit(OP_WORDS, deadline=((32, 32), c.epoch_start + 3000), words=((0, 32), 40))
     c.phase(3)
     c.model.delivered = []
-    c.reset_assert(len(c.expected))
+    c.reset_during_read(len(c.expected), 4, REG_OCCUPANCY, 10)
     c.wait(20)
     c.rd(0, REG_EPOCH_CYCLES)
     c.wr(0, REG_EPOCH_CYCLES, 2000)
     c.rd(1, REG_RECORDS)
     c.rd(5, REG_OCCUPANCY)
-    c.rd(0, REG_SCRATCH)
-    c.rd(0, 0x00)
+    for node in (0, 1, 4):
+        c.rd(node, REG_SCRATCH)
+        c.rd(node, 0x00)
     c.wr(6, REG_SCRATCH, 0x5CA70006)
     first = [c.fresh(h) for h in range(4)]
     c.reset_release()
     for head in range(4):
         c.rec(head, head, first[head])
+    c.wr(0, REG_QUOTA_FIXED + 1, 0x000003A5, on_active=True)
     c.ready(0)
     c.phase(4)
     spread_traffic(c, 30, (1, 4))
     c.drain()
     for h in range(4):
         c.rd(1, REG_RECORDS + h)
-    for reg in (REG_EPOCH_CYCLES, REG_QUOTA_CTRL, REG_QUOTA_FIXED, REG_QUOTA, REG_EPOCH_COUNT,
-                REG_REPORTS_DROPPED, REG_SCRATCH):
+    for reg in (REG_EPOCH_CYCLES, REG_QUOTA_CTRL, REG_QUOTA_FIXED, REG_QUOTA_FIXED + 1, REG_QUOTA,
+                REG_EPOCH_COUNT, REG_REPORTS_DROPPED, REG_SCRATCH):
         c.rd(0, reg)
     c.rd(6, REG_SCRATCH)
     c.rd(4, REG_SLICE_UPDATES)
@@ -683,15 +797,11 @@ def build_ringreset(c):
     c.emit(OP_RINGCUT, node=((112, 3), 6), addr=((104, 8), REG_SCRATCH), byte=((64, 8), 1),
            hold=((72, 8), 1), data=((0, 32), 0x040001C0))
     c.phase(3)
-    c.emit(OP_RINGFIRST, node=((112, 3), 0), addr=((104, 8), REG_SCRATCH), hold=((72, 8), 4),
-           data=((0, 32), 0x5A5A0001))
-    c.t += 2000
-    c.model.reset_ring()
+    c.ring_first(0, REG_SCRATCH, 0x5A5A0001, 0, False)
+    c.ring_first(0, REG_QUOTA_FIXED + 2, 0x000000C5, 8, True)
+    c.ring_first(6, REG_SCRATCH, 0x6A6A0006, 8, True)
+    c.model.write_reg(6, REG_SCRATCH, 0x6A6A0006)
     c.phase(4)
-    for node in (1, 4, 5, 6, 7):
-        c.rd(node, REG_SCRATCH)
-    c.rd(0, REG_EPOCH_CYCLES, deadline=NO_DEADLINE)
-    c.rd(0, REG_QUOTA_CTRL, deadline=NO_DEADLINE)
     c.drain(deadline=NO_DEADLINE)
     c.end_epoch()
     c.window()
@@ -700,8 +810,19 @@ def build_ringreset(c):
         c.rd(1, REG_RECORDS + h)
         c.rd(1, REG_UPDATES + h)
     c.rd(7, REG_SLICE_UPDATES)
+    c.phase(6)
+    for node in (0, 1, 4, 5, 6, 7):
+        c.rd(node, REG_SCRATCH)
+    for addr in (REG_QUOTA_FIXED + 2, REG_EPOCH_CYCLES, REG_QUOTA_CTRL):
+        c.rd(0, addr, deadline=NO_DEADLINE)
     c.end_epoch()
     c.reports(2, c.epoch_start + 1500)
+    c.phase(7)
+    for node, addr, delay in ((1, REG_UPDATES, 8), (4, REG_DROP_DECAY, 12)):
+        c.reset_during_read(len(c.expected), node, addr, delay)
+        c.wait(20)
+        c.reset_release()
+        c.wait(100)
     c.end(2)
 
 
@@ -713,12 +834,9 @@ def build_registers(c):
     for h in range(4):
         c.rd(0, REG_QUOTA + h)
     c.rd(0, REG_EPOCH_CYCLES)
-    c.wr(0, REG_EPOCH_CYCLES, 0xFFFFFFFF, check=False)
-    c.rd(0, REG_EPOCH_CYCLES)
-    c.wr(0, REG_EPOCH_CYCLES, 5000)
-    c.rd(0, REG_EPOCH_CYCLES)
-    c.wr(0, REG_EPOCH_CYCLES, 100, check=False)
-    c.rd(0, REG_EPOCH_CYCLES)
+    for value in (0xFFFFFFFF, 5000, 0x001003FF, 100):
+        c.wr(0, REG_EPOCH_CYCLES, value)
+        c.rd(0, REG_EPOCH_CYCLES)
     for addr in (0x00, REG_REPORTS_DROPPED, REG_QUOTA_CTRL, REG_QUOTA_FIXED, REG_QUOTA_FIXED + 1,
                  REG_QUOTA_FIXED + 2, REG_QUOTA_FIXED + 3, REG_SCRATCH):
         c.rd(0, addr, deadline=NO_DEADLINE)
@@ -740,6 +858,11 @@ def build_registers(c):
     for addr in range(0x00, 0x09):
         c.rd(1, addr, deadline=any_time)
     c.rd(1, REG_SCRATCH)
+    c.wr(0, REG_QUOTA_CTRL, 0xFFFFFFFE)
+    c.wr(0, REG_QUOTA_FIXED, 0xFFFFFFFF)
+    c.wr(0, REG_QUOTA_FIXED + 1, 0xFFFFF800)
+    for addr in (REG_QUOTA_CTRL, REG_QUOTA_FIXED, REG_QUOTA_FIXED + 1):
+        c.rd(0, addr, deadline=any_time)
     c.rd(1, 0x09, deadline=any_time)
     c.wr(1, 0x09, 7)
     c.wr(1, REG_RECORDS, 7)
@@ -766,7 +889,7 @@ def build_registers(c):
     c.phase(4)
     for h, value in enumerate((100, 200, 300, 0x7FF)):
         c.wr(0, REG_QUOTA_FIXED + h, value)
-    c.wr(0, REG_QUOTA_CTRL, 1)
+    c.wr(0, REG_QUOTA_CTRL, 0xFFFFFFFF)
     c.rd(0, REG_QUOTA_CTRL, deadline=any_time)
     c.wait(2600)
     c.end_epoch()
@@ -777,7 +900,7 @@ def build_registers(c):
         c.end_epoch()
     c.phase(5)
     c.emit(OP_REPORTS, deadline=((32, 32), NO_DEADLINE), count=((0, 32), 8))
-    c.reset_assert(pre_reports)
+    c.reset_during_read(pre_reports, 1, REG_RECORDS, 10)
     c.wait(10)
     c.rd(0, REG_EPOCH_CYCLES)
     c.wr(0, REG_QUOTA_CTRL, 0)
