@@ -181,7 +181,7 @@ ci: ci-function ci-flow ci-early
 ci-function: $(LEVELS:%=ci-function-%)
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$*-function
 
 ci-flow: floorplan-hmu_slice
 	LEVEL=hmu_slice PLACE_STOP=gpl $(OPENROAD) -exit -threads $(THREADS) -log $(CI_OUT)/hmu_slice-gpl.log flow/scripts/place.tcl
@@ -204,3 +204,11 @@ four-state:
 
 latency:
 	tests/latency/run.sh
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Flush of all 24 chains through the placed netlists (Verilator).
+.PHONY: scan-flush
+scan-flush: place-murrelet_hmu
+	tests/scan/run.sh
