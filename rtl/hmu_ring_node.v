@@ -190,7 +190,7 @@ module hmu_ring_node (
       frame_data <= scratch;
     end else if ((state == ST_DECODE) && !frame_write && clk_down_seen) begin
       frame_data <= 32'h0000_0000;
-    end else if ((state == ST_WAIT) && !frame_write && settled) begin
+    end else if ((state == ST_WAIT) && settled) begin
       frame_data <= ack_data;
     end else if ((state == ST_WAIT) && !frame_write && clk_down_seen) begin
       frame_data <= 32'h0000_0000;

@@ -8,12 +8,12 @@ module hmu_slice_list #(
   input         clk,
   input         rst_n,
 
-  // offers inserted in this cycle
+  // offers inserted in this cycle, and the payload of the previous cycle's offers
   input  [3:0]  insert_valid,
   input  [39:0] insert_key,
-  input  [79:0] insert_tag,
-  input  [7:0]  insert_set,
   input  [15:0] insert_ahead,
+  input  [79:0] payload_tag,
+  input  [7:0]  payload_set,
 
   // keys of the offers inserted next, and how this cycle's offers rank against them
   input  [39:0] coming_key,
@@ -64,10 +64,13 @@ module hmu_slice_list #(
   // only the keys are reset. Each slot also carries its order against the
   // offers being inserted (bit 4i+j: slot i ranks ahead of offer j), worked
   // out one cycle early so that no key compare sits in the insert loop.
+  // Tag and set follow the keys one cycle later, steered by the registered
+  // moves, so that the wide payload stays out of the insert loop.
   reg [10*SLOTS-1:0] key;
+  reg [4*SLOTS-1:0]  ahead;
   reg [20*SLOTS-1:0] tag;
   reg [8*SLOTS-1:0]  set;
-  reg [4*SLOTS-1:0]  ahead;
+  reg [10*SLOTS-1:0] moved;
 
   // slots against the coming offers
   wire [4*SLOTS-1:0] slot_before;
@@ -120,45 +123,80 @@ module hmu_slice_list #(
     end
   end
 
-  // next contents: each slot takes one moved slot or one offer, or the slot
-  // below it on a pop
+  // next keys: each slot takes one moved slot or one offer, or the slot
+  // below it on a pop (moves bit 10p+k: slot p-k, 5+m: offer m, 9: slot p+1)
   reg [10*SLOTS-1:0] next_key;
-  reg [20*SLOTS-1:0] next_tag;
-  reg [8*SLOTS-1:0]  next_set;
   reg [4*SLOTS-1:0]  next_ahead;
+  reg [10*SLOTS-1:0] next_moved;
   integer            p;
   integer            k;
   integer            m;
-  reg                take;
+  integer            t;
+  integer            u;
+  integer            v;
 
   always @(*) begin
-    next_key   = {(10*SLOTS){1'b0}};
-    next_tag   = {(20*SLOTS){1'b0}};
-    next_set   = {(8*SLOTS){1'b0}};
-    next_ahead = {(4*SLOTS){1'b0}};
+    next_moved = {(10*SLOTS){1'b0}};
     for (p = 0; p < SLOTS; p = p + 1) begin
       for (k = 0; k < 5; k = k + 1) begin
         if (p >= k) begin
-          take                = ~pop & shift_is[5*(p-k)+k];
-          next_key[10*p +: 10] = next_key[10*p +: 10] | ({10{take}} & key[10*(p-k) +: 10]);
-          next_tag[20*p +: 20] = next_tag[20*p +: 20] | ({20{take}} & tag[20*(p-k) +: 20]);
-          next_set[8*p +: 8]   = next_set[8*p +: 8]   | ({8{take}}  & set[8*(p-k) +: 8]);
-          next_ahead[4*p +: 4] = next_ahead[4*p +: 4] | ({4{take}}  & slot_before[4*(p-k) +: 4]);
+          next_moved[10*p+k] = ~pop & shift_is[5*(p-k)+k];
         end
       end
       for (m = 0; m < 4; m = m + 1) begin
-        take                = rank_is[SLOTS*m+p];
-        next_key[10*p +: 10] = next_key[10*p +: 10] | ({10{take}} & insert_key[10*m +: 10]);
-        next_tag[20*p +: 20] = next_tag[20*p +: 20] | ({20{take}} & insert_tag[20*m +: 20]);
-        next_set[8*p +: 8]   = next_set[8*p +: 8]   | ({8{take}}  & insert_set);
-        next_ahead[4*p +: 4] = next_ahead[4*p +: 4] | ({4{take}}  & insert_before[4*m +: 4]);
+        next_moved[10*p+5+m] = rank_is[SLOTS*m+p];
       end
       if (p < SLOTS - 1) begin
-        take                = pop;
-        next_key[10*p +: 10] = next_key[10*p +: 10] | ({10{take}} & key[10*(p+1) +: 10]);
-        next_tag[20*p +: 20] = next_tag[20*p +: 20] | ({20{take}} & tag[20*(p+1) +: 20]);
-        next_set[8*p +: 8]   = next_set[8*p +: 8]   | ({8{take}}  & set[8*(p+1) +: 8]);
-        next_ahead[4*p +: 4] = next_ahead[4*p +: 4] | ({4{take}}  & slot_before[4*(p+1) +: 4]);
+        next_moved[10*p+9] = pop;
+      end
+    end
+  end
+
+  always @(*) begin
+    next_key   = {(10*SLOTS){1'b0}};
+    next_ahead = {(4*SLOTS){1'b0}};
+    for (t = 0; t < SLOTS; t = t + 1) begin
+      for (u = 0; u < 5; u = u + 1) begin
+        if (t >= u) begin
+          next_key[10*t +: 10] = next_key[10*t +: 10] | ({10{next_moved[10*t+u]}} & key[10*(t-u) +: 10]);
+          next_ahead[4*t +: 4] = next_ahead[4*t +: 4] | ({4{next_moved[10*t+u]}}  & slot_before[4*(t-u) +: 4]);
+        end
+      end
+      for (v = 0; v < 4; v = v + 1) begin
+        next_key[10*t +: 10] = next_key[10*t +: 10] | ({10{next_moved[10*t+5+v]}} & insert_key[10*v +: 10]);
+        next_ahead[4*t +: 4] = next_ahead[4*t +: 4] | ({4{next_moved[10*t+5+v]}}  & insert_before[4*v +: 4]);
+      end
+      if (t < SLOTS - 1) begin
+        next_key[10*t +: 10] = next_key[10*t +: 10] | ({10{next_moved[10*t+9]}} & key[10*(t+1) +: 10]);
+        next_ahead[4*t +: 4] = next_ahead[4*t +: 4] | ({4{next_moved[10*t+9]}}  & slot_before[4*(t+1) +: 4]);
+      end
+    end
+  end
+
+  // payload one cycle behind
+  reg [20*SLOTS-1:0] next_tag;
+  reg [8*SLOTS-1:0]  next_set;
+  integer            q;
+  integer            d;
+  integer            o;
+
+  always @(*) begin
+    next_tag = {(20*SLOTS){1'b0}};
+    next_set = {(8*SLOTS){1'b0}};
+    for (q = 0; q < SLOTS; q = q + 1) begin
+      for (d = 0; d < 5; d = d + 1) begin
+        if (q >= d) begin
+          next_tag[20*q +: 20] = next_tag[20*q +: 20] | ({20{moved[10*q+d]}} & tag[20*(q-d) +: 20]);
+          next_set[8*q +: 8]   = next_set[8*q +: 8]   | ({8{moved[10*q+d]}}  & set[8*(q-d) +: 8]);
+        end
+      end
+      for (o = 0; o < 4; o = o + 1) begin
+        next_tag[20*q +: 20] = next_tag[20*q +: 20] | ({20{moved[10*q+5+o]}} & payload_tag[20*o +: 20]);
+        next_set[8*q +: 8]   = next_set[8*q +: 8]   | ({8{moved[10*q+5+o]}}  & payload_set);
+      end
+      if (q < SLOTS - 1) begin
+        next_tag[20*q +: 20] = next_tag[20*q +: 20] | ({20{moved[10*q+9]}} & tag[20*(q+1) +: 20]);
+        next_set[8*q +: 8]   = next_set[8*q +: 8]   | ({8{moved[10*q+9]}}  & set[8*(q+1) +: 8]);
       end
     end
   end
@@ -172,9 +210,10 @@ module hmu_slice_list #(
   end
 
   always @(posedge clk) begin
+    ahead <= next_ahead;
+    moved <= next_moved;
     tag   <= next_tag;
     set   <= next_set;
-    ahead <= next_ahead;
   end
 
   assign head_key = key[9:0];

@@ -50,7 +50,7 @@ module hmu_slice_match (
     end
   endgenerate
 
-  // pairwise count order, position set when the lower way's count is not above
+  // pairwise count order, bit set when the lower way's count is not above
   assign order[0] = at_least(entries[41:32],  entries[9:0]);
   assign order[1] = at_least(entries[73:64],  entries[9:0]);
   assign order[2] = at_least(entries[105:96], entries[9:0]);

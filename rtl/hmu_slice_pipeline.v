@@ -26,7 +26,7 @@ module hmu_slice_pipeline (
   output reg         event_noway,
   output reg [39:0]  epoch_demand,
 
-  // sweep offers, position 4h+w for host h and way w
+  // sweep offers, bit 4h+w for host h and way w
   output reg [15:0]  offer_valid,
   output reg [39:0]  offer_key,
   output reg [79:0]  offer_tag,
@@ -34,28 +34,7 @@ module hmu_slice_pipeline (
   output reg         offer_last
 );
 
-  // a < b on 11 bits, as a prefix tree
-  function below;
-    input [10:0] a;
-    input [10:0] b;
-    reg   [10:0] less;
-    reg   [10:0] equal;
-    integer      span;
-    integer      position;
-    begin
-      less  = ~a & b;
-      equal = ~(a ^ b);
-      for (span = 1; span < 11; span = span * 2) begin
-        for (position = 0; position + span < 11; position = position + 2 * span) begin
-          less[position]  = less[position+span] | (equal[position+span] & less[position]);
-          equal[position] = equal[position+span] & equal[position];
-        end
-      end
-      below = less[0];
-    end
-  endfunction
-
-  // Table entry in each 32-position half of a word: tag 31:12, host 11:10,
+  // Table entry in each 32-bit half of a word: tag 31:12, host 11:10,
   // count 9:0. Set 2k is held in bits 31:0 and set 2k+1 in bits 63:32.
 
   // ==========================================================================
@@ -75,8 +54,7 @@ module hmu_slice_pipeline (
   reg         access_update;
   reg         access_sweep;
   reg         access_last;
-  reg         access_match_write;
-  reg         access_match_retired;
+  reg [3:0]   access_take;
   reg [1:0]   access_host;
   reg [19:0]  access_tag;
   reg [7:0]   access_set;
@@ -98,6 +76,7 @@ module hmu_slice_pipeline (
   // write register and retired result
   reg         write_valid;
   reg [3:0]   write_way;
+  reg [11:0]  write_flags;
   reg [7:0]   write_set;
   reg [127:0] write_data;
   reg [127:0] retired_data;
@@ -162,20 +141,23 @@ module hmu_slice_pipeline (
   // Forwarding is decided while the read is issued: by the time the data
   // returns, the update now in the stage has moved to the write register
   // and the one in the write register has retired, and the read saw
-  // neither write.
+  // neither write. The source of each returned set is kept one-hot
+  // (write, retired, upper half, lower half) to keep the merge shallow.
+  wire take_write   = stage_valid & (input_set == stage_set);
+  wire take_retired = ~take_write & write_valid & (input_set == write_set);
+  wire take_memory  = ~take_write & ~take_retired;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      access_update        <= 1'b0;
-      access_sweep         <= 1'b0;
-      access_last          <= 1'b0;
-      access_match_write   <= 1'b0;
-      access_match_retired <= 1'b0;
+      access_update <= 1'b0;
+      access_sweep  <= 1'b0;
+      access_last   <= 1'b0;
+      access_take   <= 4'd0;
     end else begin
-      access_update        <= input_update;
-      access_sweep         <= input_sweep;
-      access_last          <= input_last;
-      access_match_write   <= input_valid & stage_valid & (input_set == stage_set);
-      access_match_retired <= input_valid & write_valid & (input_set == write_set);
+      access_update <= input_update;
+      access_sweep  <= input_sweep;
+      access_last   <= input_last;
+      access_take   <= {take_write, take_retired, take_memory & input_set[0], take_memory & ~input_set[0]};
     end
   end
 
@@ -187,16 +169,16 @@ module hmu_slice_pipeline (
   end
 
   // set data with the two newest results merged in
-  wire [127:0] read_set_data;
   wire [127:0] merged;
 
   generate
-    for (w = 0; w < 4; w = w + 1) begin : g_half
-      assign read_set_data[32*w +: 32] = access_set[0] ? read_word[64*w+32 +: 32] : read_word[64*w +: 32];
+    for (w = 0; w < 4; w = w + 1) begin : g_merge
+      assign merged[32*w +: 32] = ({32{access_take[3]}} & write_data[32*w +: 32])
+                                | ({32{access_take[2]}} & retired_data[32*w +: 32])
+                                | ({32{access_take[1]}} & read_word[64*w+32 +: 32])
+                                | ({32{access_take[0]}} & read_word[64*w +: 32]);
     end
   endgenerate
-
-  assign merged = access_match_write ? write_data : (access_match_retired ? retired_data : read_set_data);
 
   // compare flags for the update stage
   wire [21:0] read_flags;
@@ -266,6 +248,7 @@ module hmu_slice_pipeline (
   wire [3:0]   under;
   wire [127:0] result;
   wire [3:0]   result_way;
+  wire [11:0]  result_flags;
   wire         miss;
   wire         gain;
   wire [3:0]   loss;
@@ -273,23 +256,27 @@ module hmu_slice_pipeline (
   wire         drop_noway;
 
   hmu_slice_update u_update (
-    .update      (stage_update),
-    .sweep       (stage_sweep),
-    .host        (stage_host),
-    .tag         (stage_tag),
-    .increment   (stage_increment),
-    .forward     (stage_forward),
-    .stage_data  (stage_data),
-    .stage_flags (stage_flags),
-    .write_data  (write_data),
-    .under       (under),
-    .result      (result),
-    .write_way   (result_way),
-    .miss        (miss),
-    .gain        (gain),
-    .loss        (loss),
-    .drop_decay  (drop_decay),
-    .drop_noway  (drop_noway)
+    .update       (stage_update),
+    .sweep        (stage_sweep),
+    .host         (stage_host),
+    .tag          (stage_tag),
+    .increment    (stage_increment),
+    .forward      (stage_forward),
+    .stage_data   (stage_data),
+    .stage_flags  (stage_flags),
+    .write_data   (write_data),
+    .write_flags  (write_flags),
+    .under        (under),
+    .next_host    (access_host),
+    .next_tag     (access_tag),
+    .result       (result),
+    .write_way    (result_way),
+    .result_flags (result_flags),
+    .miss         (miss),
+    .gain         (gain),
+    .loss         (loss),
+    .drop_decay   (drop_decay),
+    .drop_noway   (drop_noway)
   );
 
   always @(posedge clk) begin
@@ -305,6 +292,7 @@ module hmu_slice_pipeline (
   always @(posedge clk) begin
     write_set    <= stage_set;
     write_data   <= result;
+    write_flags  <= result_flags;
     retired_data <= write_data;
   end
 
@@ -322,35 +310,81 @@ module hmu_slice_pipeline (
     end
   end
 
-  // Each possible next occupancy and its quota flag are formed from
-  // registers, and the update's late decision only picks one of them.
+  // The occupancy register runs one update behind: the change of the
+  // update in the stage is registered and added in the next cycle, so the
+  // update's late decision only reaches a flop. The quota flag for each
+  // kind of change that can be pending is formed a cycle ahead from one
+  // subtract of registers, and the pending change picks one at the start
+  // of the next update. A new quota takes effect two cycles after its
+  // boundary register.
   generate
     for (h = 0; h < 4; h = h + 1) begin : g_occupancy
-      reg  [10:0] held;
-      reg         room;
-      wire [10:0] limit    = quota_load ? quota_value[11*h +: 11] : quota[11*h +: 11];
-      wire [10:0] plus     = held + 11'd1;
-      wire [10:0] minus    = held - 11'd1;
-      wire [10:0] swept    = held - {8'd0, stage_free[3*h +: 3]};
-      wire        increase = gain & (stage_host == h);
-      wire        decrease = loss[h];
-      wire        to_swept = stage_sweep;
-      wire        to_plus  = ~stage_sweep & increase & ~decrease;
-      wire        to_minus = ~stage_sweep & decrease & ~increase;
-      wire        to_held  = ~to_swept & ~to_plus & ~to_minus;
+      reg         [10:0] count;
+      reg                pending_none;
+      reg                pending_plus;
+      reg                pending_minus;
+      reg                pending_sweep;
+      reg         [2:0]  pending_free;
+      reg         [3:0]  fits;
+      wire        [10:0] plus     = count + 11'd1;
+      wire        [10:0] minus    = count - 11'd1;
+      wire        [10:0] swept    = count - {8'd0, pending_free};
+      wire signed [11:0] margin   = {1'b0, quota[11*h +: 11]} - {1'b0, count};
+      wire        [2:0]  freeing  = stage_free[3*h +: 3];
+      wire               increase = gain & (stage_host == h);
+      wire               decrease = loss[h];
+      wire        [10:0] above;
+      reg         [5:0]  window;
+      reg                fits_swept;
+
+      // above bit i: count + i - 8 is below the quota
+      genvar i;
+      for (i = 0; i < 11; i = i + 1) begin : g_above
+        assign above[i] = (margin > i - 8);
+      end
+
+      // window bit k: the count after the pending change, plus k - 4, is below the quota
+      always @(*) begin
+        window = ({6{pending_none}} & above[9:4]) | ({6{pending_plus}} & above[10:5]) | ({6{pending_minus}} & above[8:3]);
+        case (pending_free)
+          3'd0:    window = window | ({6{pending_sweep}} & above[9:4]);
+          3'd1:    window = window | ({6{pending_sweep}} & above[8:3]);
+          3'd2:    window = window | ({6{pending_sweep}} & above[7:2]);
+          3'd3:    window = window | ({6{pending_sweep}} & above[6:1]);
+          default: window = window | ({6{pending_sweep}} & above[5:0]);
+        endcase
+        case (freeing)
+          3'd0:    fits_swept = window[4];
+          3'd1:    fits_swept = window[3];
+          3'd2:    fits_swept = window[2];
+          3'd3:    fits_swept = window[1];
+          default: fits_swept = window[0];
+        endcase
+      end
+
+      assign under[h] = (pending_none & fits[0]) | (pending_plus & fits[1]) | (pending_minus & fits[2]) | (pending_sweep & fits[3]);
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          held <= 11'd0;
-          room <= 1'b1;
+          count         <= 11'd0;
+          fits          <= 4'b1111;
+          pending_none  <= 1'b1;
+          pending_plus  <= 1'b0;
+          pending_minus <= 1'b0;
+          pending_sweep <= 1'b0;
+          pending_free  <= 3'd0;
         end else begin
-          held <= ({11{to_held}} & held) | ({11{to_plus}} & plus) | ({11{to_minus}} & minus) | ({11{to_swept}} & swept);
-          room <= (to_held & below(held, limit)) | (to_plus & below(plus, limit)) | (to_minus & below(minus, limit)) | (to_swept & below(swept, limit));
+          count         <= ({11{pending_none}} & count) | ({11{pending_plus}} & plus) | ({11{pending_minus}} & minus) | ({11{pending_sweep}} & swept);
+          fits          <= {fits_swept, window[3], window[5], window[4]};
+          pending_none  <= ~stage_sweep & ~(increase ^ decrease);
+          pending_plus  <= ~stage_sweep & increase & ~decrease;
+          pending_minus <= ~stage_sweep & decrease & ~increase;
+          pending_sweep <= stage_sweep;
+          pending_free  <= freeing;
         end
       end
 
-      assign occupancy[11*h +: 11] = held;
-      assign under[h]              = room;
+      assign occupancy[11*h +: 11] = count;
     end
   endgenerate
 

@@ -54,6 +54,8 @@ module hmu_slice_stream #(
   reg [7:0]  insert_set;
   reg        insert_last;
   reg [15:0] insert_ahead;
+  reg [79:0] payload_tag;
+  reg [7:0]  payload_set;
 
   // offer order, bit 4j+k: offer k ranks ahead of offer j
   wire [15:0] offer_ahead;
@@ -91,6 +93,8 @@ module hmu_slice_stream #(
     insert_tag   <= offer_tag;
     insert_set   <= offer_set;
     insert_ahead <= offer_ahead;
+    payload_tag  <= insert_tag;
+    payload_set  <= insert_set;
   end
 
   // ==========================================================================
@@ -110,9 +114,9 @@ module hmu_slice_stream #(
         .rst_n         (rst_n),
         .insert_valid  (insert_valid[4*h +: 4]),
         .insert_key    (insert_key),
-        .insert_tag    (insert_tag),
-        .insert_set    (insert_set),
         .insert_ahead  (insert_ahead),
+        .payload_tag   (payload_tag),
+        .payload_set   (payload_set),
         .coming_key    (offer_key),
         .insert_before (insert_before),
         .pop           (pop[h]),
@@ -145,7 +149,8 @@ module hmu_slice_stream #(
 
   // A word takes two cycles: the heads are ranked into the choice
   // register, then the word is sent and its list popped. This keeps the
-  // head compare out of the pop loop.
+  // head compare out of the pop loop, and the head's tag and set, which
+  // trail its key by one cycle, have settled when the word is sent.
   reg  [5:0] credits;
   reg        streaming;
   reg        chosen;

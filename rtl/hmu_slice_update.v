@@ -12,9 +12,13 @@ module hmu_slice_update (
   input      [127:0] stage_data,
   input      [21:0]  stage_flags,
   input      [127:0] write_data,
+  input      [11:0]  write_flags,
   input      [3:0]   under,
+  input      [1:0]   next_host,
+  input      [19:0]  next_tag,
   output reg [127:0] result,
   output     [3:0]   write_way,
+  output     [11:0]  result_flags,
   output             miss,
   output             gain,
   output     [3:0]   loss,
@@ -40,30 +44,53 @@ module hmu_slice_update (
     end
   endfunction
 
+  // a >= b on 10 bits, as a prefix tree
+  function at_least;
+    input [9:0] a;
+    input [9:0] b;
+    reg   [9:0] greater;
+    reg   [9:0] equal;
+    integer     span;
+    integer     position;
+    begin
+      greater = a & ~b;
+      equal   = ~(a ^ b);
+      for (span = 1; span < 10; span = span * 2) begin
+        for (position = 0; position + span < 10; position = position + 2 * span) begin
+          greater[position] = greater[position+span] | (equal[position+span] & greater[position]);
+          equal[position]   = equal[position+span] & equal[position];
+        end
+      end
+      at_least = greater[0] | equal[0];
+    end
+  endfunction
+
   // flags of the set as the previous update left it
-  // The stage flags were taken from the read data a cycle early, so only
-  // a set handed over by the previous update is compared here.
-  wire [21:0] forward_flags;
+  // The stage flags come from the read data a cycle early, and the key
+  // flags of a set handed over by the previous update come with it from
+  // the write register. Only the counts handed over are compared here.
+  wire [3:0] forward_low_enough;
+  wire [5:0] forward_order;
 
-  hmu_slice_match u_forward_match (
-    .entries    (write_data),
-    .host       (host),
-    .tag        (tag),
-    .increment  (increment),
-    .filled     (forward_flags[3:0]),
-    .hit        (forward_flags[7:4]),
-    .own        (forward_flags[11:8]),
-    .low_enough (forward_flags[15:12]),
-    .order      (forward_flags[21:16])
-  );
+  assign forward_low_enough[0] = at_least({2'b00, increment}, write_data[9:0]);
+  assign forward_low_enough[1] = at_least({2'b00, increment}, write_data[41:32]);
+  assign forward_low_enough[2] = at_least({2'b00, increment}, write_data[73:64]);
+  assign forward_low_enough[3] = at_least({2'b00, increment}, write_data[105:96]);
+  assign forward_order[0]      = at_least(write_data[41:32],  write_data[9:0]);
+  assign forward_order[1]      = at_least(write_data[73:64],  write_data[9:0]);
+  assign forward_order[2]      = at_least(write_data[105:96], write_data[9:0]);
+  assign forward_order[3]      = at_least(write_data[73:64],  write_data[41:32]);
+  assign forward_order[4]      = at_least(write_data[105:96], write_data[41:32]);
+  assign forward_order[5]      = at_least(write_data[105:96], write_data[73:64]);
 
-  wire [21:0]  flags      = forward ? forward_flags : stage_flags;
-  wire [127:0] current    = forward ? write_data : stage_data;
-  wire [3:0]   filled     = flags[3:0];
-  wire [3:0]   hit        = flags[7:4];
-  wire [3:0]   own        = flags[11:8];
-  wire [3:0]   low_enough = flags[15:12];
-  wire [5:0]   order      = flags[21:16];
+  wire [21:0]  forward_flags = {forward_order, forward_low_enough, write_flags};
+  wire [21:0]  flags         = forward ? forward_flags : stage_flags;
+  wire [127:0] current       = forward ? write_data : stage_data;
+  wire [3:0]   filled        = flags[3:0];
+  wire [3:0]   hit           = flags[7:4];
+  wire [3:0]   own           = flags[11:8];
+  wire [3:0]   low_enough    = flags[15:12];
+  wire [5:0]   order         = flags[21:16];
 
   // beats bit 4a+b: way a wins over way b
   wire [15:0] beats;
@@ -151,6 +178,21 @@ module hmu_slice_update (
       end
     end
   end
+
+  // key flags of the new set against the following update
+  wire next_same = (next_host == host) & (next_tag == tag);
+
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_next
+      wire next_owner = (current[32*w+10 +: 2] == next_host);
+      wire next_match = next_owner & (current[32*w+12 +: 20] == next_tag);
+      wire kept       = sweep ? |current[32*w+1 +: 9] : filled[w];
+
+      assign result_flags[w]   = insert[w] | kept;
+      assign result_flags[4+w] = insert[w] ? next_same : (next_match & kept);
+      assign result_flags[8+w] = insert[w] ? (next_host == host) : (next_owner & kept);
+    end
+  endgenerate
 
   // occupancy and counters
   genvar h;
