@@ -24,6 +24,13 @@ set density [dict get {hmu_slice 0.64 hmu_ingress 0.62 murrelet_hmu 0.60} $level
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Ordered by the flops' places, and stitched ahead of the first database, so
+# that the gate and the early checks see the chains.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Timing-driven placement adds buffers, whose supply pins the grid's rules
 # must join before the database is written. Joining them after the
 # parasitics estimate leaves the estimate inconsistent (EST-0104).
@@ -68,7 +75,6 @@ report_worst_slack -min -digits 1
 report_checks -corner fast -path_delay min -group_path_count 3 -format end -digits 1
 
 puts "\n==== design rules"
-# The scan input tie is left unbuffered until the chains are stitched.
 report_check_types -max_slew -max_capacitance -max_fanout
 
 puts "\n==== area"

@@ -11,18 +11,14 @@ if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
 }
 set scan_en_net [$scan_en_port getNet]
 
-# Shared scan input tie
-# Every SI is tied to one logic-0 net until the chains are stitched. The net
-# is kept from repair and marked SCAN, so the placer does not pull the flops
-# together over one net of several thousand pins.
-set tie_net  [odb::dbNet_create $block scan_tie_lo]
-set tie_inst [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_tie_lo]
-[$tie_inst findITerm L] connect $tie_net
-$tie_net setSigType SCAN
-
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
+# Each SI stays open until the chains are stitched after global placement,
+# so the placer sees no scan nets and its repair leaves them alone. No shared
+# tie is used, because destroying one after timing-driven placement left the
+# resizer a stale list of drivers, and repair_design crashed on it.
+
 # SDFH has only QN. DFFHQNx1-x3 keep their QN net; a DFFHQx4 takes an
 # inverter on D, so its QN carries the old Q and the launch is untouched.
 # Flops with an asynchronous reset (the top's reset synchronizers) have no
@@ -47,7 +43,6 @@ foreach inst [$block getInsts] {
   set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $plain]_ASAP7_75t_$flavour] $name]
   [$scan findITerm CLK] connect [dict get $nets CLK]
   [$scan findITerm SE] connect $scan_en_net
-  [$scan findITerm SI] connect $tie_net
 
   if {$plain eq "DFFHQx4"} {
     set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$flavour] ${name}_d_inv]
@@ -67,8 +62,27 @@ foreach inst [$block getInsts] {
   dict incr swapped $plain
 }
 
-$tie_net setDoNotTouch 1
-
 dict for {plain count} $swapped {
   puts [format "scan_swap: %-9s -> %-7s %6d" $plain [dict get $scan_twin $plain] $count]
+}
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+# The RTL ties the level's own scan_out[3:0] low behind port buffers. The
+# ties go here, and each buffer's input stays open until the stitch feeds it
+# from a chain's last flop.
+foreach index {0 1 2 3} {
+  set bterm  [$block findBTerm scan_out\[$index\]]
+  set buffer [[$bterm getNet] getFirstOutput]
+  if {$buffer eq "NULL" || [[$buffer getMTerm] getName] ne "Y" || [[$buffer getInst] findITerm A] eq "NULL"} {
+    error "scan_swap: [$bterm getName] is not driven by a buffer"
+  }
+  set constant [[[$buffer getInst] findITerm A] getNet]
+  set tie      [expr {$constant eq "NULL" ? "NULL" : [$constant getFirstOutput]}]
+  if {$tie eq "NULL" || [$constant getITermCount] != 2 || ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+    error "scan_swap: [$bterm getName] is not tied on its own"
+  }
+  odb::dbInst_destroy [$tie getInst]
+  odb::dbNet_destroy $constant
 }

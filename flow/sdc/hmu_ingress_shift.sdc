@@ -71,12 +71,12 @@ set_input_delay  {*}$outside -max 3250 [get_ports {epoch_end rst_n}]
 set_input_delay  {*}$outside -min -40  [get_ports {epoch_end rst_n}]
 
 # ============================================================================
-# clk: scan
+# clk: scan chains 0 to 2
 # ============================================================================
-set_input_delay  {*}$outside -max 3250 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min -40  [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3250 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 3250 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$outside -min -40  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$outside -max 3250 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 
 # ============================================================================
 # ring_clk: register ring
@@ -85,6 +85,15 @@ set_input_delay  {*}$ring_outside -max 3250 [get_ports {ring_rst_n ring_in_valid
 set_input_delay  {*}$ring_outside -min -40  [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring_outside -max 3250 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_data[*]}]
+
+# ============================================================================
+# ring_clk: scan chain 3
+# ============================================================================
+# Chain 3 holds the ring_clk flops, so its ports take the ring budget.
+set_input_delay  {*}$ring_outside -max 3250 [get_ports {scan_in[3]}]
+set_input_delay  {*}$ring_outside -min -40  [get_ports {scan_in[3]}]
+set_output_delay {*}$ring_outside -max 3250 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[3]}]
 
 # ============================================================================
 # Crossings between clk and ring_clk
