@@ -388,7 +388,7 @@ the host of highest demand gets 448, the next 256, the next 192 and the
 lowest 128. Among equal demands the lower host ranks higher. With bit 0 at 1,
 the quotas are the ``QUOTA_FIXED`` values, taken at the next epoch end. The
 new quotas reach every slice within 800 cycles after the epoch end. A
-slice applies new quotas from the cycle they arrive; an entry held above a
+slice applies new quotas within 4 cycles after they reach its port; an entry held above a
 new quota stays until it is replaced or freed.
 
 8 Concurrency and resets

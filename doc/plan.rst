@@ -84,19 +84,21 @@ merge never waits for the reader.
 ``LIST_DEPTH`` is the sizing parameter of the slice, accepted from 24 to 40.
 The slice synthesized to 24,348 cells at 32, 22,482 at 28 and 20,338 at 24,
 so ``LIST_DEPTH`` is 24, six entries per host, the nearest to the estimate of
-20,000. The cell counts at synthesis with that setting are listed in the
-following table. Buffers are counted, ties and SRAMs are not.
+20,000. The update stage was later reworked for timing (forwarding sources
+decided a cycle early, key-order flags carried with the data), which added
+about 1,100 cells. The cell counts at synthesis of that RTL (run 006) are
+listed in the following table. Buffers are counted, ties and SRAMs are not.
 
 ================  ==========  =========  =======  =========
 Level             Estimate    Cells      Flops    SLVT
 ================  ==========  =========  =======  =========
-``hmu_ingress``   19,000      29,230     5,895    23.2%
-``hmu_slice``     20,000      20,338     2,784    8.3%
-``murrelet_hmu``  11,000      9,866      1,947    12.2%
-All levels        110,000     120,448
+``hmu_ingress``   19,000      29,072     5,896    14.4%
+``hmu_slice``     20,000      21,467     3,104    9.6%
+``murrelet_hmu``  11,000      9,774      1,928    10.0%
+All levels        110,000     124,714
 ================  ==========  =========  =======  =========
 
-The ingress partition is 54% over its estimate. The estimate counted about
+The ingress partition is 53% over its estimate. The estimate counted about
 3,000 flops, mostly the 1,536 flops of filter keys, but the partition also
 holds four credited input buffers of 8 records (1,024 flops of host and
 page), 16 update queues of two entries (1,248 flops), the filters' fold

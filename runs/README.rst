@@ -20,9 +20,12 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 003    10e4ba4   ``hmu_ingress``   placement    +171.6    0      -52     --        --     4,584
 003    10e4ba4   ``murrelet_hmu``  placement    +120.3    0      -12     --        --     48,233
 004    96dcdaa   ``murrelet_hmu``  gate         --        --     --      --        --     --
-005    1db751c   ``hmu_slice``     placement    +76.0     0      -51.8   --        --     3,938
-005    1db751c   ``hmu_ingress``   placement    +170.5    0      -51.9   --        --     4,574
-005    1db751c   ``murrelet_hmu``  placement    +130.7    0      -12.0   --        --     44,121
+005    15ac351   ``hmu_slice``     placement    +76.0     0      -51.8   --        --     3,938
+005    15ac351   ``hmu_ingress``   placement    +170.5    0      -51.9   --        --     4,574
+005    15ac351   ``murrelet_hmu``  placement    +130.7    0      -12.0   --        --     44,121
+006    f32b0e3   ``hmu_slice``     placement    +130.6    0      --      --        --     --
+006    f32b0e3   ``hmu_ingress``   placement    +150.1    0      --      --        --     --
+006    f32b0e3   ``murrelet_hmu``  placement    +108.4    0      --      --        --     --
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick

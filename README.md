@@ -15,8 +15,8 @@ clock trees, routing, GDS and the full sign-off run are open.
 
 ## Targets and results
 
-The figures below come from commit FIGURES_COMMIT, run 005 of `runs/`
-(placement) and the bench as listed. "open" marks a target that no run has
+The figures below come from commit f32b0e3, run 006 of `runs/`
+(placement with scan chains) and the bench as listed. "open" marks a target that no run has
 measured yet.
 
 | Target | Limit | Measured | Source |
@@ -25,15 +25,16 @@ measured yet.
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
 | Pass-through latency, head pin to count write | at most 12 cycles | 11 (all 16 head-slice pairs) | `make latency` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
-| Cells, ingress partition | about 19,000 (limit 38,000) | 29,230 | synthesis |
-| Cells, each slice | about 20,000 (limit 40,000) | 20,338 | synthesis, `LIST_DEPTH` 24 |
-| Cells, top's own | about 11,000 (limit 22,000) | 9,866 | synthesis |
-| Utilization at floorplan, slice | 54% | SLICE_UTIL | `scripts/check_floorplan.py` |
-| Utilization at floorplan, ingress | 52% | INGRESS_UTIL | `scripts/check_floorplan.py` |
+| Cells, ingress partition | about 19,000 (limit 38,000) | 29,072 | synthesis, run 006 |
+| Cells, each slice | about 20,000 (limit 40,000) | 21,467 | synthesis, `LIST_DEPTH` 24, run 006 |
+| Cells, top's own | about 11,000 (limit 22,000) | 9,774 | synthesis, run 006 |
+| Utilization at floorplan, slice | 54% | 53.9% (run 005) | `scripts/check_floorplan.py` |
+| Utilization at floorplan, ingress | 52% | 52.0% (run 005) | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.8 to 11.0 um | `scripts/check_floorplan.py` |
-| Placed setup WNS at the slow corner | no worse than -50 ps | PLACED_WNS | run 005 |
-| SLVT share at each level | at most 28% | SLVT_SHARE | `scripts/count_cells.py`, run 005 |
+| Placed setup WNS at the slow corner | no worse than -50 ps | +130.6 (slice), +150.1 (ingress), +108.4 (top) ps, TNS 0 | run 006 |
+| SLVT share at each level | at most 28% | 10.3% (slice), 15.4% (ingress), 10.2% (top), placed | run 006 |
 | Setup and hold at both corners, routed | no violation | open | full sign-off run |
+| Scan flush, all 24 chains | every chain | 24 passed (placed netlists) | `make scan-flush` |
 | Insertion delay, tap arrivals, skew | 600 ps, 20 ps, 100 ps | open | clock tree not built |
 | Hold buffers | under 10% of cell area | open | not routed |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | open | not routed |
@@ -43,10 +44,10 @@ measured yet.
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), full-size RTL of every level, the testbench
 with ten runs that pass at every level, mutants at every level, synthesis,
-floorplan, power grid, scan flop swap and placement of every level, and the
+floorplan, power grid, scan flop swap, scan stitching and placement of every level, and the
 function, flow and early constraint checks in CI.
 
-Open: scan stitching, clock trees, routing, GDS, hand-off views, the full
+Open: clock trees, hold repair, routing, GDS, hand-off views, the full
 `signoff run` at every level, flat timing, and the targets marked open
 above. Each miss stands in `signoff/pending`.
 
