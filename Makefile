@@ -20,13 +20,27 @@ TOP        := murrelet_hmu
 LEVELS     := $(PARTITIONS) $(TOP)
 
 # Stages after synthesis, each run by flow/scripts/STAGE.tcl
-STAGES            := floorplan place abstract
+STAGES            := floorplan place cts grt route finish abstract
 floorplan_FROM    := synth
 floorplan_OUTPUTS := 2_floorplan.odb
 place_FROM        := floorplan
 place_OUTPUTS     := 3_1_gpl.odb 3_place.odb
-abstract_FROM     := place
+cts_FROM          := place
+cts_OUTPUTS       := 4_cts.odb
+grt_FROM          := cts
+grt_OUTPUTS       := 5_1_grt.odb
+route_FROM        := grt
+route_OUTPUTS     := 5_2_route.odb
+finish_FROM       := route
+finish_OUTPUTS    := 6_final.odb 6_final.def 6_final.v 6_final.spef
+abstract_FROM     := finish
 abstract_OUTPUTS   = abstract/$1.lef $(foreach corner,$(ABSTRACT_CORNERS),abstract/$1_$(corner).lib)
+
+# Threads per level, fixed so that runs repeat exactly
+THREADS_hmu_slice   := 4
+THREADS_hmu_ingress := 8
+THREADS_murrelet_hmu := 8
+level_threads = $(or $(THREADS_$1),$(THREADS))
 
 # Sign-off times the top at SS, TT and FF, so each partition has three
 # views. They are written one corner a session: with several corners
@@ -136,14 +150,21 @@ stage_files = $(call stage_upstream,$1,$2) $(call stage_views,$1) \
 stage_command = $(if $(filter abstract,$2),\
   mkdir -p build/$1/abstract; \
   for corner in $(ABSTRACT_CORNERS); do \
-    LEVEL=$1 CORNER=$$$$corner SDC_NO_DRIVER=1 $(OPENROAD) -exit -threads $(THREADS) \
+    LEVEL=$1 CORNER=$$$$corner SDC_NO_DRIVER=1 $(OPENROAD) -exit -threads $(call level_threads,$1) \
       -log build/$1/abstract_$$$$corner.log flow/scripts/abstract.tcl; \
   done,\
-  LEVEL=$1 $(OPENROAD) -exit -threads $(THREADS) -log build/$1/$2.log flow/scripts/$2.tcl)
+  LEVEL=$1 $(OPENROAD) -exit -threads $(call level_threads,$1) -log build/$1/$2.log flow/scripts/$2.tcl)
+
+# The ingress takes its height from the slice's outline, and the ingress
+# and the top balance their trees to the slice's.
+stage_extra = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/floorplan.done)) \
+              $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/cts.done))
+stage_extra_files = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/2_floorplan.odb)) \
+                    $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/clock_arrival.txt) $(wildcard flow/$1/htree.tcl))
 
 define stage_rules
-build/$1/$2.inputs: build/$1/$($2_FROM).done $(call stage_views_done,$1) FORCE
-	$$(call stamp,$(call stage_files,$1,$2),"$$$$($(OPENROAD) -version)",build/$1/$2.done,$(call stage_outputs,$1,$2))
+build/$1/$2.inputs: build/$1/$($2_FROM).done $(call stage_views_done,$1) $(call stage_extra,$1,$2) FORCE
+	$$(call stamp,$(call stage_files,$1,$2) $(call stage_extra_files,$1,$2),"$$$$($(OPENROAD) -version)",build/$1/$2.done,$(call stage_outputs,$1,$2))
 
 build/$1/$2.done: build/$1/$2.inputs
 	$(call stage_command,$1,$2)
@@ -154,16 +175,57 @@ build/$1/$2.done: build/$1/$2.inputs
 $2-$1: build/$1/$2.done
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,floorplan place,$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,floorplan place cts grt route finish,$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level),abstract)))
+
+# ============================================================================
+# GDS
+# ============================================================================
+# Streamed by KLayout from the final DEF with the flow's own merge script.
+# The SRAMs are abstracts with no layout, so they stay empty cells. The
+# top's GDS takes the partitions' GDS in place of their abstracts.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds_lefs  = $(GDS_LEFS) $(if $(filter $1,$(TOP)),$(PARTITIONS:%=$(CURDIR)/build/%/abstract/%.lef))
+gds_cells = $(GDS_CELLS) $(if $(filter $1,$(TOP)),$(PARTITIONS:%=$(CURDIR)/build/%/6_final.gds))
+
+define gds_rules
+build/$1/gds.inputs: build/$1/finish.done $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/gds.done)) FORCE
+	$$(call stamp,build/$1/6_final.def $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/6_final.gds)),"$$$$(klayout -v)",build/$1/gds.done,build/$1/6_final.gds)
+
+build/$1/gds.done: build/$1/gds.inputs
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output build/$1/klayout.lyt \
+	  --lef-files $(call gds_lefs,$1) --reference-dir $(CURDIR)/build/$1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$1 \
+	  -rd in_def=$(CURDIR)/build/$1/6_final.def -rd in_files="$(call gds_cells,$1)" \
+	  -rd seal_file="" -rd out_file=$(CURDIR)/build/$1/6_final.gds \
+	  -rd tech_file=$(CURDIR)/build/$1/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$1/gds.log
+	cp $$< $$@
+
+.PHONY: gds-$1
+gds-$1: build/$1/gds.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # ============================================================================
 # Aggregates
 # ============================================================================
-.PHONY: synth floorplan place abstract
+.PHONY: synth floorplan place cts grt route finish gds abstract
 synth:     $(LEVELS:%=synth-%)
 floorplan: $(LEVELS:%=floorplan-%)
 place:     $(LEVELS:%=place-%)
+cts:       $(LEVELS:%=cts-%)
+grt:       $(LEVELS:%=grt-%)
+route:     $(LEVELS:%=route-%)
+finish:    $(LEVELS:%=finish-%)
+gds:       $(LEVELS:%=gds-%)
 abstract:  $(PARTITIONS:%=abstract-%)
 
 # ============================================================================
@@ -208,7 +270,50 @@ latency:
 # ============================================================================
 # Scan
 # ============================================================================
-# Flush of all 24 chains through the placed netlists (Verilator).
-.PHONY: scan-flush
+# Flush of all 24 chains through the placed netlists (Verilator), and
+# through the final netlists once every level is routed.
+.PHONY: scan-flush scan-flush-final
 scan-flush: place-murrelet_hmu
 	tests/scan/run.sh
+
+scan-flush-final: finish
+	mkdir -p build/scan/final
+	$(foreach level,$(LEVELS),cp build/$(level)/6_final.v build/scan/final/$(level).v;)
+	tests/scan/run.sh build/scan/final
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from a clean checkout to GDS, the signoff command on each, and
+# the project's own checks. A failing level stops nothing else under -k.
+SIGNOFF_OUT := build/signoff
+
+# The top's supply bumps follow its final M9 straps.
+signoff/murrelet_hmu.power.toml: build/murrelet_hmu/finish.done
+	$(OPENROAD) -python -exit scripts/bump_sources.py build/murrelet_hmu/6_final.odb $@
+
+.PHONY: signoff own-checks $(LEVELS:%=signoff-%) $(LEVELS:%=floorplan-check-%)
+signoff: $(LEVELS:%=signoff-%) own-checks
+
+$(PARTITIONS:%=signoff-%): signoff-%: gds-%
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*
+
+signoff-$(TOP): gds-$(TOP) signoff/murrelet_hmu.power.toml
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+
+$(LEVELS:%=floorplan-check-%): floorplan-check-%: finish-%
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $* build/$*/6_final.odb
+
+# Hold-buffer share of the standard-cell area and SLVT share of the cells
+.PHONY: cells $(LEVELS:%=cells-%)
+cells: $(LEVELS:%=cells-%)
+$(LEVELS:%=cells-%): cells-%: finish-%
+	$(OPENROAD) -python -exit scripts/check_cells.py $* build/$*/6_final.odb | tee build/$*/cells.txt
+
+# Flat timing and the clock tree report across all levels, with each
+# level's extracted parasitics, at both corners
+.PHONY: flat
+flat: finish
+	tests/flat/run.sh
+
+own-checks: $(LEVELS:%=floorplan-check-%) $(LEVELS:%=cells-%) flat four-state latency scan-flush-final

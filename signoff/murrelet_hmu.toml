@@ -2,7 +2,7 @@
 # murrelet_hmu.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/murrelet_hmu.limits.toml"
+include = ["signoff/murrelet_hmu.limits.toml", "signoff/murrelet_hmu.power.toml"]
 design  = "designs/murrelet_hmu.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : placement-stage LEF and timing view of a partition
+# abstract.tcl : LEF and timing view of a routed partition
 # ============================================================================
 
 # One corner a session (CORNER slow, typical or fast): with both loaded, the
@@ -11,13 +11,15 @@ set corners [list $corner]
 set ::env(SDC_NO_DRIVER) 1
 set ::env(SDC_SCAN_FREE) 0
 
-set design_file 3_place.odb
+set ::clock_tree_built 1
+set design_file 6_final.odb
 source [file join [file dirname [info script]] load.tcl]
 
 set abstract_dir $build_dir/abstract
 file mkdir $abstract_dir
 
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
+set_propagated_clock [all_clocks]
 
 # The model carries no source latency; the top supplies its own.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,59 @@
+# ============================================================================
+# finish.tcl : fillers, final database, netlist and parasitics
+# ============================================================================
+
+set ::clock_tree_built 1
+set design_file 5_2_route.odb
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------------
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+write_db $build_dir/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+puts "\n==== setup, slow corner"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -corner slow -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -corner slow -path_delay max -fields {fanout capacitance slew} -digits 1
+
+puts "\n==== hold, fast corner"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 1
+
+puts "\n==== clock tree"
+report_clock_skew -digits 1
+
+puts "\n==== design rules"
+report_check_types -max_slew -max_capacitance -max_fanout
+
+puts "\n==== area"
+report_design_area
+report_cell_usage
