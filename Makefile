@@ -20,7 +20,7 @@ TOP        := murrelet_hmu
 LEVELS     := $(PARTITIONS) $(TOP)
 
 # Stages after synthesis, each run by flow/scripts/STAGE.tcl
-STAGES            := floorplan place cts grt route finish abstract
+STAGES            := floorplan place cts grt route eco finish abstract
 floorplan_FROM    := synth
 floorplan_OUTPUTS := 2_floorplan.odb
 place_FROM        := floorplan
@@ -31,14 +31,16 @@ grt_FROM          := cts
 grt_OUTPUTS       := 5_1_grt.odb
 route_FROM        := grt
 route_OUTPUTS     := 5_2_route.odb
-finish_FROM       := route
+eco_FROM          := route
+eco_OUTPUTS       := 5_3_eco.odb
+finish_FROM       := eco
 finish_OUTPUTS    := 6_final.odb 6_final.def 6_final.v 6_final.spef
 abstract_FROM     := finish
 abstract_OUTPUTS   = abstract/$1.lef $(foreach corner,$(ABSTRACT_CORNERS),abstract/$1_$(corner).lib)
 
 # Threads per level, fixed so that runs repeat exactly
-THREADS_hmu_slice   := 4
-THREADS_hmu_ingress := 8
+THREADS_hmu_slice   := 8
+THREADS_hmu_ingress := 6
 THREADS_murrelet_hmu := 8
 level_threads = $(or $(THREADS_$1),$(THREADS))
 
@@ -130,8 +132,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # ============================================================================
 # Each stage runs the project's Tcl in one OpenROAD session with LEVEL set.
 # The layout flow reads the functional SDC with scan_en left free, so that
-# shift paths are timed and get hold repair; sign-off holds it in each mode.
-export SDC_SCAN_FREE := 1
+# shift paths are timed and get hold repair (load.tcl sets SDC_SCAN_FREE);
+# sign-off holds it in each mode, so the variable is never exported here.
 
 stage_outputs = $(foreach output,$(call $2_OUTPUTS,$1),build/$1/$(output))
 
@@ -175,7 +177,7 @@ build/$1/$2.done: build/$1/$2.inputs
 $2-$1: build/$1/$2.done
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,floorplan place cts grt route finish,$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,floorplan place cts grt route eco finish,$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level),abstract)))
 
 # ============================================================================
@@ -217,13 +219,14 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # ============================================================================
 # Aggregates
 # ============================================================================
-.PHONY: synth floorplan place cts grt route finish gds abstract
+.PHONY: synth floorplan place cts grt route eco finish gds abstract
 synth:     $(LEVELS:%=synth-%)
 floorplan: $(LEVELS:%=floorplan-%)
 place:     $(LEVELS:%=place-%)
 cts:       $(LEVELS:%=cts-%)
 grt:       $(LEVELS:%=grt-%)
 route:     $(LEVELS:%=route-%)
+eco:       $(LEVELS:%=eco-%)
 finish:    $(LEVELS:%=finish-%)
 gds:       $(LEVELS:%=gds-%)
 abstract:  $(PARTITIONS:%=abstract-%)
@@ -288,6 +291,10 @@ scan-flush-final: finish
 # the project's own checks. A failing level stops nothing else under -k.
 SIGNOFF_OUT := build/signoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures; the file is then committed.
+SIGNOFF_FLAGS ?=
+
 # The top's supply bumps follow its final M9 straps.
 signoff/murrelet_hmu.power.toml: build/murrelet_hmu/finish.done
 	$(OPENROAD) -python -exit scripts/bump_sources.py build/murrelet_hmu/6_final.odb $@
@@ -296,10 +303,10 @@ signoff/murrelet_hmu.power.toml: build/murrelet_hmu/finish.done
 signoff: $(LEVELS:%=signoff-%) own-checks
 
 $(PARTITIONS:%=signoff-%): signoff-%: gds-%
-	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 signoff-$(TOP): gds-$(TOP) signoff/murrelet_hmu.power.toml
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 $(LEVELS:%=floorplan-check-%): floorplan-check-%: finish-%
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $* build/$*/6_final.odb

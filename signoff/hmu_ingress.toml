@@ -30,6 +30,37 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# Unread inputs
+
+[[allow]]
+what   = "unread_input"
+names  = ["head*_rec[0]", "head*_rec[1]", "head*_rec[2]", "head*_rec[3]", "head*_rec[4]", "head*_rec[5]", "head*_rec[6]", "head*_rec[7]", "head*_rec[8]", "head*_rec[9]", "head*_rec[10]", "head*_rec[11]", "head*_rec[42]", "head*_rec[43]", "head*_rec[44]", "head*_rec[45]"]
+reason = "the byte offset (bits 11 to 0), the write flag (bit 45) and the reserved bits (44 to 42) of an access record are not used by the count (Murrelet-HMU Interface, section 3)"
+
+# Crossings between ring_clk and clk (Murrelet-HMU Plan, section 4)
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_toggle", "u_ring_node.u_bridge.ack_toggle"]
+reason = "request and acknowledge toggles of the ring bridge, each taken into the other clock by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_node.ring_down", "u_ring_node.u_bridge.settle[3]"]
+reason = "each side's down flag, raised while that side is in reset, taken into the other clock by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.frame_write", "u_ring_node.frame_address"]
+to     = ["u_ring_node.u_bridge.reg_write", "u_ring_node.u_bridge.reg_addr"]
+reason = "request fields held by the ring side from the request toggle until the acknowledge returns; the clk side takes them when the synchronized request toggle differs from its acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_bridge.ack_down", "u_ring_node.u_bridge.ack_error", "u_ring_node.u_bridge.ack_data"]
+to     = ["u_ring_node.status", "u_ring_node.frame_data"]
+reason = "acknowledge fields held by the clk side until the next request; the ring side takes them when the synchronized acknowledge toggle equals its request toggle"
+
 # Scan
 
 [[inserted]]

@@ -206,10 +206,20 @@ if {[llength $sram_iterms]} {
   foreach iterm $sram_iterms {
     dict lappend by_inst [[$iterm getInst] getName] $iterm
   }
+  # Each buffer stands 4 um into the logic from the SRAM's pin edge. At the
+  # edge itself the rails are fed from one side only, and the buffers were
+  # the worst points of the slice's static drop (0.75% against 0.5%, run 007).
+  set sram_offset 4.0
   dict for {name iterms} $by_inst {
-    set box [[lindex $iterms 0] getBBox]
+    set box  [[lindex $iterms 0] getBBox]
+    set sram [[[lindex $iterms 0] getInst] getBBox]
     set x [expr {double([$box xMin]) / $dbu}]
     set y [expr {double([$box yMin]) / $dbu}]
+    if {[$box xMin] > ([$sram xMin] + [$sram xMax]) / 2} {
+      set x [expr {double([$sram xMax]) / $dbu + $sram_offset}]
+    } else {
+      set x [expr {double([$sram xMin]) / $dbu - $sram_offset - 2.0}]
+    }
     set buffer [add_buffer clk_sram_$count BUFx24_ASAP7_75t_SL $sram_root_net {} $x $y]
     foreach iterm $iterms {
       $iterm connect [[$buffer findITerm Y] getNet]

@@ -3,10 +3,13 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set design_file 5_2_route.odb
+set design_file 5_3_eco.odb
 source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
+
+# scan_en is held by case analysis in both sign-off modes (see place.tcl).
+set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Fillers
@@ -26,7 +29,16 @@ write_db $build_dir/6_final.odb
 # Views
 # ----------------------------------------------------------------------------
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+# The netlist leaves out the cells that carry no logic.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

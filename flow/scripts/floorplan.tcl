@@ -31,7 +31,12 @@ proc place_port_row {edge layer ports from to} {
   lassign [ord::get_die_area] x0 y0 x1 y1
   set count [llength $ports]
   set step  [expr {$count > 1 ? double($to - $from) / ($count - 1) : 0.0}]
-  set size  [expr {[string match {M[46]} $layer] ? {0.2 0.024} : {0.032 0.2}}]
+  # Pins are as wide as the layer's wires, 0.2 um deep. A wider pin on M5
+  # made every wire that joined it at the top an L-shape, against the
+  # layer's rectangles-only rule (972 of them on the slices' MX copies).
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [expr {double([$tech_layer getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set size  [expr {[$tech_layer getDirection] eq "HORIZONTAL" ? [list 0.2 $width] : [list $width 0.2]}]
   set index 0
   foreach port $ports {
     set along [expr {$from + $index * $step}]
