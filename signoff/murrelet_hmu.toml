@@ -43,6 +43,30 @@ lef  = "build/hmu_slice/abstract/hmu_slice.lef"
 gds  = "build/hmu_slice/6_final.gds"
 lib  = { slow = "build/hmu_slice/abstract/hmu_slice_slow.lib", typical = "build/hmu_slice/abstract/hmu_slice_typical.lib", fast = "build/hmu_slice/abstract/hmu_slice_fast.lib" }
 
+# Crossings between ring_clk and clk (Murrelet-HMU Plan, section 4)
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_node.request_toggle", "u_node.u_bridge.ack_toggle"]
+reason = "request and acknowledge toggles of the ring bridge, each taken into the other clock by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_node.ring_down", "u_node.u_bridge.settle[3]"]
+reason = "each side's down flag, raised while that side is in reset, taken into the other clock by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node.frame_write", "u_node.frame_address"]
+to     = ["u_node.u_bridge.reg_write", "u_node.u_bridge.reg_addr"]
+reason = "request fields held by the ring side from the request toggle until the acknowledge returns; the clk side takes them when the synchronized request toggle differs from its acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node.u_bridge.ack_down", "u_node.u_bridge.ack_error", "u_node.u_bridge.ack_data"]
+to     = ["u_node.status", "u_node.frame_data"]
+reason = "acknowledge fields held by the clk side until the next request; the ring side takes them when the synchronized acknowledge toggle equals its request toggle"
+
 # Scan
 
 [[inserted]]

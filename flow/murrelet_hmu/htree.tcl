@@ -59,8 +59,8 @@ foreach iterm [$clk_net getITerms] {
 # ----------------------------------------------------------------------------
 # Root, arms and taps
 # ----------------------------------------------------------------------------
-set root  [add_buffer clk_htree_root $htree_buffer $clk_net {} $trunk_x $channel_y]
-set arms  [[$root findITerm Y] getNet]
+set root_buffer [add_buffer clk_htree_root $htree_buffer $clk_net {} $trunk_x $channel_y]
+set arms  [[$root_buffer findITerm Y] getNet]
 $arms rename clk_htree_arms
 
 set west  [add_buffer clk_htree_west $htree_buffer $arms [list [lindex $slice_pins 0] [lindex $slice_pins 2]] $west_x $channel_y]

@@ -1,0 +1,16 @@
+name,figure,value
+hmu_ingress,bench_random_records_per_kcycle,3172
+hmu_ingress,bench_records_per_kcycle,3750
+hmu_ingress,cell_area_um2,4765.2
+hmu_ingress,core_area_um2,8844.58
+hmu_ingress,die_area_um2,9467.9
+hmu_ingress,excepted_endpoints,188
+hmu_ingress,exceptions,10
+hmu_ingress,hold_slack_ns,0.006607
+hmu_ingress,max_delays_ns,1
+hmu_ingress,period_ns,1
+hmu_ingress,power_mw,16.4972
+hmu_ingress,setup_slack_ns,0.04759
+hmu_ingress,synth_cells,29072
+hmu_ingress,timed_endpoints,23946
+hmu_ingress,wire_length_um,161131
