@@ -14,3 +14,18 @@ hmu_ingress,setup_slack_ns,0.04759
 hmu_ingress,synth_cells,29072
 hmu_ingress,timed_endpoints,23946
 hmu_ingress,wire_length_um,161131
+hmu_slice,bench_random_records_per_kcycle,3172
+hmu_slice,bench_records_per_kcycle,3750
+hmu_slice,cell_area_um2,3163.47
+hmu_slice,core_area_um2,7728.1
+hmu_slice,die_area_um2,8305.7
+hmu_slice,excepted_endpoints,188
+hmu_slice,exceptions,10
+hmu_slice,hold_slack_ns,0.006042
+hmu_slice,max_delays_ns,1
+hmu_slice,period_ns,1
+hmu_slice,power_mw,43.7515
+hmu_slice,setup_slack_ns,0.023077
+hmu_slice,synth_cells,21463
+hmu_slice,timed_endpoints,13680
+hmu_slice,wire_length_um,150438
