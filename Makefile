@@ -192,7 +192,7 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-gds_lefs  = $(GDS_LEFS) $(if $(filter $1,$(TOP)),$(PARTITIONS:%=$(CURDIR)/build/%/abstract/%.lef))
+gds_lefs  = $(GDS_LEFS) $(if $(filter $1,$(TOP)),$(foreach partition,$(PARTITIONS),$(CURDIR)/build/$(partition)/abstract/$(partition).lef))
 gds_cells = $(GDS_CELLS) $(if $(filter $1,$(TOP)),$(PARTITIONS:%=$(CURDIR)/build/%/6_final.gds))
 
 define gds_rules

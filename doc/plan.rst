@@ -201,22 +201,22 @@ edge faces the update logic between them.
 
 The outlines come from the synthesized area at the planned utilization:
 54% in a slice and 52% in the ingress partition, counting standard cells and
-macros over the core. The outlines of the placement with ``LIST_DEPTH`` 24
-(run 005) are listed in the following table.
+macros over the core. They are fixed at RTL freeze (section 11) as listed in
+the following table, with the utilization that ``scripts/check_floorplan.py``
+measures on the floorplan of run 008.
 
-================  ===============  ===============  ==============
-Level             Die (um)         Core (um)        Utilization
-================  ===============  ===============  ==============
-``hmu_slice``     87.0 x 90.7      84.9 x 86.4      53.9%
-``hmu_ingress``   49.5 x 192.2     47.3 x 187.9     52.0%
-``murrelet_hmu``  283.0 x 196.6    278.6 x 192.2    no target
-================  ===============  ===============  ==============
+================  ==================  ==================  ==============
+Level             Die (um)            Core (um)           Utilization
+================  ==================  ==================  ==============
+``hmu_slice``     89.424 x 92.880     87.264 x 88.560     54.0%
+``hmu_ingress``   48.168 x 196.560    46.008 x 192.240    52.1%
+``murrelet_hmu``  286.848 x 200.880   282.528 x 196.560   no target
+================  ==================  ==================  ==============
 
-The ingress column is 47 um wide, not the 28 um of the first estimate,
-because of the larger flop count of section 3. The slice is about 87 um
-square instead of 81 um. The die grows from about 255 by 180 um to 283 by
-197 um, with channels of 10.6 to 11.0 um. The outlines are fixed at RTL
-freeze.
+The ingress column is 48 um wide, not the 28 um of the first estimate,
+because of the larger flop count of section 3. The slice is about 90 um
+square instead of 81 um. The die grows from about 255 by 180 um to 287 by
+201 um. The channels between partitions are 10.8 um wide.
 
 7 Clock tree
 ============
@@ -245,11 +245,33 @@ Cap                                    600 ps
 
 The 100 ps left under the cap absorbs the spread of the ingress branch and
 the top's own tree. Tap arrivals must lie within 20 ps of each other and
-skew within 100 ps. The SRAM clock pins are hung on the register tree about
-60 ps ahead of the register leaves, which meets their 50 ps hold time
-without buffers. With 5% derates on both branches, the uncommon part of a
-boundary path (about 450 ps of tree) costs about 45 ps of hold slack, which
-the receiving partition repairs within its input budget.
+skew within 100 ps.
+
+Each partition's own tree is built by the tree builder for least delay from
+SLVT buffers, with the SRAM clock pins held off it. The SRAMs then get a
+branch of their own from the clock pin: a ``BUFx16f`` at the pin, and a
+``BUFx24`` for each SRAM, 4 um into the logic from its pin edge, since an
+SRAM's two clock pins load 50 fF. The SRAM clock pins are to come about
+60 ps ahead of the register leaves, which meets their 50 ps hold time on
+the inputs and gives the read path time for its long clock-to-output.
+Because the SRAMs stand at the core's edges, far from the clock pin, the
+branch alone comes only about 5 ps ahead of a least-delay register tree.
+The register tree is therefore moved back behind delay buffers at its root
+until the lead is reached: in the slice two ``BUFx4`` take the mean flop
+arrival from 138 to 181 ps, and the SRAMs come 66 ps ahead (run 008,
+slow corner, estimated after placement). The ingress has no SRAM and is
+delayed at its root to the slice's mean (185 ps).
+
+At the top, ``flow/murrelet_hmu/htree.tcl`` builds the tree of this
+section. The ingress tap is sized by a sweep from ``BUFx4`` to ``BUFx24``
+to the mean arrival of the slice taps (``BUFx6f``: 124.7 against 124.0 ps
+in run 008). The branch to the top's own tree is delayed until the top's
+flops arrive with the partitions' flops, at the tap arrival plus the
+slice's depth from its clock pin to its flops. The top's two report SRAMs
+hang on that branch ahead of the top's tree; they come 31 ps ahead of the
+top's flops, not 60, because the top's tree is balanced to the partitions
+and not moved back. The measured tree across all levels is in the flat
+tree report (section 9).
 
 8 Power
 =======
@@ -287,3 +309,16 @@ cycle that holds a credit, with unique pages spread evenly over the slices,
 at 4,096-cycle epochs. The ideal figure is 3,750 records per 1,000 cycles,
 because each slice retires one update per cycle less 256 sweep cycles per
 epoch, and the goal is 98% of it (3,675).
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 951a7e2, the last commit that changed ``rtl/``.
+The first routed pass (run 007) called for no RTL change: its faults were
+in the flow and the sign-off configuration. At the freeze the testbench
+covers 99.5% of the slice's lines (562 of 565) and 98.7% of its branches
+(221 of 224), as measured by the coverage check of the slice's sign-off run
+in run 007; the lines left are three of the ring node's error branches.
+Coverage and the mutants run in CI from the freeze on. The outlines of
+section 6 are fixed with it. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.

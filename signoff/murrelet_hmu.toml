@@ -67,6 +67,18 @@ from   = ["u_node.u_bridge.ack_down", "u_node.u_bridge.ack_error", "u_node.u_bri
 to     = ["u_node.status", "u_node.frame_data"]
 reason = "acknowledge fields held by the clk side until the next request; the ring side takes them when the synchronized acknowledge toggle equals its request toggle"
 
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_clk_reset_sync.stage", "u_ring_reset_sync.stage"]
+reason = "asynchronous reset pins, each synchronized once at the top by a two-stage reset synchronizer of its clock (Murrelet-HMU Plan, section 4)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node.frame_data"]
+to     = ["u_node.u_bridge.reg_wdata"]
+reason = "write data of a ring request, held by the ring side from the request toggle until the acknowledge returns; the clk side takes it with the request fields"
+
 # Scan
 
 [[inserted]]

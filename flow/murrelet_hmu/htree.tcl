@@ -84,11 +84,50 @@ foreach net [list $clk_net $arms [[$west findITerm Y] getNet] [[$east findITerm 
 }
 
 # ----------------------------------------------------------------------------
+# ring_clk
+# ----------------------------------------------------------------------------
+# ring_clk reaches the top's ring node at the east edge and the five
+# partitions' ring_clk pins across the die. Left to the tree builder as one
+# net, its leaves stood at the points of a die-wide tree and were legalized
+# into the channels up to 110 um from their registers, with 168 ps of clock
+# slew at the typical corner (run 008). The top's own ring registers now get
+# a branch buffer at their centroid, whose net alone goes to the tree
+# builder, and each partition pin a buffer of its own beside it.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_top_sinks {}
+set ring_partition_pins {}
+foreach iterm [$ring_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend ring_partition_pins $iterm
+  } else {
+    lappend ring_top_sinks $iterm
+  }
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ring_top_sinks {
+  lassign [iterm_xy $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set ring_x [expr {$sum_x / [llength $ring_top_sinks]}]
+set ring_y [expr {$sum_y / [llength $ring_top_sinks]}]
+set ring_branch [add_buffer ring_clk_top $htree_buffer $ring_net $ring_top_sinks $ring_x $ring_y]
+[[$ring_branch findITerm Y] getNet] rename ring_top
+foreach iterm $ring_partition_pins {
+  lassign [iterm_xy $iterm] x y
+  set name ring_clk_tap_[string map {/ _ . _} [[$iterm getInst] getName]]
+  add_buffer $name BUFx8_ASAP7_75t_SL $ring_net [list $iterm] $x $y
+}
+puts [format "htree: ring_clk branch at (%.2f, %.2f) for %d top registers, %d partition taps" \
+  $ring_x $ring_y [llength $ring_top_sinks] [llength $ring_partition_pins]]
+
+# ----------------------------------------------------------------------------
 # Top's own tree
 # ----------------------------------------------------------------------------
 # Listing the nets keeps the tree builder off the H-tree.
 clock_tree_synthesis \
-  -clk_nets [list clk_top ring_clk] \
+  -clk_nets [list clk_top ring_top] \
   -root_buf $clock_buffer \
   -buf_list [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $clock_buffer] \
   -sink_clustering_enable \

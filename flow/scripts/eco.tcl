@@ -1,13 +1,15 @@
 # ============================================================================
-# eco.tcl : port buffers on the routed database
+# eco.tcl : port and hold buffers on the routed database
 # ============================================================================
 
 # Every signal port must meet a buffer, an inverter or a flop, not a gate, so that the level's own
 # timing and the views at the top see one known load or driver at each pin.
 # Timing repair may remove a port's buffer or hang logic beside a hold
-# buffer on the port's net. This stage finds such ports on the routed
-# database, puts a buffer at each, legalizes, and routes the changed nets
-# again. A level that needs nothing is written out unchanged.
+# buffer on the port's net. Hold repair after global routing leaves a few
+# endpoints short once the routed wires are extracted. This stage finds
+# both on the routed database, puts a buffer at each such port and in front
+# of each such endpoint, legalizes, and routes the changed nets again. A
+# level that needs nothing is written out unchanged.
 
 set ::clock_tree_built 1
 set design_file 5_2_route.odb
@@ -16,6 +18,8 @@ source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set port_buffer BUFx2_ASAP7_75t_R
+set hold_buffer BUFx2_ASAP7_75t_R
+set touched_names {}
 
 if {$is_top} {
   set top_layer M7
@@ -38,10 +42,16 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
     continue
   }
+  # A partition's or an SRAM's pin counts as logic: the top's ports reach
+  # the partitions through a buffer of the top's own.
   set logic 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
+      if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
+          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        set logic 1
+      }
       continue
     }
     if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![is_buffer $inst]} {
@@ -58,9 +68,37 @@ foreach bterm [$block getBTerms] {
 puts "eco: [llength $ports] ports meet logic: [lmap bterm $ports {$bterm getName}]"
 
 # ----------------------------------------------------------------------------
+# Hold endpoints on extracted parasitics
+# ----------------------------------------------------------------------------
+# Endpoints under 5 ps of hold slack at the fast corner: flat timing reads
+# hold inside a partition a few ps worse than the partition alone.
+set hold_margin 5.0
+# Extracted as the finish stage does, and read back so that both corners
+# take the routed parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+set_propagated_clock [all_clocks]
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+    puts "eco: hold endpoint [get_full_name $pin] is a port and is left to the port budget"
+    continue
+  }
+  lappend hold_pins [list $pin [get_property $path slack]]
+}
+puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
+foreach item $hold_pins {
+  puts [format "eco:   %-60s %6.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
+}
+
+# ----------------------------------------------------------------------------
 # Buffers and routing
 # ----------------------------------------------------------------------------
-if {[llength $ports]} {
+if {[llength $ports] || [llength $hold_pins]} {
   global_route -start_incremental
 
   # Locations of every cell, to find those that legalization moves
@@ -96,6 +134,23 @@ if {[llength $ports]} {
     incr index
   }
 
+  # A delay buffer in front of each short endpoint, beside it
+  set index 0
+  foreach item $hold_pins {
+    set pin  [lindex $item 0]
+    set pin_name [get_full_name $pin]
+    set net  [get_nets -of_objects $pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set name hold_eco_$index
+    insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    dict set touched_names [get_full_name $net] 1
+    puts "eco: $name in front of $pin_name"
+    incr index
+  }
+
   detailed_placement
   check_placement -verbose
 
@@ -113,6 +168,12 @@ if {[llength $ports]} {
   }
   foreach bterm $ports {
     dict set touched [[$bterm getNet] getName] [$bterm getNet]
+  }
+  foreach name [dict keys $touched_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
   dict for {name net} $touched {
     set wire [$net getWire]
