@@ -157,12 +157,14 @@ stage_command = $(if $(filter abstract,$2),\
   done,\
   LEVEL=$1 $(OPENROAD) -exit -threads $(call level_threads,$1) -log build/$1/$2.log flow/scripts/$2.tcl)
 
-# The ingress takes its height from the slice's outline, and the ingress
-# and the top balance their trees to the slice's.
+# The ingress takes its height from the slice's outline, the ingress and
+# the top balance their trees to the slice's, and the eco stage runs its
+# hold analysis from flow/scripts/eco/.
 stage_extra = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/floorplan.done)) \
               $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/cts.done))
 stage_extra_files = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/2_floorplan.odb)) \
-                    $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/clock_arrival.txt) $(wildcard flow/$1/htree.tcl))
+                    $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/clock_arrival.txt) $(wildcard flow/$1/htree.tcl)) \
+                    $(if $(filter eco,$2),$(wildcard flow/scripts/eco/*.tcl))
 
 define stage_rules
 build/$1/$2.inputs: build/$1/$($2_FROM).done $(call stage_views_done,$1) $(call stage_extra,$1,$2) FORCE

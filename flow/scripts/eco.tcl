@@ -73,23 +73,28 @@ puts "eco: [llength $ports] ports meet logic: [lmap bterm $ports {$bterm getName
 # Endpoints under 5 ps of hold slack at the fast corner: flat timing reads
 # hold inside a partition a few ps worse than the partition alone.
 set hold_margin 5.0
-# Extracted as the finish stage does, and read back so that both corners
-# take the routed parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
-set_propagated_clock [all_clocks]
-set hold_pins {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [get_property $path endpoint]
-  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
-    puts "eco: hold endpoint [get_full_name $pin] is a port and is left to the port budget"
-    continue
-  }
-  lappend hold_pins [list $pin [get_property $path slack]]
+set hold_list   $build_dir/eco_hold.txt
+file delete -force $hold_list
+exec -ignorestderr env HOLD_MARGIN=$hold_margin HOLD_LIST=$hold_list \
+  [auto_execok openroad] -exit -no_splash -threads 4 -log $build_dir/eco_hold.log \
+  $root/flow/scripts/eco/hold_endpoints.tcl >@ stdout
+if {![file exists $hold_list]} {
+  error "eco: the hold analysis wrote no $hold_list (see $build_dir/eco_hold.log)"
 }
+set channel [open $hold_list]
+set hold_pins {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {$line eq ""} continue
+  if {![regexp {^(\S+)\s+(.+)$} $line -> slack name]} {
+    error "eco: unread line in $hold_list: $line"
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "eco: hold endpoint $name not found"
+  }
+  lappend hold_pins [list $pin $slack]
+}
+close $channel
 puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
 foreach item $hold_pins {
   puts [format "eco:   %-60s %6.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
