@@ -28,9 +28,10 @@ if {$is_top} {
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Buffers, inverters and flops may meet a port; other gates may not.
+# Only buffers and inverters may meet a port. scan_en is left out: it is
+# held by case analysis in both modes and reaches every scan flop.
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV|DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -39,7 +40,7 @@ proc is_buffer {inst} {
 set ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [$bterm getName] eq "scan_en"} {
     continue
   }
   # A partition's or an SRAM's pin counts as logic: the top's ports reach
@@ -74,11 +75,14 @@ puts "eco: [llength $ports] ports meet logic: [lmap bterm $ports {$bterm getName
 # hold inside a partition a few ps worse than the partition alone.
 set hold_margin 5.0
 set hold_list   $build_dir/eco_hold.txt
-file delete -force $hold_list
+set slew_limit  300.0
+set slew_list   $build_dir/eco_slew.txt
+file delete -force $hold_list $slew_list
 exec -ignorestderr env HOLD_MARGIN=$hold_margin HOLD_LIST=$hold_list \
+  SLEW_LIMIT=$slew_limit SLEW_LIST=$slew_list \
   [auto_execok openroad] -exit -no_splash -threads 4 -log $build_dir/eco_hold.log \
   $root/flow/scripts/eco/hold_endpoints.tcl >@ stdout
-if {![file exists $hold_list]} {
+if {![file exists $hold_list] || ![file exists $slew_list]} {
   error "eco: the hold analysis wrote no $hold_list (see $build_dir/eco_hold.log)"
 }
 set channel [open $hold_list]
@@ -95,6 +99,28 @@ foreach line [split [string trim [read $channel]] "\n"] {
   lappend hold_pins [list $pin $slack]
 }
 close $channel
+# Buffers driving a net over the slew limit take the next size up.
+set upsize {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set channel [open $slew_list]
+set slew_swaps {}
+foreach name [split [string trim [read $channel]] "\n"] {
+  if {$name eq ""} continue
+  set inst [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $name]]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+    puts "eco: slew driver $name is a $master and is left as it is"
+    continue
+  }
+  set next [lindex $upsize [expr {[lsearch $upsize $size] + 1}]]
+  if {$next eq "" || [lsearch $upsize $size] < 0} {
+    puts "eco: slew driver $name is a $master with no larger size in the list"
+    continue
+  }
+  lappend slew_swaps [list $inst ${next}_$flavour]
+}
+close $channel
+puts "eco: [llength $slew_swaps] buffers to size up for slew"
+
 puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
 foreach item $hold_pins {
   puts [format "eco:   %-60s %6.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
@@ -103,7 +129,7 @@ foreach item $hold_pins {
 # ----------------------------------------------------------------------------
 # Buffers and routing
 # ----------------------------------------------------------------------------
-if {[llength $ports] || [llength $hold_pins]} {
+if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps]} {
   global_route -start_incremental
 
   # Locations of every cell, to find those that legalization moves
@@ -154,6 +180,17 @@ if {[llength $ports] || [llength $hold_pins]} {
     dict set touched_names [get_full_name $net] 1
     puts "eco: $name in front of $pin_name"
     incr index
+  }
+
+  foreach item $slew_swaps {
+    lassign $item inst master
+    puts "eco: [$inst getName] from [[$inst getMaster] getName] to $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched_names [[$iterm getNet] getName] 1
+      }
+    }
   }
 
   detailed_placement
