@@ -287,18 +287,46 @@ that is 3.5 mV in a partition and 10.5 mV at the top. Each
 ``fakeregfile_128x64`` is taken at 3 mW and each ``fakeram_256x64`` at 4 mW,
 so the SRAMs alone draw 56 mW.
 
-The top is fed at bump points on the M9 straps. The derivation of their
-pitch and pad size from the current is given in the run records once the
-workload power is known.
+The top is fed at bump points on the M9 straps, placed by
+``scripts/bump_sources.py`` from the final database. The sum of the levels'
+power at the typical corner is 211 mW in the sign-off drop analysis of
+run 009 (each slice 43.8 mW, the ingress 16.5 mW, the top's own logic and
+report SRAMs about 20 mW), so each rail carries about 300 mA. The M9
+straps come in VDD and VSS pairs every 25 um. A bump stands on every other
+pair, so a rail's bumps lie 50 um apart in x; rows are 25 um apart with the
+rails alternating, so each rail's bumps also lie 50 um apart in y, offset
+by 25 um from one column to the next. That gives 24 bumps a rail on the
+287 by 201 um die, about 12.5 mA a bump, so that no point of the top's own
+grid lies more than about 35 um from a bump of its rail. A bump's pad is
+16 um across; M9 is thin in this kit (0.4 ohm a square), so the pad's
+footprint is given to the analysis as points every 2 um along the strap
+under it, not as one point.
+
+The sign-off drop analysis reads 8.2% at the top (run 010) against the
+1.5% share, worst at the centre of a slice. Run 008 records the
+experiments: wider M6 to M9 straps bring the top's own cells to 1.1%, but
+each partition still reads about 25 mV below the top grid around it. The
+top grid is not rebuilt yet; the miss is open.
 
 9 Flow
 ======
 
 Synthesis runs in OpenROAD-flow-scripts at the slow corner. Every later
 stage is the project's own Tcl: floorplan with macro and pin placement, tap
-cells, power grid, scan flop swap, placement, clock tree, routing, ECO and
-hand-off views. Partitions are built first, their abstracts are written one
-corner to a session, and the top is built on them.
+cells, power grid, scan flop swap, placement, clock tree, global and
+detailed routing, an ECO stage on the routed database (port buffers, hold
+buffers and buffer sizing for slew, with the hold analysis on extracted
+parasitics in a session of its own), fill, and hand-off views. Partitions
+are built first, their abstracts are written from the routed database with
+its parasitics, one corner to a session, and the top is built on them.
+
+Flat timing (``scripts/flat_timing.tcl``) reads every level's final
+netlist and extracted parasitics, each partition's SPEF under the path of
+each copy, and joins the nets that cross a partition pin into one network.
+The clock tree report (``scripts/clock_tree_report.tcl``) takes from the
+same session the tap arrivals, the insertion delay from the ``clk`` pin to
+every flop and SRAM clock pin across all levels, and the skew, at each
+corner.
 
 10 Verification
 ===============

@@ -26,7 +26,21 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 006    f32b0e3   ``hmu_slice``     placement    +130.6    0      --      --        --     --
 006    f32b0e3   ``hmu_ingress``   placement    +150.1    0      --      --        --     --
 006    f32b0e3   ``murrelet_hmu``  placement    +108.4    0      --      --        --     --
+007    e5842ea   ``hmu_slice``     sign-off     +23.8     0      +5.8    0         0      3,163
+007    e5842ea   ``hmu_ingress``   sign-off     +47.6     0      +6.6    0         0      4,765
+007    e5842ea   ``murrelet_hmu``  route        +26.9     0      -8.8    0         979    45,819
+008    379d169   ``hmu_slice``     sign-off     +23.1     0      +6.0    0         0      3,163
+008    379d169   ``hmu_ingress``   sign-off     +47.6     0      +6.6    0         0      4,765
+008    93308e8   ``murrelet_hmu``  finish       +48.9     0      -4.0    0         0      45,832
+009    e780c90   ``murrelet_hmu``  finish       +48.8     0      +1.5    0         0      --
+010    14ebcdf   ``murrelet_hmu``  sign-off     +48.4     0      +8.2    0         0      45,831
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
+
+From run 007 on, the slack is that of the full sign-off run (worst over
+both modes and the slow, typical and fast corners) where the level reached
+it, and otherwise that of the stage's own report, with the global-route
+estimate in run 007 and the extracted finish in runs 008 and 009. The DRC count is
+that of detailed routing; run 007's top route was stopped at 979.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -8,67 +8,82 @@ page-migration engine. It is built in ASAP7 for 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), in three levels: the ingress partition `hmu_ingress`,
 four count slices `hmu_slice` and the top `murrelet_hmu`.
 
-![Placed top level](doc/images/murrelet_hmu_place.png)
+![Routed top level](doc/images/murrelet_hmu_final.png)
 
-The design is **not signed off**. It is placed at full size at every level;
-clock trees, routing, GDS and the full sign-off run are open.
+Every level is routed, streamed to GDS and run through the full sign-off.
+The two partitions are **signed off** (SIGNOFF PASS). The top is **not
+signed off**: its static drop (8.2% against its 1.5% share) and the clock skew of one port register (50.06 ps against 50 ps) fail, and stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from commit f32b0e3, run 006 of `runs/`
-(placement with scan chains) and the bench as listed. "open" marks a target that no run has
-measured yet.
+The figures below come from commit 14ebcdf, whose scripts built every level (the partitions' databases are the same as in run 008): the partitions from run 008,
+the top and the flat checks from run 009 of `runs/`, and the bench as
+listed. Setup is at the slow corner and hold at the fast corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
+| Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS | `signoff run`, run 008 |
+| Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS | `signoff run`, run 008 |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | not passed: ir and clocks fail (pending) | `signoff run`, run 010 |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
 | Pass-through latency, head pin to count write | at most 12 cycles | 11 (all 16 head-slice pairs) | `make latency` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
-| Cells, ingress partition | about 19,000 (limit 38,000) | 29,072 | synthesis, run 006 |
-| Cells, each slice | about 20,000 (limit 40,000) | 21,467 | synthesis, `LIST_DEPTH` 24, run 006 |
-| Cells, top's own | about 11,000 (limit 22,000) | 9,774 | synthesis, run 006 |
-| Utilization at floorplan, slice | 54% | 53.9% (run 005) | `scripts/check_floorplan.py` |
-| Utilization at floorplan, ingress | 52% | 52.0% (run 005) | `scripts/check_floorplan.py` |
+| Cells, ingress partition | about 19,000 (limit 38,000) | 29,072 | synthesis |
+| Cells, each slice | about 20,000 (limit 40,000) | 21,463 | synthesis |
+| Cells, top's own | about 11,000 (limit 22,000) | 9,774 | synthesis |
+| Utilization at floorplan, slice | 54% | 54.0% | `scripts/check_floorplan.py` |
+| Utilization at floorplan, ingress | 52% | 52.1% | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.8 to 11.0 um | `scripts/check_floorplan.py` |
-| Placed setup WNS at the slow corner | no worse than -50 ps | +130.6 (slice), +150.1 (ingress), +108.4 (top) ps, TNS 0 | run 006 |
-| SLVT share at each level | at most 28% | 10.3% (slice), 15.4% (ingress), 10.2% (top), placed | run 006 |
-| Setup and hold at both corners, routed | no violation | open | full sign-off run |
-| Scan flush, all 24 chains | every chain | 24 passed (placed netlists) | `make scan-flush` |
-| Insertion delay, tap arrivals, skew | 600 ps, 20 ps, 100 ps | open | clock tree not built |
-| Hold buffers | under 10% of cell area | open | not routed |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | open | not routed |
+| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +23.1 / +6.0 ps, ingress +47.6 / +6.6 ps, top +48.4 / +8.2 ps | `signoff run` |
+| Flat setup and hold, both modes and corners | no violation | setup +51.4 ps (slow, func), hold +6.0 ps (fast); every corner and mode passes (run 010) | `make flat` |
+| Clock tap arrivals | within 20 ps | 8.9 ps (slow), 9.4 ps (fast), run 010 | `scripts/clock_tree_report.tcl` |
+| Insertion delay, clk pin to every flop and SRAM | at most 600 ps | 333.6 ps (slow), 233.3 ps (fast), run 010 | `scripts/clock_tree_report.tcl` |
+| Clock skew | at most 100 ps | 75.1 ps (slow), 64.2 ps (fast) for clk, run 010; ring_clk 116.7 ps, not judged (open) | `scripts/clock_tree_report.tcl` |
+| SRAM clock lead over the flops | about 60 ps | slices 64 to 77 ps, top 36 to 41 ps (open) | `scripts/clock_tree_report.tcl`, run 010 |
+| Hold buffers | under 10% of cell area | slice 2.03%, ingress 1.60%, top 2.99% | `scripts/check_cells.py` |
+| SLVT share at each level | at most 28% | slice 12.6%, ingress 17.7%, top 13.2% | `scripts/check_cells.py` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | slice and ingress within 0.5%, top 8.2% (open) | `signoff run` |
+| Scan flush, all 24 chains | every chain | 24 passed (final netlists, run 010); ingress chains 1,931 flops, against about 1,000 (open) | `make scan-flush-final` |
+| Coverage at RTL freeze | 90% of lines and branches | 99.5% lines, 98.7% branches (slice) | `signoff run`, coverage |
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-table (`doc/design_review.rst`), full-size RTL of every level, the testbench
-with ten runs that pass at every level, mutants at every level, synthesis,
-floorplan, power grid, scan flop swap, scan stitching and placement of every level, and the
-function, flow and early constraint checks in CI.
+table (`doc/design_review.rst`), the RTL, frozen at commit 951a7e2
+(`doc/plan.rst`, section 11), the testbench and mutants at every level,
+synthesis, floorplan, power grid, scan, placement, clock trees, routing,
+the eco stage, GDS and abstracts of every level, both partitions' sign-off,
+and the project's own checks listed above where they pass.
 
-Open: clock trees, hold repair, routing, GDS, hand-off views, the full
-`signoff run` at every level, flat timing, and the targets marked open
-above. Each miss stands in `signoff/pending`.
+Open: the top's static drop (8.2% against its 1.5% share) and one port register's clock skew (50.06 ps against 50 ps), which keep the top from SIGNOFF PASS; the top's SRAM clock lead (36 to 41 ps against about 60); ring_clk's spread across the levels (taps 50 ps, flops 117 ps), which no check judges yet; the ingress's scan chains of 1,931 flops against about 1,000; and five surviving mutants that need better tests. Each miss stands in `signoff/pending` with its figure, and the
+run records in `runs/` give the analysis.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. It also needs
-OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus
-Verilog and Python 3.
+OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD and OpenSTA, Yosys, KLayout,
+Verilator, Icarus Verilog and Python 3.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: function checks with mutants at every level, the slice through global placement with its gate and floorplan check, and the early constraint check of every level |
+| `make ci` | The test command of CI: function checks with coverage and mutants at every level, the slice through global placement with its gate and floorplan check, and the early constraint check of every level |
 | `make synth` | Synthesis of every level |
-| `make place` | Floorplan, power grid, scan swap and placement of every level, with the partitions' abstracts for the top |
+| `make gds` | Every level from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, global and detailed routing, eco, fill and final views; partitions first, their abstracts one corner a session, then the top |
+| `make -k signoff` | Every level to GDS, `signoff run` on each, and the project's own checks (`own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make flat` | Flat timing of all levels with each level's parasitics, both modes and corners, and the clock tree report |
+| `make cells` | Hold-buffer and SLVT shares of every level |
+| `make scan-flush-final` | Scan flush of all 24 chains through the final netlists |
 | `make four-state`, `make latency` | The project's own checks of reset and latency |
 
 Results go to `build/`, which may be a link to a cache folder. Make reruns a
-stage when the content of its inputs changes.
+stage when the content of its inputs changes. Each level's hand-off views
+are in `build/LEVEL/`: `6_final.gds`, `6_final.v`, `6_final.spef`,
+`6_final.def`, and for the partitions `abstract/` (LEF and Liberty at the
+slow, typical and fast corners); the constraints by mode are in `flow/sdc/`.
 
 ## Layout
 
@@ -76,8 +91,9 @@ stage when the content of its inputs changes.
 |---|---|
 | `rtl/` | Verilog of every level, SRAM wrappers, and `rtl/models/` for the SRAM simulation models |
 | `tb/`, `model/`, `tests/` | Testbench, Python reference model, generated cases and own checks |
-| `flow/` | Synthesis settings, constraints by mode and level, and the Tcl stages |
-| `signoff/` | Sign-off configurations, the specification's limits and the pending list |
+| `flow/` | Synthesis settings, constraints by mode and level, the Tcl stages, and each level's floorplan and the top's H-tree |
+| `scripts/` | Own checks: floorplan, cell shares, flat timing, clock tree report, supply bumps, layout picture |
+| `signoff/` | Sign-off configurations, the specification's limits, the top's supply bumps and the pending list |
 | `designs/` | Design descriptions of the three levels for `signoff` |
-| `doc/` | Specification, plan and review table |
-| `runs/` | Run table and records |
+| `doc/` | Specification, plan, review table and layout pictures |
+| `runs/` | Run table, run records and `signoff.csv` |
