@@ -12,13 +12,18 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 Every level is routed, streamed to GDS and run through the full sign-off.
 The two partitions are **signed off** (SIGNOFF PASS). The top is **not
-signed off**: its static drop (8.2% against its 1.5% share) and the clock skew of one port register (50.06 ps against 50 ps) fail, and stand in `signoff/pending`.
+signed off**: its static drop (8.2% against its 1.5% share) and the clock
+skew of one port register (50.06 ps against 50 ps) fail, and stand in
+`signoff/pending`.
 
 ## Targets and results
 
-The figures below come from commit 14ebcdf, whose scripts built every level (the partitions' databases are the same as in run 008): the partitions from run 008,
-the top and the flat checks from run 009 of `runs/`, and the bench as
-listed. Setup is at the slow corner and hold at the fast corner.
+The figures below come from the databases built by the scripts of commit
+14ebcdf: the partitions' sign-off from run 008 (their databases came out
+of later runs unchanged, and the ingress's own run was repeated on its
+re-streamed GDS), the top and the flat checks from run 010 of `runs/`, and
+the bench as listed. Setup is at the slow corner and hold at the fast
+corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,8 +61,14 @@ synthesis, floorplan, power grid, scan, placement, clock trees, routing,
 the eco stage, GDS and abstracts of every level, both partitions' sign-off,
 and the project's own checks listed above where they pass.
 
-Open: the top's static drop (8.2% against its 1.5% share) and one port register's clock skew (50.06 ps against 50 ps), which keep the top from SIGNOFF PASS; the top's SRAM clock lead (36 to 41 ps against about 60); ring_clk's spread across the levels (taps 50 ps, flops 117 ps), which no check judges yet; the ingress's scan chains of 1,931 flops against about 1,000; and five surviving mutants that need better tests. Each miss stands in `signoff/pending` with its figure, and the
-run records in `runs/` give the analysis.
+Open: the top's static drop (8.2% against its 1.5% share) and one port
+register's clock skew (50.06 ps against 50 ps), which keep the top from
+SIGNOFF PASS; the top's SRAM clock lead (36 to 41 ps against about 60);
+ring_clk's spread across the levels (taps 50 ps, flops 117 ps), which no
+check judges yet; the ingress's scan chains of 1,931 flops against about
+1,000; and five surviving mutants that need better tests. Each miss stands
+in `signoff/pending` with its figure, and the run records in `runs/` give
+the analysis.
 
 ## Tools
 
