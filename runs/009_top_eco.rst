@@ -43,9 +43,16 @@ Check           Run 009                                         Run 010
 ``ir``          8.2%                                            8.2%
 ==============  ==============================================  ==========================
 
-Run 009's DRC was cut short when the run was stopped for run 010. Run 010
-is the top's full sign-off run; its verdict and figures are in
-``runs/signoff.csv`` and the README.
+Run 009's DRC was cut short when the run was stopped for run 010. Run
+010's sign-off was run three times on the same databases. The first ended
+in SIGNOFF FAIL on ``ir``, ``clocks`` and ``levels``: the ingress's GDS had
+been streamed again, with a new date, when its eco stage reran, so no run
+of its own had judged that file. The ingress's own run was repeated on it
+(SIGNOFF PASS) and the two misses were written into ``signoff/pending``.
+The second run of the top began before the ingress's report was written
+and failed ``levels`` again; the third gave SIGNOFF OPEN (27 checks passed; ``ir`` and ``clocks`` open, as listed). Setup +48.4 ps,
+hold +8.2 ps, DRC and LVS pass; ``runs/signoff.csv`` records its
+figures.
 
 Flat timing and clock tree
 ==========================

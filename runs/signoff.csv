@@ -39,7 +39,7 @@ murrelet_hmu,exceptions,18
 murrelet_hmu,hold_slack_ns,0.008202
 murrelet_hmu,max_delays_ns,1
 murrelet_hmu,period_ns,1
-murrelet_hmu,power_mw,194.412
+murrelet_hmu,power_mw,210.909
 murrelet_hmu,setup_slack_ns,0.048398
 murrelet_hmu,synth_cells,9767
 murrelet_hmu,timed_endpoints,9308

@@ -12,8 +12,9 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 Every level is routed, streamed to GDS and run through the full sign-off.
 The two partitions are **signed off** (SIGNOFF PASS). The top is **not
-signed off**: its static drop (8.2% against its 1.5% share) and the clock
-skew of one port register (50.06 ps against 50 ps) fail, and stand in
+signed off** (SIGNOFF OPEN): 27 checks pass, DRC and LVS among them, and
+its static drop (8.2% against its 1.5% share) and the clock skew of one
+port register (50.06 ps against 50 ps) fail and stand in
 `signoff/pending`.
 
 ## Targets and results
@@ -29,7 +30,7 @@ corner.
 |---|---|---|---|
 | Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS | `signoff run`, run 008 |
 | Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS | `signoff run`, run 008 |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS | not passed: ir and clocks fail (pending) | `signoff run`, run 010 |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF OPEN: ir and clocks fail (pending) | `signoff run`, run 010 |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
 | Pass-through latency, head pin to count write | at most 12 cycles | 11 (all 16 head-slice pairs) | `make latency` |
