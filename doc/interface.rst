@@ -52,13 +52,15 @@ Port                   Dir    Width   Clock       Function
 ``ring_out_valid``     out    1       ``ring_clk`` Ring byte valid
 ``ring_out_data``      out    8       ``ring_clk`` Ring byte
 ``scan_en``            in     1       shift       Scan shift enable, 0 in functional mode
-``scan_in``            in     24      shift       Scan chain inputs
-``scan_out``           out    24      shift       Scan chain outputs
+``scan_in``            in     28      shift       Scan chain inputs
+``scan_out``           out    28      shift       Scan chain outputs
 =====================  =====  ======  ==========  =============================================
 
 Every input is sampled on the rising edge of its clock and every output
 changes only after a rising edge. In functional mode ``scan_en`` must be 0
 and ``scan_in`` is ignored. ``scan_out`` carries no functional information.
+The chains behind the scan pins are given in the Murrelet-HMU Plan,
+section 4.
 
 2.2 Head port
 -------------
@@ -461,8 +463,8 @@ Port               Dir    Width   Function
 ``updS_valid``     out    1       Update to slice S (S = 0 to 3)
 ``updS_data``      out    39      Update, format below
 ``updS_credit``    in     1       One credit from slice S
-``scan_in``        in     4       Scan chain inputs
-``scan_out``       out    4       Scan chain outputs
+``scan_in``        in     8       Scan chain inputs
+``scan_out``       out    8       Scan chain outputs
 =================  =====  ======  =============================================
 
 ``hmu_slice`` has the ports in the following table.

@@ -46,8 +46,8 @@ module hmu_ingress (
   output [7:0]  ring_out_data,
 
   input         scan_en,
-  input  [3:0]  scan_in,
-  output [3:0]  scan_out
+  input  [7:0]  scan_in,
+  output [7:0]  scan_out
 );
 
   localparam QUEUE_DEPTH = 2;
@@ -239,6 +239,6 @@ module hmu_ingress (
   // ==========================================================================
 
   // Chains are stitched in the layout flow.
-  assign scan_out = 4'b0000;
+  assign scan_out = 8'h00;
 
 endmodule

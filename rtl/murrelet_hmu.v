@@ -33,8 +33,8 @@ module murrelet_hmu (
   output        ring_out_valid,
   output [7:0]  ring_out_data,
   input         scan_en,
-  input  [23:0] scan_in,
-  output [23:0] scan_out
+  input  [27:0] scan_in,
+  output [27:0] scan_out
 );
 
   // ==========================================================================
@@ -405,8 +405,8 @@ module murrelet_hmu (
     .ring_out_valid (ingress_ring_valid),
     .ring_out_data  (ingress_ring_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4])
+    .scan_in        (scan_in[11:4]),
+    .scan_out       (scan_out[11:4])
   );
 
   // Ring order: ingress, slice 0, slice 1, slice 3, slice 2
@@ -429,8 +429,8 @@ module murrelet_hmu (
     .ring_out_valid (slice0_ring_valid),
     .ring_out_data  (slice0_ring_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8])
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (scan_out[15:12])
   );
 
   hmu_slice u_slice1 (
@@ -452,8 +452,8 @@ module murrelet_hmu (
     .ring_out_valid (slice1_ring_valid),
     .ring_out_data  (slice1_ring_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12])
+    .scan_in        (scan_in[19:16]),
+    .scan_out       (scan_out[19:16])
   );
 
   hmu_slice u_slice2 (
@@ -475,8 +475,8 @@ module murrelet_hmu (
     .ring_out_valid (slice2_ring_valid),
     .ring_out_data  (slice2_ring_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16])
+    .scan_in        (scan_in[23:20]),
+    .scan_out       (scan_out[23:20])
   );
 
   hmu_slice u_slice3 (
@@ -498,8 +498,8 @@ module murrelet_hmu (
     .ring_out_valid (slice3_ring_valid),
     .ring_out_data  (slice3_ring_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:20]),
-    .scan_out       (scan_out[23:20])
+    .scan_in        (scan_in[27:24]),
+    .scan_out       (scan_out[27:24])
   );
 
   // ==========================================================================

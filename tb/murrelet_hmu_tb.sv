@@ -85,7 +85,7 @@ module murrelet_hmu_tb;
   logic [7:0]  ring_in_data;
   wire         ring_out_valid;
   wire  [7:0]  ring_out_data;
-  wire  [23:0] scan_out;
+  wire  [27:0] scan_out;
 
   murrelet_hmu dut (
     .clk            (clk),
@@ -118,7 +118,7 @@ module murrelet_hmu_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_in        (24'd0),
+    .scan_in        (28'd0),
     .scan_out       (scan_out)
   );
 

@@ -5,9 +5,6 @@
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Chains 0 to 2 take the clk flops, chain 3 the ring_clk flops.
-set chain_clocks {0 clk 1 clk 2 clk 3 ring_clk}
-
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -158,6 +155,36 @@ proc band_order {entries band outward} {
     set ascending [expr {!$ascending}]
   }
   return $order
+}
+
+# ----------------------------------------------------------------------------
+# Chains and their clocks
+# ----------------------------------------------------------------------------
+# The level's own chains end on the scan_out buffers that the swap left open,
+# and at the top the partitions drive the other scan outputs. The last own
+# chain takes the ring_clk flops and the others share the clk flops.
+set own_chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input ne "NULL" && [$input getNet] eq "NULL"} {
+    lappend own_chains $index
+  }
+}
+set own_chains [lsort -integer $own_chains]
+if {[llength $own_chains] < 2 || [lindex $own_chains end] != [llength $own_chains] - 1} {
+  error "scan_stitch: open scan outputs {$own_chains} on $level must run from 0 and number two or more"
+}
+
+set chain_clocks [dict create]
+foreach index $own_chains {
+  dict set chain_clocks $index [expr {$index == [lindex $own_chains end] ? "ring_clk" : "clk"}]
 }
 
 # ----------------------------------------------------------------------------

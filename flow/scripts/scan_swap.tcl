@@ -69,12 +69,18 @@ dict for {plain count} $swapped {
 # ----------------------------------------------------------------------------
 # Scan outputs
 # ----------------------------------------------------------------------------
-# The RTL ties the level's own scan_out[3:0] low behind port buffers. The
-# ties go here, and each buffer's input stays open until the stitch feeds it
-# from a chain's last flop.
-foreach index {0 1 2 3} {
-  set bterm  [$block findBTerm scan_out\[$index\]]
-  set buffer [[$bterm getNet] getFirstOutput]
+# The RTL ties the level's own scan outputs low behind port buffers, and at
+# the top the partitions drive the rest. The ties go here, and each buffer's
+# input stays open until the stitch feeds it from a chain's last flop.
+set own_chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set buffer [expr {[$bterm getNet] eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
+  if {$buffer ne "NULL" && [[[$buffer getInst] getMaster] isBlock]} {
+    continue
+  }
   if {$buffer eq "NULL" || [[$buffer getMTerm] getName] ne "Y" || [[$buffer getInst] findITerm A] eq "NULL"} {
     error "scan_swap: [$bterm getName] is not driven by a buffer"
   }
@@ -85,4 +91,11 @@ foreach index {0 1 2 3} {
   }
   odb::dbInst_destroy [$tie getInst]
   odb::dbNet_destroy $constant
+  lappend own_chains $index
 }
+
+set own_chains [lsort -integer $own_chains]
+if {[llength $own_chains] < 2 || [lindex $own_chains end] != [llength $own_chains] - 1} {
+  error "scan_swap: tied scan outputs {$own_chains} on $level must run from 0 and number two or more"
+}
+puts "scan_swap: $level has [llength $own_chains] chains of its own"

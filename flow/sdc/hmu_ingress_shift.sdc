@@ -71,12 +71,15 @@ set_input_delay  {*}$outside -max 3250 [get_ports {epoch_end rst_n}]
 set_input_delay  {*}$outside -min -40  [get_ports {epoch_end rst_n}]
 
 # ============================================================================
-# clk: scan chains 0 to 2
+# clk: scan chains 0 to 6
 # ============================================================================
-set_input_delay  {*}$outside -max 3250 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay  {*}$outside -min -40  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay {*}$outside -max 3250 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$outside -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set clk_scan_in  [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]  scan_in[5]  scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$outside -max 3250 $clk_scan_in
+set_input_delay  {*}$outside -min -40  $clk_scan_in
+set_output_delay {*}$outside -max 3250 $clk_scan_out
+set_output_delay {*}$outside -min 0    $clk_scan_out
 
 # ============================================================================
 # ring_clk: register ring
@@ -87,13 +90,13 @@ set_output_delay {*}$ring_outside -max 3250 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_data[*]}]
 
 # ============================================================================
-# ring_clk: scan chain 3
+# ring_clk: scan chain 7
 # ============================================================================
-# Chain 3 holds the ring_clk flops, so its ports take the ring budget.
-set_input_delay  {*}$ring_outside -max 3250 [get_ports {scan_in[3]}]
-set_input_delay  {*}$ring_outside -min -40  [get_ports {scan_in[3]}]
-set_output_delay {*}$ring_outside -max 3250 [get_ports {scan_out[3]}]
-set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[3]}]
+# Chain 7 holds the ring_clk flops, so its ports take the ring budget.
+set_input_delay  {*}$ring_outside -max 3250 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_outside -min -40  [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 3250 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
 
 # ============================================================================
 # Crossings between clk and ring_clk

@@ -62,13 +62,17 @@ set_output_delay {*}$outside -min 0   [get_ports {mig_valid mig_data[*] mig_last
 # ============================================================================
 # clk: scan
 # ============================================================================
-# Chains 0 to 2 of the top and of each partition hold the clk flops.
-set clk_scan_in   [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[4]  scan_in[5]  scan_in[6]
-                              scan_in[8]  scan_in[9]  scan_in[10] scan_in[12] scan_in[13] scan_in[14]
-                              scan_in[16] scan_in[17] scan_in[18] scan_in[20] scan_in[21] scan_in[22]}]
-set clk_scan_out  [get_ports {scan_out[0]  scan_out[1]  scan_out[2]  scan_out[4]  scan_out[5]  scan_out[6]
-                              scan_out[8]  scan_out[9]  scan_out[10] scan_out[12] scan_out[13] scan_out[14]
-                              scan_out[16] scan_out[17] scan_out[18] scan_out[20] scan_out[21] scan_out[22]}]
+# Top pins 0 to 3 carry the top's own chains, 4 to 11 the ingress's and
+# 12+4s to 15+4s those of slice s. All but the last chain of each level hold
+# its clk flops.
+set clk_scan_in   [get_ports {scan_in[0]  scan_in[1]  scan_in[2]
+                              scan_in[4]  scan_in[5]  scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]  scan_in[10]
+                              scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18]
+                              scan_in[20] scan_in[21] scan_in[22] scan_in[24] scan_in[25] scan_in[26]}]
+set clk_scan_out  [get_ports {scan_out[0]  scan_out[1]  scan_out[2]
+                              scan_out[4]  scan_out[5]  scan_out[6]  scan_out[7]  scan_out[8]  scan_out[9]  scan_out[10]
+                              scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18]
+                              scan_out[20] scan_out[21] scan_out[22] scan_out[24] scan_out[25] scan_out[26]}]
 
 set_input_delay  {*}$outside -max 450 $clk_scan_in
 set_input_delay  {*}$outside -min 0   $clk_scan_in
@@ -86,10 +90,10 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_
 # ============================================================================
 # ring_clk: scan
 # ============================================================================
-# Chain 3 of the top and of each partition holds the ring_clk flops, and
-# takes the ring budget. These are the chains 4k+3 at the top's pins.
-set ring_scan_in  [get_ports {scan_in[3]  scan_in[7]  scan_in[11] scan_in[15] scan_in[19] scan_in[23]}]
-set ring_scan_out [get_ports {scan_out[3]  scan_out[7]  scan_out[11] scan_out[15] scan_out[19] scan_out[23]}]
+# The last chain of each level holds its ring_clk flops and takes the ring
+# budget. These are top pins 3, 11, 15, 19, 23 and 27.
+set ring_scan_in  [get_ports {scan_in[3]  scan_in[11]  scan_in[15]  scan_in[19]  scan_in[23]  scan_in[27]}]
+set ring_scan_out [get_ports {scan_out[3] scan_out[11] scan_out[15] scan_out[19] scan_out[23] scan_out[27]}]
 
 set_input_delay  {*}$ring_outside -max 3200 $ring_scan_in
 set_input_delay  {*}$ring_outside -min 0    $ring_scan_in

@@ -52,8 +52,8 @@ module four_state_tb;
   wire         ring_out_valid;
   wire  [7:0]  ring_out_data;
   logic        scan_en;
-  logic [23:0] scan_in;
-  wire  [23:0] scan_out;
+  logic [27:0] scan_in;
+  wire  [27:0] scan_out;
 
   murrelet_hmu dut (
     .clk            (clk),
@@ -272,7 +272,7 @@ module four_state_tb;
     ring_in_valid = 1'b0;
     ring_in_data = 8'd0;
     scan_en = 1'b0;
-    scan_in = 24'd0;
+    scan_in = 28'd0;
 
     // release each reset just after an edge of its own clock
     repeat (RESET_RING_CYCLES) @(posedge ring_clk);

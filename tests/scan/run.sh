@@ -49,7 +49,7 @@ done
 # ----------------------------------------------------------------------------
 # Chain table
 # ----------------------------------------------------------------------------
-# Top pins: 0-3 the top's own chains, 4-7 the ingress, 8+4s to 11+4s slice s.
+# Top pins: 0-3 the top's own chains, 4-11 the ingress, 12+4s to 15+4s slice s.
 # Each chain file must cover every scan flop of its netlist.
 table=$build/chains.hex
 rm -f "$table"
@@ -60,12 +60,14 @@ for level in $levels; do
   flops=$(grep -cE '^ *SDFH' "$netlists/$level.v" || true)
   [ "$listed" -eq "$flops" ] || fail "$level: $listed flops in chains, $flops scan flops in the netlist"
 done
-for pin in $(seq 0 23); do
-  case $pin in
-    [0-3]) level=murrelet_hmu; chain=$pin ;;
-    [4-7]) level=hmu_ingress;  chain=$((pin - 4)) ;;
-    *)     level=hmu_slice;    chain=$(((pin - 8) % 4)) ;;
-  esac
+for pin in $(seq 0 27); do
+  if [ $pin -lt 4 ]; then
+    level=murrelet_hmu; chain=$pin
+  elif [ $pin -lt 12 ]; then
+    level=hmu_ingress;  chain=$((pin - 4))
+  else
+    level=hmu_slice;    chain=$(((pin - 12) % 4))
+  fi
   awk -v chain=$chain '$1 == "chain" && $2 == chain { printf "%08x\n%08x\n", $4, $5; found = 1 }
                        END { exit !found }' "$root/build/$level/scan_chains.txt" >> "$table" \
     || fail "$level has no chain $chain"

@@ -6,7 +6,7 @@
 
 module scan_flush_tb;
 
-  localparam CHAINS   = 24;
+  localparam CHAINS   = 28;
   localparam PATTERN  = 320;
   localparam MAX_BITS = 8192;
 
