@@ -21,14 +21,14 @@ set delay_buffer BUFx4_ASAP7_75t_SL
 # ----------------------------------------------------------------------------
 # Mean slow-corner clock arrival (ps) of clock pins, midway between early
 # and late, as the port budgets count it
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock clk}} {
   sta::worst_slack_cmd max
   set sum 0.0
   set count 0
   foreach pin $pins {
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $arrival clk slow]} {
-      set sum [expr {$sum + 1e12 * [dict get $arrival clk slow]}]
+    if {[dict exists $arrival $clock slow]} {
+      set sum [expr {$sum + 1e12 * [dict get $arrival $clock slow]}]
       incr count
     }
   }
@@ -258,6 +258,9 @@ if {$level eq "hmu_slice"} {
   set channel [open $balance_file w]
   puts $channel [format "flop_mean_ps    %.1f" $flop_mean]
   puts $channel [format "port_arrival_ps %.1f" [mean_arrival $root_input]]
+  set ring_input [get_pins -of_objects [get_nets ring_clk] -filter "direction == input"]
+  puts $channel [format "ring_flop_mean_ps    %.1f" [mean_arrival $flop_pins ring_clk]]
+  puts $channel [format "ring_port_arrival_ps %.1f" [mean_arrival $ring_input ring_clk]]
   close $channel
 }
 
@@ -295,22 +298,5 @@ write_db $build_dir/4_cts.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-puts "\n==== setup, slow corner"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_checks -corner slow -path_delay max -group_path_count 3 -format end -digits 1
-
-puts "\n==== hold, fast corner"
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 1
-
-puts "\n==== clock tree"
-report_clock_skew -digits 1
-report_clock_latency -digits 1
-
-puts "\n==== design rules"
-report_check_types -max_slew -max_capacitance -max_fanout
-
-puts "\n==== area"
-report_design_area
+source [file join [file dirname [info script]] report timing.tcl]
+report_stage_timing -setup_path 0 -clock {skew latency}

@@ -49,23 +49,6 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-puts "\n==== setup, slow corner"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_checks -corner slow -path_delay max -group_path_count 3 -format end -digits 1
-report_checks -corner slow -path_delay max -fields {fanout capacitance slew} -digits 1
-
-puts "\n==== hold, fast corner"
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 1
-
-puts "\n==== clock tree"
-report_clock_skew -digits 1
-
-puts "\n==== design rules"
-report_check_types -max_slew -max_capacitance -max_fanout
-
-puts "\n==== area"
-report_design_area
+source [file join [file dirname [info script]] report timing.tcl]
+report_stage_timing -clock skew
 report_cell_usage

@@ -63,22 +63,8 @@ write_db $build_dir/3_place.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Slow corner for setup, fast for hold; derate and uncertainty come from the SDC.
-puts "\n==== setup, slow corner"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_checks -corner slow -path_delay max -group_path_count 3 -format end -digits 1
-report_checks -corner slow -path_delay max -fields {fanout capacitance slew} -digits 1
-
-puts "\n==== hold, fast corner"
-report_worst_slack -min -digits 1
-report_checks -corner fast -path_delay min -group_path_count 3 -format end -digits 1
-
-puts "\n==== design rules"
-report_check_types -max_slew -max_capacitance -max_fanout
-
-puts "\n==== area"
-report_design_area
+source [file join [file dirname [info script]] report timing.tcl]
+report_stage_timing -hold_tns 0 -hold_paths 3
 set cells 0
 set slvt  0
 foreach inst [$block getInsts] {
