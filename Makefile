@@ -158,13 +158,15 @@ stage_command = $(if $(filter abstract,$2),\
   LEVEL=$1 $(OPENROAD) -exit -threads $(call level_threads,$1) -log build/$1/$2.log flow/scripts/$2.tcl)
 
 # The ingress takes its height from the slice's outline, the ingress and
-# the top balance their trees to the slice's, and the eco stage runs its
-# hold analysis from flow/scripts/eco/.
+# the top balance their trees to the slice's, the eco stage runs its
+# hold analysis from flow/scripts/eco/, and place, cts, grt and finish
+# take their timing reports from flow/scripts/report/.
 stage_extra = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/floorplan.done)) \
               $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/cts.done))
 stage_extra_files = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/2_floorplan.odb)) \
                     $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/clock_arrival.txt) $(wildcard flow/$1/htree.tcl)) \
-                    $(if $(filter eco,$2),$(wildcard flow/scripts/eco/*.tcl))
+                    $(if $(filter eco,$2),$(wildcard flow/scripts/eco/*.tcl)) \
+                    $(if $(filter place cts grt finish,$2),flow/scripts/report/timing.tcl)
 
 define stage_rules
 build/$1/$2.inputs: build/$1/$($2_FROM).done $(call stage_views_done,$1) $(call stage_extra,$1,$2) FORCE
@@ -188,6 +190,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level),abstract)))
 # Streamed by KLayout from the final DEF with the flow's own merge script.
 # The SRAMs are abstracts with no layout, so they stay empty cells. The
 # top's GDS takes the partitions' GDS in place of their abstracts.
+# scripts/stream_gds.py writes the header dates as zero: the top's stamp
+# and sign-off hold each partition's GDS by its bytes, which a new date
+# on the same DEF would change.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -199,7 +204,7 @@ gds_cells = $(GDS_CELLS) $(if $(filter $1,$(TOP)),$(PARTITIONS:%=$(CURDIR)/build
 
 define gds_rules
 build/$1/gds.inputs: build/$1/finish.done $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/gds.done)) FORCE
-	$$(call stamp,build/$1/6_final.def $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/6_final.gds)),"$$$$(klayout -v)",build/$1/gds.done,build/$1/6_final.gds)
+	$$(call stamp,build/$1/6_final.def scripts/stream_gds.py $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/6_final.gds)),"$$$$(klayout -v)",build/$1/gds.done,build/$1/6_final.gds)
 
 build/$1/gds.done: build/$1/gds.inputs
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -209,7 +214,7 @@ build/$1/gds.done: build/$1/gds.inputs
 	  -rd in_def=$(CURDIR)/build/$1/6_final.def -rd in_files="$(call gds_cells,$1)" \
 	  -rd seal_file="" -rd out_file=$(CURDIR)/build/$1/6_final.gds \
 	  -rd tech_file=$(CURDIR)/build/$1/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$1/gds.log
+	  -r scripts/stream_gds.py 2>&1 | tee build/$1/gds.log
 	cp $$< $$@
 
 .PHONY: gds-$1
@@ -275,7 +280,7 @@ latency:
 # ============================================================================
 # Scan
 # ============================================================================
-# Flush of all 24 chains through the placed netlists (Verilator), and
+# Flush of all 28 chains through the placed netlists (Verilator), and
 # through the final netlists once every level is routed.
 .PHONY: scan-flush scan-flush-final
 scan-flush: place-murrelet_hmu
@@ -302,7 +307,7 @@ signoff/murrelet_hmu.power.toml: build/murrelet_hmu/finish.done
 	$(OPENROAD) -python -exit scripts/bump_sources.py build/murrelet_hmu/6_final.odb $@
 
 .PHONY: signoff own-checks $(LEVELS:%=signoff-%) $(LEVELS:%=floorplan-check-%)
-signoff: $(LEVELS:%=signoff-%) own-checks
+signoff: $(LEVELS:%=signoff-%) own-checks handoff
 
 $(PARTITIONS:%=signoff-%): signoff-%: gds-%
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
@@ -326,3 +331,5 @@ flat: finish
 	tests/flat/run.sh
 
 own-checks: $(LEVELS:%=floorplan-check-%) $(LEVELS:%=cells-%) flat four-state latency scan-flush-final
+
+include flow/handoff.mk

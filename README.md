@@ -88,7 +88,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make -k signoff` | Every level to GDS, `signoff run` on each, and the project's own checks (`own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make flat` | Flat timing of all levels with each level's parasitics, both modes and corners, and the clock tree report |
 | `make cells` | Hold-buffer and SLVT shares of every level |
-| `make scan-flush-final` | Scan flush of all 24 chains through the final netlists |
+| `make scan-flush-final` | Scan flush of all 28 chains through the final netlists |
 | `make four-state`, `make latency` | The project's own checks of reset and latency |
 
 Results go to `build/`, which may be a link to a cache folder. Make reruns a
@@ -97,6 +97,27 @@ are in `build/LEVEL/`: `6_final.gds`, `6_final.v`, `6_final.spef`,
 `6_final.def`, and for the partitions `abstract/` (LEF and Liberty at the
 slow, typical and fast corners); the constraints by mode are in `flow/sdc/`.
 
+## Hand-off views
+
+`make handoff`, which `make signoff` runs too, gathers the views for the
+chip from each level's final database in `build/handoff/LEVEL/`. The
+following table lists them, with CORNER standing for slow, typical and fast.
+
+| View | Top, `build/handoff/murrelet_hmu/` | Each partition, `build/handoff/hmu_ingress/` and `build/handoff/hmu_slice/` |
+|---|---|---|
+| Layout | `murrelet_hmu.gds`, the partitions' GDS merged in | `LEVEL.gds` |
+| Netlist | `murrelet_hmu.v` | `LEVEL.v` |
+| Parasitics | `murrelet_hmu_CORNER.spef` | `LEVEL.spef` |
+| Constraints | `murrelet_hmu_func.sdc`, `murrelet_hmu_shift.sdc` | `LEVEL_func.sdc`, `LEVEL_shift.sdc`: the budgets the partition was built to |
+| Abstract | `murrelet_hmu.lef`: signal pins on M4 and M5 at the edges, blockages over M1 to M7, the M8 and M9 supply straps as pins | `LEVEL.lef`: signal pins on M4 or M5, supply pins on the M5 straps, blockages over M1 to M5 |
+| Timing | `murrelet_hmu_CORNER.lib` | `LEVEL_CORNER.lib` |
+
+The top's three SPEF files hold the flow's one extraction, because the
+platform's extraction rules have a single RC set. The SRAMs have no layout
+and stay empty cells in the GDS. The Liberty views are functional, with
+`scan_en` low, and their arcs carry no derates, so the chip applies its own
+as the top does for its partitions.
+
 ## Layout
 
 | Folder | Contents |
@@ -104,7 +125,7 @@ slow, typical and fast corners); the constraints by mode are in `flow/sdc/`.
 | `rtl/` | Verilog of every level, SRAM wrappers, and `rtl/models/` for the SRAM simulation models |
 | `tb/`, `model/`, `tests/` | Testbench, Python reference model, generated cases and own checks |
 | `flow/` | Synthesis settings, constraints by mode and level, the Tcl stages, and each level's floorplan and the top's H-tree |
-| `scripts/` | Own checks: floorplan, cell shares, flat timing, clock tree report, supply bumps, layout picture |
+| `scripts/` | Own checks: floorplan, cell shares, flat timing, clock tree report, supply bumps, layout picture; the GDS stream |
 | `signoff/` | Sign-off configurations, the specification's limits, the top's supply bumps and the pending list |
 | `designs/` | Design descriptions of the three levels for `signoff` |
 | `doc/` | Specification, plan, review table and layout pictures |
