@@ -33,3 +33,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: 48.168 x 196.560 um die at 52% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 9468

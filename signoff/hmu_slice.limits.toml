@@ -38,3 +38,9 @@ uncertainty_ns = [0.010, 0.030]
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline fixed at RTL freeze: 89.424 x 92.880 um die at 54% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8306

@@ -76,3 +76,9 @@ macro_mw.fakeram_256x64 = 4.0
 [[goal]]
 figure = "bench_records_per_kcycle"
 min    = 3675
+
+# Outline fixed at RTL freeze: 286.848 x 200.880 um die, partitions and channels of 12 um or less
+
+[[goal]]
+figure = "die_area_um2"
+max    = 57623
