@@ -5,14 +5,22 @@
 # Run with OpenSTA from the project root, one corner a session:
 #   FLAT_CORNER=slow sta -no_init -exit scripts/clock_tree_report.tcl
 # The design is loaded as for flat timing, in the mode of FLAT_MODE
-# (default func). Limits in ps may be tightened by TREE_TAP_SPREAD,
-# TREE_INSERTION and TREE_SKEW.
+# (default func). Limits in ps hold for clk and ring_clk alike and may be
+# tightened by TREE_TAP_SPREAD, TREE_INSERTION and TREE_SKEW.
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
-set tap_limit       [setting TREE_TAP_SPREAD 20]
-set insertion_limit [setting TREE_INSERTION 600]
-set skew_limit      [setting TREE_SKEW 100]
+proc limit {name default} {
+  set value [setting $name $default]
+  if {![string is double -strict $value] || $value < 0} {
+    fail "$name must be a limit in ps, not '$value'"
+  }
+  return $value
+}
+
+set tap_limit       [limit TREE_TAP_SPREAD 20]
+set insertion_limit [limit TREE_INSERTION 600]
+set skew_limit      [limit TREE_SKEW 100]
 
 set levels   {top u_ingress u_slice0 u_slice1 u_slice2 u_slice3}
 set sram_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x64 {clk}}
@@ -33,7 +41,7 @@ proc arrival {pin} {
   }
   set time [get_property $pin arrival_max_rise]
   if {![string is double -strict $time] || abs($time) > 1e6} {
-    fail "[get_full_name $pin] has no clock arrival"
+    error "[get_full_name $pin] has no clock arrival"
   }
   return $time
 }
@@ -76,16 +84,23 @@ proc clock_pins {clock} {
   return [list $flops $srams]
 }
 
-# A tap is the partition's clock pin. Its arrival is taken at the first
-# cell inside, where the joined parasitics put the pin's own node.
-proc tap_arrival {instance port} {
+# A tap is the partition's pin of the clock. Its arrival is taken at the
+# first cell inside, where the joined parasitics put the pin's own node.
+proc tap_arrival {clock instance port} {
+  set net [get_nets -quiet $instance/$port]
+  if {$net eq ""} {
+    error "$instance/$port has no net"
+  }
   set times {}
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$port] -filter "direction == input"] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {[get_property $pin is_hierarchical]} continue
+    if {$clock ni [lmap item [get_property $pin clocks] {get_full_name $item}]} {
+      error "$instance/$port reaches [get_full_name $pin] without clock $clock"
+    }
     lappend times [arrival $pin]
   }
   if {![llength $times]} {
-    fail "$instance/$port reaches no cell"
+    error "$instance/$port reaches no cell"
   }
   return [tcl::mathfunc::min {*}$times]
 }
@@ -97,12 +112,12 @@ proc measure {clock port} {
   global levels
   lassign [clock_pins $clock] flops srams
   if {![llength $flops]} {
-    fail "clock $clock reaches no flop"
+    error "clock $clock reaches no flop"
   }
 
   set taps {}
   foreach instance [lrange $levels 1 end] {
-    dict set taps $instance [tap_arrival $instance $port]
+    dict set taps $instance [tap_arrival $clock $instance $port]
   }
 
   set by_level {}
@@ -163,6 +178,29 @@ proc report_clock {clock port} {
 }
 
 # ============================================================================
+# Verdicts
+# ============================================================================
+proc judge {clock spread insertion skew} {
+  global tap_limit insertion_limit skew_limit
+  puts ""
+  puts [format "%-28s %10s %10s %8s" "$clock figure (ps)" "value" "limit" "verdict"]
+  set result PASS
+  foreach {label value limit} [list "tap arrival spread" $spread $tap_limit \
+                                    "insertion delay, late" $insertion $insertion_limit \
+                                    "flop skew" $skew $skew_limit] {
+    set check [verdict $value $limit]
+    if {$check ne "PASS"} {
+      set result FAIL
+    }
+    if {!$::clock_tree_built} {
+      set check ideal
+    }
+    puts [format "%-28s %10.1f %10.1f %8s" $label $value $limit $check]
+  }
+  return $result
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 puts "clock tree: corner $corner, mode $mode"
@@ -170,39 +208,56 @@ if {!$::clock_tree_built} {
   puts "NOTE: clocks are ideal, so every arrival is zero and nothing is judged"
 }
 
-lassign [report_clock ring_clk ring_clk] ring_spread ring_insertion ring_skew
-lassign [report_clock clk clk] spread insertion skew
+# A clock that can't be measured is reported as such and fails, and the
+# other clock is still measured and judged.
+set figures {}
+set problems {}
+foreach clock {ring_clk clk} {
+  if {[catch {report_clock $clock $clock} result]} {
+    puts ""
+    puts "Clock $clock: NOT MEASURED, $result"
+    dict set problems $clock $result
+  } else {
+    dict set figures $clock $result
+  }
+}
 
+set results {}
+foreach clock {clk ring_clk} {
+  if {[dict exists $problems $clock]} {
+    puts ""
+    puts [format "%-28s %s" "$clock figure (ps)" "not measured"]
+    dict set results $clock FAIL
+  } else {
+    dict set results $clock [judge $clock {*}[dict get $figures $clock]]
+  }
+}
+
+if {!$::clock_tree_built && !$develop} {
+  fail "ideal clocks can't be judged"
+}
+
+# ============================================================================
+# Summary
+# ============================================================================
 puts ""
-puts [format "%-28s %10s %10s %8s" "clk figure (ps)" "value" "limit" "verdict"]
-set failed 0
-foreach {label value limit} [list "tap arrival spread" $spread $tap_limit \
-                                  "insertion delay, late" $insertion $insertion_limit \
-                                  "flop skew" $skew $skew_limit] {
-  set result [verdict $value $limit]
+set overall PASS
+dict for {clock result} $results {
   if {$result ne "PASS"} {
-    set failed 1
+    set overall FAIL
+  } elseif {!$::clock_tree_built} {
+    set result IDEAL
   }
-  if {!$::clock_tree_built} {
-    set result ideal
+  if {[dict exists $problems $clock]} {
+    puts [format "TREE %-5s %-8s not measured: %s %s" $corner $clock [dict get $problems $clock] $result]
+  } else {
+    puts [format "TREE %-5s %-8s spread %6.1f insertion %6.1f skew %6.1f %s" $corner $clock {*}[dict get $figures $clock] $result]
   }
-  puts [format "%-28s %10.1f %10.1f %8s" $label $value $limit $result]
 }
-puts ""
-puts [format "%-28s %10s" "ring_clk figure (ps)" "value"]
-puts [format "%-28s %10.1f" "tap arrival spread" $ring_spread]
-puts [format "%-28s %10.1f" "insertion delay, late" $ring_insertion]
-puts [format "%-28s %10.1f" "flop skew" $ring_skew]
-
-if {!$::clock_tree_built} {
-  if {!$develop} {
-    fail "ideal clocks can't be judged"
-  }
-  puts [format "TREE %-5s spread %6.1f insertion %6.1f skew %6.1f IDEAL" $corner $spread $insertion $skew]
-  exit 0
+if {$overall eq "PASS" && !$::clock_tree_built} {
+  set overall IDEAL
 }
-set result [expr {$failed ? "FAIL" : "PASS"}]
-puts [format "TREE %-5s spread %6.1f insertion %6.1f skew %6.1f %s" $corner $spread $insertion $skew $result]
-if {$failed} {
+puts [format "TREE %-5s %-8s %s" $corner overall $overall]
+if {$overall eq "FAIL"} {
   exit 1
 }

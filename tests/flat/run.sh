@@ -54,12 +54,17 @@ for step in "${steps[@]}"; do
   set -- $step
   if [ "$1" = tree ]; then
     log=$logs/tree_$2.log
-    figures=$(grep -E '^TREE ' "$log" | tail -n 1 | sed -E 's/^TREE +[a-z]+ +//')
+    figures=$(grep -E '^TREE +[a-z]+ +(clk|ring_clk) ' "$log" | sed -E 's/^TREE +[a-z]+ +//' | paste -sd ';' | sed 's/;/; /g')
   else
     log=$logs/timing_$2_$3.log
     figures=$(grep -E '^FLAT ' "$log" | tail -n 1 | sed -E 's/^FLAT +[a-z]+ +[a-z]+ +//')
   fi
   rc=$(cat "$log.rc" 2>/dev/null || echo 1)
+
+  # A tree log without its overall verdict fails, whatever the exit code.
+  if [ "$1" = tree ] && ! grep -qE '^TREE +[a-z]+ +overall +(PASS|IDEAL)$' "$log"; then
+    rc=1
+  fi
   result=PASS
   if [ "$rc" != 0 ]; then
     result=FAIL
