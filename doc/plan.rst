@@ -137,6 +137,29 @@ crossings are the ring nodes' request and acknowledge toggles, through
 two-flop synchronizers, the held address and data that those toggles
 qualify, and the reset-state flag of each ``clk`` domain.
 
+The layout flow swaps every flop but the top's reset synchronizers for a
+scan flop and stitches the scan flops of each level into chains by
+placement. Each chain holds the flops of one clock. The last chain of a
+level takes its ``ring_clk`` flops, and the others share its ``clk`` flops
+evenly. The scan chain report of run 010 gave the ingress three ``clk``
+chains of 1,931, 1,931 and 1,932 flops, against 997 to 998 in a slice and
+604 at the top, so the ingress alone set the shift time. The ingress
+therefore has eight chains, seven on ``clk`` of about 828 flops each and
+one on ``ring_clk``, and the top's scan ports grow from 24 to 28. The chains
+behind the top's scan pins are listed in the following table, where s is
+the index of the slice.
+
+==================  ============  ==========  ============
+Top scan pins       Level         Chains      Clock
+==================  ============  ==========  ============
+0 to 2              top           0 to 2      ``clk``
+3                   top           3           ``ring_clk``
+4 to 10             ingress       0 to 6      ``clk``
+11                  ingress       7           ``ring_clk``
+12+4s to 14+4s      slice s       0 to 2      ``clk``
+15+4s               slice s       3           ``ring_clk``
+==================  ============  ==========  ============
+
 5 Port budgets
 ==============
 
@@ -290,23 +313,48 @@ so the SRAMs alone draw 56 mW.
 The top is fed at bump points on the M9 straps, placed by
 ``scripts/bump_sources.py`` from the final database. The sum of the levels'
 power at the typical corner is 211 mW in the sign-off drop analysis of
-run 009 (each slice 43.8 mW, the ingress 16.5 mW, the top's own logic and
-report SRAMs about 20 mW), so each rail carries about 300 mA. The M9
-straps come in VDD and VSS pairs every 25 um. A bump stands on every other
-pair, so a rail's bumps lie 50 um apart in x; rows are 25 um apart with the
-rails alternating, so each rail's bumps also lie 50 um apart in y, offset
-by 25 um from one column to the next. That gives 24 bumps a rail on the
-287 by 201 um die, about 12.5 mA a bump, so that no point of the top's own
-grid lies more than about 35 um from a bump of its rail. A bump's pad is
-16 um across; M9 is thin in this kit (0.4 ohm a square), so the pad's
-footprint is given to the analysis as points every 2 um along the strap
-under it, not as one point.
+run 010 (each slice 43.8 mW, the ingress 16.5 mW, the top's own logic and
+report SRAMs about 20 mW), so each rail carries about 300 mA, and each slice
+draws 62.5 mA a rail.
 
-The sign-off drop analysis reads 8.2% at the top (run 010) against the
-1.5% share, worst at the centre of a slice. Run 008 records the
-experiments: wider M6 to M9 straps bring the top's own cells to 1.1%, but
-each partition still reads about 25 mV below the top grid around it. The
-top grid is not rebuilt yet; the miss is open.
+The drop analysis joins each hardened partition to the grid at one row: its
+supply terminal is tied to one point on each of its M5 supply pins, on the
+row through the partition's centre (run 011). The top's grid is therefore
+designed to bring current onto that row with little loss, as well as to
+spread it over the top's own logic. The layers are derived in the following
+table.
+
+=====  =========  =========  ========================================================
+Layer  Width      Pitch      Reason
+=====  =========  =========  ========================================================
+M5     0.12 um    5.4 um     the top's own logic, as in the partitions
+M6     0.288 um   5.76 um    the partition centre rows lie 51.84 um apart, nine
+                             pitches, so one VSS and VDD pair straddles every
+                             centre row, 0.19 um from each rail's point
+M7     0.544 um   2.7 um     the widest M7 of the kit; the current of a slice's
+                             row is collected within 1.35 um of each pin
+M8     2.0 um     6.0 um     the widest M8, at the 1 um spacing that wide wires need
+M9     2.0 um     6.0 um     as M8, under the bumps
+=====  =========  =========  ========================================================
+
+The M6 straps take 12% of the M6 tracks and the M7 straps 45% of the M7
+tracks over the whole die. The top routes 1.5 mm of its signals on M7
+(run 010), and the H-tree trunk runs on M7 in the vertical channel, which
+keeps 1.48 um between strap pairs.
+
+The bumps stand on a 24 um square array, on every fourth M9 pair, with VDD
+and VSS alternating in a checkerboard: 48 bumps a rail on the 287 by 201 um
+die, about 6.3 mA a bump. A bump's pad is 16 um across; M9 is thin in this
+kit (0.4 ohm a square), so the pad's footprint is given to the analysis as
+points every 2 um along the strap under it, not as one point.
+
+On a copy of the run-010 database with this grid, the drop at the worst
+partition's row is 7.9 mV (VDD) and 8.1 mV (VSS), 1.16%, of which 2.2 mV
+lies in the M5-to-M6 vias and 0.7 to 0.9 mV along the M5 pins (run 011).
+The rebuilt top's sign-off figures are in run 012. The top's rows start one
+row further from the north and south edges of the partitions and SRAMs,
+because ``pdngen`` stops the top's M5 straps short of them and the
+outermost row's far rail would have no via for up to 90 um.
 
 9 Flow
 ======

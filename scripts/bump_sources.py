@@ -3,10 +3,10 @@
 # ============================================================================
 
 # openroad -python -exit scripts/bump_sources.py TOP_ODB OUTPUT
-# Writes the [power] sources that signoff/murrelet_hmu.toml includes. Bumps stand on
-# every other M9 strap pair, 50 um apart in x and 25 um in y, with VDD and
-# VSS alternating in a checkerboard, so each rail has a bump every 50 um in
-# both directions. Each bump feeds its rail's strap over the 16 um pad.
+# Writes the [power] sources that signoff/murrelet_hmu.toml includes. Bumps
+# stand on a 24 um square array, on every fourth M9 strap pair, with VDD and
+# VSS alternating in a checkerboard. Each bump feeds its rail's strap over
+# the 16 um pad.
 
 import os
 import sys
@@ -14,7 +14,7 @@ import sys
 import odb
 
 PAD = 16.0              # um
-ROW_PITCH = 25.0        # um
+PITCH = 24.0            # um, bump array in x and y
 POINT_STEP = 2.0        # um
 EDGE = 10.0             # um, keep-out from the die edge
 
@@ -55,13 +55,18 @@ for name, found in straps.items():
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# Strap pairs are indexed west to east; even pairs carry bumps.
+# Strap pairs are indexed west to east; every fourth carries bumps.
 sources = {"VDD": [], "VSS": []}
 pairs = list(zip(straps["VSS"], straps["VDD"]))
-rows = int((die_height - 2 * EDGE) // ROW_PITCH) + 1
-for pair_index, pair in enumerate(pairs[::2]):
+pair_pitch = pairs[1][1][0] - pairs[0][1][0]
+pair_step = round(PITCH / pair_pitch)
+if abs(pair_step * pair_pitch - PITCH) > 0.01:
+    print(f"bump_sources: M9 pair pitch {pair_pitch} um does not divide the bump pitch", file=sys.stderr)
+    sys.exit(1)
+rows = int((die_height - 2 * EDGE) // PITCH) + 1
+for pair_index, pair in enumerate(pairs[::pair_step]):
     for row in range(rows):
-        y = EDGE + row * ROW_PITCH
+        y = EDGE + row * PITCH
         rail = ("VDD", "VSS")[(pair_index + row) % 2]
         x, y0, y1 = pair[0] if rail == "VSS" else pair[1]
         steps = int(PAD / POINT_STEP)

@@ -16,6 +16,12 @@ set macro_halo  1.08
 set east_fill   0.50
 set grid        0.432
 
+# The top's M5 straps stop short of the partitions and SRAMs, so the
+# outermost row beside their north and south edges would have one rail
+# with no via for tens of microns (22 mV of drop at an H-tree buffer there,
+# grid analysis of run 010). Rows start one row further away.
+set row_halo    [expr {$macro_halo + 0.27}]
+
 set ingress [lindex [insts_of hmu_ingress] 0]
 set slices  [insts_of hmu_slice]
 set banks   [insts_of fakeram_256x64]
