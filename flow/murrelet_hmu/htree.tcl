@@ -27,6 +27,26 @@ proc iterm_xy {iterm} {
                [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
 }
 
+# Clock pins of the flops behind a clock net, through its buffers
+proc flops_behind {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        set pins [concat $pins [flops_behind $next]]
+      }
+    }
+  }
+  return $pins
+}
+
 set slice_pins   {}
 foreach index {0 1 2 3} {
   lappend slice_pins [inst_clk_iterm u_slice$index]
@@ -73,6 +93,32 @@ set ingress_tap [add_buffer clk_htree_ingress $htree_buffer $arms [list $ingress
 set branch [add_buffer clk_htree_top $htree_buffer $arms $top_sinks [expr {$trunk_x + 3.0}] $channel_y]
 set clk_top [[$branch findITerm Y] getNet]
 $clk_top rename clk_top
+
+# The top's registers in the channels (the list, quota and epoch registers
+# at the partitions' pins) get a branch of their own from the arms, at their
+# centroid. On the east column's tree they hung on leaf clusters up to
+# 127 um from their drivers and came up to 50 ps after the port registers'
+# mean (run 010); on a branch behind the top's they came 46 ps after the
+# east column's registers.
+set array_east 0
+foreach pin $slice_pins {
+  set array_east [expr {max($array_east, double([[[$pin getInst] getBBox] xMax]) / $dbu)}]
+}
+set channel_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $top_sinks {
+  lassign [iterm_xy $iterm] x y
+  if {$x < $array_east + 5.4} {
+    lappend channel_sinks $iterm
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+}
+set channel_branch [add_buffer clk_htree_channel $htree_buffer $arms $channel_sinks \
+  [expr {$sum_x / [llength $channel_sinks]}] [expr {$sum_y / [llength $channel_sinks]}]]
+[[$channel_branch findITerm Y] getNet] rename clk_channel
+puts [format "htree: %d of the top's %d clk sinks on the channel branch" [llength $channel_sinks] [llength $top_sinks]]
 
 # ----------------------------------------------------------------------------
 # Trunk wiring rule
@@ -127,7 +173,7 @@ puts [format "htree: ring_clk branch at (%.2f, %.2f) for %d top registers, %d pa
 # ----------------------------------------------------------------------------
 # Listing the nets keeps the tree builder off the H-tree.
 clock_tree_synthesis \
-  -clk_nets [list clk_top ring_top] \
+  -clk_nets [list clk_top clk_channel ring_top] \
   -root_buf $clock_buffer \
   -buf_list [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $clock_buffer] \
   -sink_clustering_enable \
@@ -169,17 +215,262 @@ close $channel
 set partition_depth [expr {[dict get $record flop_mean_ps] - [dict get $record port_arrival_ps]}]
 set target [expr {$slice_tap + $partition_depth}]
 
-set top_flop_pins [flop_clock_pins]
+# The delay stands behind the branch buffer, at the root of the east
+# column's tree, so that the report SRAMs, which cts.tcl hangs on clk_top,
+# keep their lead over the top's registers.
+set top_flop_pins [flops_behind $clk_top]
 set top_mean [mean_arrival $top_flop_pins]
-set net $arms
-set loads [list [$branch findITerm A]]
+set net $clk_top
+set loads {}
+foreach iterm [$clk_top getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+lassign [iterm_xy [lindex $loads 0]] delay_x delay_y
 set index 0
 while {$top_mean < $target - 8.0 && $index < 12} {
-  set buffer [add_buffer clk_htree_delay_$index $delay_buffer $net $loads [expr {$trunk_x + 3.0}] $channel_y]
+  set before   $top_mean
+  set previous $net
+  set buffer [add_buffer clk_htree_delay_$index $delay_buffer $net $loads $delay_x $delay_y]
   set net [[$buffer findITerm Y] getNet]
   refresh
   set top_mean [mean_arrival $top_flop_pins]
   incr index
 }
+
+# A last buffer that overshoots more than it gained is taken out again
+if {$index > 0 && abs($before - $target) < abs($top_mean - $target)} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  set net $previous
+  refresh
+  set top_mean [mean_arrival $top_flop_pins]
+  incr index -1
+}
 puts [format "htree: partition registers near %.1f ps, top registers at %.1f ps after %d delay buffers" \
   $target $top_mean $index]
+
+# Channel branch to the east column's registers
+set channel_flop_pins [flops_behind [[$channel_branch findITerm Y] getNet]]
+set east_flop_pins [flops_behind $clk_top]
+set channel_mean [mean_arrival $channel_flop_pins]
+set east_mean [mean_arrival $east_flop_pins]
+set loads [list [$channel_branch findITerm A]]
+lassign [iterm_xy [$channel_branch findITerm A]] x y
+set index 0
+while {$channel_mean < $east_mean - 6.0 && $index < 16} {
+  set buffer [add_buffer clk_channel_delay_$index $delay_buffer $arms $loads $x $y]
+  set loads [list [$buffer findITerm A]]
+  refresh
+  set channel_mean [mean_arrival $channel_flop_pins]
+  set east_mean [mean_arrival $east_flop_pins]
+  incr index
+}
+puts [format "htree: channel registers at %.1f ps, east column's at %.1f ps after %d delay buffers" \
+  $channel_mean $east_mean $index]
+
+# ----------------------------------------------------------------------------
+# ring_clk balance
+# ----------------------------------------------------------------------------
+# The partition taps hang on one net from the ring_clk pin at the south-east
+# edge, so the nearer taps come early (116 ps against the ingress's 167 ps,
+# run 010). Each tap is delayed and sized to the latest one, and the top's
+# ring registers to the partitions' ring registers behind their own trees.
+proc ring_arrival {iterms} {
+  return [mean_arrival [iterm_pins $iterms] ring_clk]
+}
+
+set tap_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set ring_target 0.0
+foreach iterm $ring_partition_pins {
+  set ring_target [expr {max($ring_target, [ring_arrival [list $iterm]])}]
+}
+foreach iterm $ring_partition_pins {
+  set tap_inst ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set tap_inst [$candidate getInst]
+    }
+  }
+  lassign [iterm_xy $iterm] x y
+  set delays 0
+  while {[ring_arrival [list $iterm]] < $ring_target - 12.0 && $delays < 8} {
+    set input [$tap_inst findITerm A]
+    add_buffer [$tap_inst getName]_delay_$delays $delay_buffer [$input getNet] [list $input] $x $y
+    refresh
+    incr delays
+  }
+  set best ""
+  foreach size $tap_sizes {
+    $tap_inst swapMaster [[ord::get_db] findMaster $size]
+    refresh
+    set error [expr {abs([ring_arrival [list $iterm]] - $ring_target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $size $error]
+    }
+  }
+  $tap_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  refresh
+  puts [format "htree: ring_clk tap %s, %d delay buffers, %s, %.1f ps (target %.1f)" \
+    [$tap_inst getName] $delays [lindex $best 0] [ring_arrival [list $iterm]] $ring_target]
+}
+
+set ring_depth [expr {[dict get $record ring_flop_mean_ps] - [dict get $record ring_port_arrival_ps]}]
+set ring_top_target [expr {$ring_target + $ring_depth}]
+sta::worst_slack_cmd max
+set ring_flop_pins {}
+foreach pin [flop_clock_pins] {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict exists $arrival ring_clk slow]} {
+    lappend ring_flop_pins $pin
+  }
+}
+set ring_top_mean [mean_arrival $ring_flop_pins ring_clk]
+set loads [list [$ring_branch findITerm A]]
+set index 0
+while {$ring_top_mean < $ring_top_target - 8.0 && $index < 16} {
+  set buffer [add_buffer ring_clk_delay_$index $delay_buffer $ring_net $loads $ring_x $ring_y]
+  set loads [list [$buffer findITerm A]]
+  refresh
+  set ring_top_mean [mean_arrival $ring_flop_pins ring_clk]
+  incr index
+}
+puts [format "htree: partition ring registers near %.1f ps, top ring registers at %.1f ps after %d delay buffers" \
+  $ring_top_target $ring_top_mean $index]
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The top's registers at its ports and at the partitions' pins stand in the
+# channels, far from the top's own tree in the east column. A leaf cluster
+# there hung 127 um from its driver, and one list register came 50 ps after
+# the port registers' mean (run 010). Such a register is moved to the
+# nearest leaf whose arrival is close to that mean.
+# Through port and repair buffers, as placement leaves them
+proc at_boundary {iterm {depth 0}} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    set master [[$other getInst] getMaster]
+    if {[$master isBlock] && [string match hmu_* [$master getName]]} {
+      return 1
+    }
+    if {$depth < 8 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set far [[$other getInst] findITerm [expr {[$other isInputSignal] ? "Y" : "A"}]]
+      if {$far ne "NULL" && [at_boundary $far [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+sta::worst_slack_cmd max
+set port_registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} {
+    continue
+  }
+  set boundary 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {D Q QN} && [at_boundary $iterm]} {
+      set boundary 1
+    }
+  }
+  if {$boundary} {
+    lappend port_registers $inst
+  }
+}
+
+proc register_arrival {inst} {
+  return [mean_arrival [list [get_pins [$inst getName]/CLK]]]
+}
+
+proc port_skew {registers} {
+  set pins {}
+  foreach inst $registers {
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  set mean [mean_arrival $pins]
+  set worst 0.0
+  foreach inst $registers {
+    set worst [expr {max($worst, abs([register_arrival $inst] - $mean))}]
+  }
+  return [list $mean $worst]
+}
+
+# Leaf nets of the top's clk tree: clock nets that drive flops
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [llength $flops]} {
+    lappend leaves [list $net $driver [lindex $flops 0]]
+  }
+}
+
+lassign [port_skew $port_registers] port_mean port_worst
+puts [format "htree: %d port registers, mean %.1f ps, worst %.1f ps from it" \
+  [llength $port_registers] $port_mean $port_worst]
+set moved 0
+foreach inst $port_registers {
+  set offset [expr {[register_arrival $inst] - $port_mean}]
+  if {abs($offset) < 20.0} {
+    continue
+  }
+  lassign [iterm_xy [$inst findITerm CLK]] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net driver sample
+    lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > 30.0 || [llength [$net getITerms]] > 24} {
+      continue
+    }
+    set error [expr {abs([register_arrival $sample] - $port_mean)}]
+    if {$error < 10.0 && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "htree: port register %s at %+.1f ps has no leaf nearby" [$inst getName] $offset]
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  refresh
+  puts [format "htree: port register %s moved from %+.1f to %+.1f ps onto %s" [$inst getName] $offset \
+    [expr {[register_arrival $inst] - $port_mean}] [[lindex $best 0] getName]]
+  incr moved
+}
+lassign [port_skew $port_registers] port_mean port_worst
+puts [format "htree: %d port registers moved, mean %.1f ps, worst %.1f ps from it" $moved $port_mean $port_worst]
