@@ -17,6 +17,7 @@ PARTITIONS = ("hmu_slice", "hmu_ingress")
 UTILIZATION_TOLERANCE = 1.0     # points
 FLUSH_TOLERANCE = 0.001         # um
 CHANNEL_MAX = 12.0              # um
+CHAIN_MAX = 1000                # flops in the longest chain
 
 failures = []
 
@@ -239,6 +240,32 @@ if level == "murrelet_hmu":
         check(len(blockages) >= 3, f"soft blockages over the slice channels ({len(blockages)})")
         trunk = um(box[0].xMax() + box[1].xMin()) / 2
         check(abs(pins["clk"][1] - trunk) < CHANNEL_MAX / 2, f"clk over the vertical channel ({pins['clk'][1]:.2f} um)")
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The stitch report beside the placed database: the last chain of a level
+# takes its ring_clk flops, the others share its clk flops evenly.
+chains_path = os.path.join(os.path.dirname(placed_path), "scan_chains.txt")
+chains = []
+if os.path.exists(chains_path):
+    for line in open(chains_path):
+        if line.startswith("chain "):
+            fields = line.split()
+            chains.append((int(fields[1]), fields[2], int(fields[3])))
+check(len(chains) >= 2, f"scan chains listed in {os.path.basename(chains_path)} ({len(chains)})")
+if len(chains) >= 2:
+    check([c[0] for c in chains] == list(range(len(chains))), "chains numbered from 0 without a gap")
+    check(chains[-1][1] == "ring_clk" and all(c[1] == "clk" for c in chains[:-1]),
+          "last chain on ring_clk, the others on clk")
+    clk_lengths = [c[2] for c in chains if c[1] == "clk"]
+    check(max(clk_lengths) - min(clk_lengths) <= 1,
+          f"clk chains balanced ({min(clk_lengths)} to {max(clk_lengths)} flops)")
+    check(max(c[2] for c in chains) <= CHAIN_MAX,
+          f"longest chain {max(c[2] for c in chains)} flops, at most {CHAIN_MAX}")
+    scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    check(sum(c[2] for c in chains) == scan_flops,
+          f"chains hold every scan flop ({sum(c[2] for c in chains)} of {scan_flops})")
 
 if failures:
     print(f"check_floorplan: {level} FAILED, {len(failures)} item(s)")
