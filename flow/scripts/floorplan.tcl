@@ -108,7 +108,7 @@ tapcell \
   -endcap_master  TAPCELL_ASAP7_75t_L \
   -distance       25 \
   -halo_width_x   $macro_halo \
-  -halo_width_y   [expr {[info exists row_halo] ? $row_halo : $macro_halo}] \
+  -halo_width_y   $macro_halo \
   -row_min_width  0
 
 # ----------------------------------------------------------------------------
