@@ -1,19 +1,19 @@
 name,figure,value
 hmu_ingress,bench_random_records_per_kcycle,3172
 hmu_ingress,bench_records_per_kcycle,3750
-hmu_ingress,cell_area_um2,4765.2
+hmu_ingress,cell_area_um2,4761.68
 hmu_ingress,core_area_um2,8844.58
 hmu_ingress,die_area_um2,9467.9
 hmu_ingress,excepted_endpoints,188
 hmu_ingress,exceptions,10
-hmu_ingress,hold_slack_ns,0.006607
+hmu_ingress,hold_slack_ns,0.007291
 hmu_ingress,max_delays_ns,1
 hmu_ingress,period_ns,1
-hmu_ingress,power_mw,16.4972
-hmu_ingress,setup_slack_ns,0.04759
-hmu_ingress,synth_cells,29072
-hmu_ingress,timed_endpoints,23946
-hmu_ingress,wire_length_um,161131
+hmu_ingress,power_mw,16.3202
+hmu_ingress,setup_slack_ns,0.04046
+hmu_ingress,synth_cells,29076
+hmu_ingress,timed_endpoints,23954
+hmu_ingress,wire_length_um,161246
 hmu_slice,bench_random_records_per_kcycle,3172
 hmu_slice,bench_records_per_kcycle,3750
 hmu_slice,cell_area_um2,3163.47
@@ -31,16 +31,16 @@ hmu_slice,timed_endpoints,13680
 hmu_slice,wire_length_um,150438
 murrelet_hmu,bench_random_records_per_kcycle,3172
 murrelet_hmu,bench_records_per_kcycle,3750
-murrelet_hmu,cell_area_um2,1601.99
+murrelet_hmu,cell_area_um2,1591.26
 murrelet_hmu,core_area_um2,55533.7
 murrelet_hmu,die_area_um2,57622
 murrelet_hmu,excepted_endpoints,284
 murrelet_hmu,exceptions,18
-murrelet_hmu,hold_slack_ns,0.008202
+murrelet_hmu,hold_slack_ns,0.002339
 murrelet_hmu,max_delays_ns,1
 murrelet_hmu,period_ns,1
-murrelet_hmu,power_mw,210.909
-murrelet_hmu,setup_slack_ns,0.048398
+murrelet_hmu,power_mw,210.152
+murrelet_hmu,setup_slack_ns,0.035581
 murrelet_hmu,synth_cells,9767
-murrelet_hmu,timed_endpoints,9308
-murrelet_hmu,wire_length_um,150389
+murrelet_hmu,timed_endpoints,9324
+murrelet_hmu,wire_length_um,153692
