@@ -287,14 +287,23 @@ delayed at its root to the slice's mean (185 ps).
 
 At the top, ``flow/murrelet_hmu/htree.tcl`` builds the tree of this
 section. The ingress tap is sized by a sweep from ``BUFx4`` to ``BUFx24``
-to the mean arrival of the slice taps (``BUFx6f``: 124.7 against 124.0 ps
-in run 008). The branch to the top's own tree is delayed until the top's
-flops arrive with the partitions' flops, at the tap arrival plus the
-slice's depth from its clock pin to its flops. The top's two report SRAMs
-hang on that branch ahead of the top's tree; they come 31 ps ahead of the
-top's flops, not 60, because the top's tree is balanced to the partitions
-and not moved back. The measured tree across all levels is in the flat
-tree report (section 9).
+to the mean arrival of the slice taps. The branch to the top's own tree is
+delayed until the top's flops arrive with the partitions' flops, at the
+tap arrival plus the slice's depth from its clock pin to its flops; the
+delay stands behind the branch buffer, at the root of the east column's
+tree, so that the two report SRAMs, which hang on the branch buffer's net,
+keep their lead (69 to 77 ps at the slow corner, run 012). The top's
+registers in the channels, at the partitions' pins, get a branch of their
+own from the arms at their centroid, delayed to the east column's tree, so
+that the top's port registers lie within 11 ps of their mean (run 012).
+
+``ring_clk`` reaches the top's ring node at the south-east edge and the
+five partitions' ``ring_clk`` pins. Each partition pin has a tap buffer
+beside it, delayed and sized to the latest tap, and the top's ring
+registers get a branch at their centroid, delayed to the partitions' ring
+registers by the ring depth that the slice's build records. ``ring_clk`` is
+held to the figures of ``clk``. The measured trees across all levels are in
+the flat tree report (section 9).
 
 8 Power
 =======
@@ -351,10 +360,12 @@ points every 2 um along the strap under it, not as one point.
 On a copy of the run-010 database with this grid, the drop at the worst
 partition's row is 7.9 mV (VDD) and 8.1 mV (VSS), 1.16%, of which 2.2 mV
 lies in the M5-to-M6 vias and 0.7 to 0.9 mV along the M5 pins (run 011).
-The rebuilt top's sign-off figures are in run 012. The top's rows start one
-row further from the north and south edges of the partitions and SRAMs,
-because ``pdngen`` stops the top's M5 straps short of them and the
-outermost row's far rail would have no via for up to 90 um.
+The rebuilt top read 7.69 mV (1.10%) on VDD at the centre of
+``u_slice3`` (run 012), but 34.2 mV on VSS in the row just outside the
+slices' south halos: ``pdngen`` stops the top's M5 straps short of the
+partitions and SRAMs, so that row's far rail met no via for up to 90 um.
+The top's floorplan therefore cuts the outermost row beside the north and
+south edges of every slice and SRAM; the sign-off of that top is run 015.
 
 9 Flow
 ======
@@ -398,3 +409,9 @@ in run 007; the lines left are three of the ring node's error branches.
 Coverage and the mutants run in CI from the freeze on. The outlines of
 section 6 are fixed with it. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in ``runs/``.
+
+One change followed, at commit 71ba06f: the scan chain report of run 010
+called for more ingress chains (section 4), so the ingress's scan ports
+grew from four to eight and the top's from 24 to 28. Only the port lists
+and their connections changed, with the scan outputs still tied low in
+the RTL (run 013).

@@ -34,6 +34,10 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 008    93308e8   ``murrelet_hmu``  finish       +48.9     0      -4.0    0         0      45,832
 009    e780c90   ``murrelet_hmu``  finish       +48.8     0      +1.5    0         0      --
 010    14ebcdf   ``murrelet_hmu``  sign-off     +48.4     0      +8.2    0         0      45,831
+011    --        ``murrelet_hmu``  grid trial   --        --     --      --        --     --
+012    72ae656   ``hmu_slice``     sign-off     +23.1     0      +6.0    0         0      3,163
+012    72ae656   ``hmu_ingress``   sign-off     +40.5     0      +7.3    0         0      4,762
+012    72ae656   ``murrelet_hmu``  sign-off     +35.6     0      +2.3    0         0      45,687
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -41,6 +45,10 @@ both modes and the slow, typical and fast corners) where the level reached
 it, and otherwise that of the stage's own report, with the global-route
 estimate in run 007 and the extracted finish in runs 008 and 009. The DRC count is
 that of detailed routing; run 007's top route was stopped at 979.
+
+Run 011 tried power grids on copies of the run-010 top, run 013 records
+the clock and scan changes built in run 012, and run 014 traced the
+surviving mutants.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run
