@@ -48,6 +48,20 @@ The drop passed on VDD and failed on VSS:
    drop/VSS  fail  4.8903 % (at most 1.5), 34.2 mV at clkbuf_2_0_0_clk_channel (118.422, 104.76)
    drop/VDD  pass  1.0981 % (at most 1.5), 7.69 mV at u_slice3 (204.84, 48.6)
 
+Routing with the new grid
+=========================
+
+The top's global route had no overflow on any layer; the straps leave
+M6 at 5.3% and M7 at 0.5% of their remaining capacity in use. Detailed
+routing ended with no violation, and the eco stage routed 404 nets again,
+from 1,553 violations after its first pass to none after five.
+
+.. code-block:: text
+
+   M6              580982         30930            5.32%             0 /  0 /  0
+   M7              617721          3077            0.50%             0 /  0 /  0
+   Total          2949453        230367            7.81%             0 /  0 /  0
+
 Cause and fix
 =============
 

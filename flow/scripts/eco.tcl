@@ -99,27 +99,32 @@ foreach line [split [string trim [read $channel]] "\n"] {
   lappend hold_pins [list $pin $slack]
 }
 close $channel
-# Buffers driving a net over the slew limit take the next size up.
-set upsize {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+# Buffers and inverters driving a net over the slew limit take the next
+# size up.
+set upsize {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
+}
 set channel [open $slew_list]
 set slew_swaps {}
 foreach name [split [string trim [read $channel]] "\n"] {
   if {$name eq ""} continue
   set inst [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $name]]]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+  if {![regexp {^((BUF|INV)x[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size family flavour]} {
     puts "eco: slew driver $name is a $master and is left as it is"
     continue
   }
-  set next [lindex $upsize [expr {[lsearch $upsize $size] + 1}]]
-  if {$next eq "" || [lsearch $upsize $size] < 0} {
+  set sizes [dict get $upsize $family]
+  set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+  if {$next eq "" || [lsearch $sizes $size] < 0} {
     puts "eco: slew driver $name is a $master with no larger size in the list"
     continue
   }
   lappend slew_swaps [list $inst ${next}_$flavour]
 }
 close $channel
-puts "eco: [llength $slew_swaps] buffers to size up for slew"
+puts "eco: [llength $slew_swaps] buffers and inverters to size up for slew"
 
 puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
 foreach item $hold_pins {
