@@ -247,6 +247,8 @@ def main():
     parser.add_argument("ir_dir", help="the sign-off's ir folder of the level")
     parser.add_argument("--net", required=True)
     parser.add_argument("--database", help="database to read in place of the analysis's own")
+    parser.add_argument("--trial", action="store_true",
+                        help="the database or bumps differ from the analysis's: skip the comparison")
     parser.add_argument("--sources", help="TOML with [power] sources in place of the analysis's bumps")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance", type=float, default=1e-3,
@@ -266,12 +268,12 @@ def main():
     spice, blocks_file = write_network(analysis, args.database or analysis["odb"], args.work)
     resistors = read_network(spice)
     index, voltage, names, bumps = solve(resistors, sinks, analysis["watts"], volts,
-                                         analysis["sources"], ground, strict=not args.database)
+                                         analysis["sources"], ground, strict=not args.trial)
 
     # Agreement with the sign-off's own voltages, on its own grid and bumps
     print(f"network: {len(resistors)} resistors, {len(index)} nodes, {bumps} bump nodes")
-    if args.database or args.sources:
-        print("grid or bumps changed: not compared with the sign-off's voltages")
+    if args.trial:
+        print("trial grid or bumps: not compared with the sign-off's voltages")
     else:
         worst = max(abs(voltage[index[names[name]]] - seen) for name, _, _, _, seen in sinks)
         print(f"largest difference from the sign-off's voltages: {worst * 1000:.3f} mV")
