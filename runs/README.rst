@@ -38,6 +38,12 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 012    72ae656   ``hmu_slice``     sign-off     +23.1     0      +6.0    0         0      3,163
 012    72ae656   ``hmu_ingress``   sign-off     +40.5     0      +7.3    0         0      4,762
 012    72ae656   ``murrelet_hmu``  sign-off     +35.6     0      +2.3    0         0      45,687
+015    8008c90   ``hmu_slice``     sign-off     +23.1     0      +6.0    0         0      3,163
+015    8008c90   ``hmu_ingress``   sign-off     +40.5     0      +7.3    0         0      4,762
+015    8008c90   ``murrelet_hmu``  sign-off     --        --     --      0         --     --
+016    c08d9c0   ``hmu_slice``     release      +23.1     0      +6.0    0         0      3,163
+016    c08d9c0   ``hmu_ingress``   release      +40.5     0      +7.3    0         0      4,762
+016    c08d9c0   ``murrelet_hmu``  release      +40.6     0      +6.8    0         0      45,688
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -48,7 +54,8 @@ that of detailed routing; run 007's top route was stopped at 979.
 
 Run 011 tried power grids on copies of the run-010 top, run 013 records
 the clock and scan changes built in run 012, and run 014 traced the
-surviving mutants.
+surviving mutants. Runs 015 and 016 are clean builds of the release; run
+015's top sign-off was stopped at its one slew miss.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -31,16 +31,16 @@ hmu_slice,timed_endpoints,13680
 hmu_slice,wire_length_um,150438
 murrelet_hmu,bench_random_records_per_kcycle,3172
 murrelet_hmu,bench_records_per_kcycle,3750
-murrelet_hmu,cell_area_um2,1591.26
+murrelet_hmu,cell_area_um2,1592.95
 murrelet_hmu,core_area_um2,55533.7
 murrelet_hmu,die_area_um2,57622
 murrelet_hmu,excepted_endpoints,284
 murrelet_hmu,exceptions,18
-murrelet_hmu,hold_slack_ns,0.002339
+murrelet_hmu,hold_slack_ns,0.006776
 murrelet_hmu,max_delays_ns,1
 murrelet_hmu,period_ns,1
-murrelet_hmu,power_mw,210.152
-murrelet_hmu,setup_slack_ns,0.035581
+murrelet_hmu,power_mw,210.154
+murrelet_hmu,setup_slack_ns,0.040625
 murrelet_hmu,synth_cells,9767
 murrelet_hmu,timed_endpoints,9324
-murrelet_hmu,wire_length_um,153692
+murrelet_hmu,wire_length_um,154005

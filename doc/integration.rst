@@ -1,0 +1,608 @@
+.. ============================================================================
+.. integration.rst : Murrelet-HMU datasheet for the chip's integration
+.. ============================================================================
+
+==========================
+Murrelet-HMU Integration
+==========================
+
+Murrelet-HMU is the per-host page-hotness monitor of a four-headed CXL memory
+expander. It takes access records from four CXL heads on its west edge,
+counts them in SRAM tables spread over four slices, and once per epoch
+streams a report of the hottest pages to the page-migration engine on its
+east edge. It is delivered to the chip as one hard block, ``murrelet_hmu``,
+built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) on a single
+supply. The block holds the ingress partition ``hmu_ingress``, four count
+slices ``hmu_slice`` and the top logic. The behaviour at the ports is
+specified in the Murrelet-HMU Interface and the construction in the
+Murrelet-HMU Plan.
+
+This datasheet belongs to release 1.0. Every level is signed off in the
+release run (run 016), which built every level from a clean checkout. The
+results of the sign-off of each level in that run are listed in the
+following table. Slack is the worst over both modes and the slow, typical
+and fast corners, and the power of the top counts all levels.
+
+================  ============  ===========  ==========  ============  ==========
+Level             Verdict       Setup slack  Hold slack  Worst static  Power (mW)
+                                (ps)         (ps)        drop
+================  ============  ===========  ==========  ============  ==========
+``hmu_slice``     SIGNOFF PASS  +23.1        +6.0        0.47%         43.75
+``hmu_ingress``   SIGNOFF PASS  +40.5        +7.3        0.27%         16.32
+``murrelet_hmu``  SIGNOFF PASS  +40.6        +6.8        1.15% (VSS)   210.2
+================  ============  ===========  ==========  ============  ==========
+
+Measured figures name the run of the Murrelet-HMU Runs table that produced
+them. Run 012 built the same design before the release with one
+difference at the top (section 3.2), and the figures of the top that the
+release changed are given from run 016.
+
+1 Outline and pins
+==================
+
+1.1 Outline
+-----------
+
+The block is a rectangle of 286.848 by 200.880 um (57,622 um2). The core is
+282.528 by 196.560 um and leaves a margin of 2.16 um on each side. The
+outline is fixed at RTL freeze (Murrelet-HMU Plan, section 6). The data flow
+runs west to east in three columns: the ingress partition at full height, the
+2 by 2 slice array, and the top logic with the two report SRAMs. Channels
+between partitions are 10.8 um wide. The macros in the final database of
+run 012 are listed in the following table, with the lower-left corner of
+each placed outline.
+
+===================  ==================  ==================  ======  ==================
+Instance             Cell                Corner (um)         Orient  Size (um)
+===================  ==================  ==================  ======  ==================
+``u_ingress``        ``hmu_ingress``     2.160, 2.160        R0      48.168 x 196.560
+``u_slice0``         ``hmu_slice``       61.344, 105.840     R0      89.424 x 92.880
+``u_slice1``         ``hmu_slice``       161.568, 105.840    R0      89.424 x 92.880
+``u_slice2``         ``hmu_slice``       61.344, 2.160       MX      89.424 x 92.880
+``u_slice3``         ``hmu_slice``       161.568, 2.160      MX      89.424 x 92.880
+``u_bank0.u_macro``  ``fakeram_256x64``  267.968, 156.720    R0      16.720 x 42.000
+``u_bank1.u_macro``  ``fakeram_256x64``  267.968, 2.160      R0      16.720 x 42.000
+===================  ==================  ==================  ======  ==================
+
+1.2 Pins
+--------
+
+Signal pins stand on the die edge. Each is 0.024 um wide and 0.2 um deep, on
+M4 at the west and east edges and on M5 at the north and south edges. The
+pins are listed by interface in the following table, with their span along
+the edge in the final database of run 012.
+
+================  ==============================  =====  =====  =====  ========================
+Interface         Ports                           Pins   Edge   Layer  Span (um)
+================  ==============================  =====  =====  =====  ========================
+Head 0            ``head0_*``                     51     west   M4     y 154.476 to 193.788
+Head 1            ``head1_*``                     51     west   M4     y 105.372 to 144.684
+Head 2            ``head2_*``                     51     west   M4     y 56.220 to 95.532
+Head 3            ``head3_*``                     51     west   M4     y 7.068 to 46.380
+Migration         ``mig_*``                       68     east   M4     y 80.460 to 120.444
+Clock and reset   ``clk``, ``rst_n``              2      north  M5     x 156.156 and 157.164
+Scan inputs       ``scan_en``, ``scan_in[27:0]``  29     north  M5     x 126.156 to 153.180
+Scan outputs      ``scan_out[27:0]``              28     north  M5     x 159.180 to 186.156
+Register ring     ``ring_*``                      20     south  M5     x 252.012 to 266.988
+Supply            ``VDD``, ``VSS``                --     --     M8/M9  section 3
+================  ==============================  =====  =====  =====  ========================
+
+A head's pins run from south to north as ``headN_active``, ``headN_credit``,
+``headN_rec[0]`` to ``headN_rec[47]`` and ``headN_valid``, about 0.8 um
+apart. They stand at the height of the ingress partition's head pins, so
+each head wire inside the block is one straight M4 run. The migration pins
+run from south to north as ``mig_active``, ``mig_data[0]`` to
+``mig_data[63]``, ``mig_last``, ``mig_ready`` and ``mig_valid``, about
+0.6 um apart, between the two report SRAMs. The north pins run from west
+to east as ``scan_en``, ``scan_in[0]`` to ``scan_in[27]``, ``clk``, ``rst_n``
+and ``scan_out[0]`` to ``scan_out[27]``. The scan inputs stand about 0.96 um
+apart and the scan outputs about 1.0 um apart. The ``clk`` pin stands over
+the vertical channel between the slice columns, where the clock trunk
+starts. The ring pins run from west to east as ``ring_clk``,
+``ring_in_data[0]`` to ``ring_in_data[7]``, ``ring_in_valid``,
+``ring_out_data[0]`` to ``ring_out_data[7]``, ``ring_out_valid`` and
+``ring_rst_n``, about 0.8 um apart.
+
+The database of run 012 has all 351 signal pins of the table, with 28 scan
+pairs. The exact positions are those of the abstract (section 8).
+
+2 Layers
+========
+
+The block occupies all metal layers from M1 to M9 over its whole outline.
+The top routes signals on M2 to M7 and its clock trees on M4 to M7. The
+partitions route signals on M2 to M5 and clocks on M4 and M5. The use of
+each layer, with the supply grid as committed and built in run 012, is listed
+in the following table. Strap pitches are those of a VDD and VSS pair.
+
+=====  ===================================  ==========================================
+Layer  Signals                              Supply
+=====  ===================================  ==========================================
+M1     none                                 Rails of 0.018 um along the cell rows,
+                                            0.54 um pitch
+M2     Top and partitions                   Rails as on M1
+M3     Top and partitions                   None
+M4     Top and partitions, west and east    SRAM supply pins
+       pins
+M5     Top and partitions, north and south  Vertical straps of 0.12 um, 5.4 um pitch,
+       pins                                 at the top and in each partition, and the
+                                            partitions' supply pins
+M6     Top                                  Horizontal straps of 0.288 um, 5.76 um
+                                            pitch, dropped onto the partitions' M5 pins
+M7     Top, including the ``clk`` trunk     Vertical straps of 0.544 um, 2.7 um pitch
+M8     none                                 Horizontal straps of 2.0 um, 6.0 um pitch,
+                                            1 um apart within a pair, 32 a rail
+M9     none                                 Vertical straps of 2.0 um, 6.0 um pitch,
+                                            1 um apart within a pair, 46 for VDD and
+                                            47 for VSS, the block's supply pins
+=====  ===================================  ==========================================
+
+The drop analysis joins each partition to the top's grid on the row through
+the partition's centre. The partition centres lie 51.84 um apart, nine M6
+pitches, so one M6 pair straddles the centre row of every partition, 0.19 um
+from each of its two straps (Murrelet-HMU Plan, section 8).
+
+In run 012 no signal wire of the top lies above M7 (1.4 mm of wire on M7,
+none on M8 and M9). Nothing is left to the chip over the block. M1 to M7 are
+blocked in the abstract. M8 and M9 carry the block's supply straps, and the
+chip's bumps land on the M9 straps (section 3), so the chip must not route
+on M8 or M9 over the outline either. Note that the top abstract gives the M8
+and M9 straps as supply pins and has no blockage on those two layers, so the
+chip's flow must add a routing blockage on M8 and M9 over the outline.
+
+3 Supplies
+==========
+
+3.1 Rails and bumps
+-------------------
+
+The block has one supply domain, ``VDD`` at 0.70 V at the typical corner and
+``VSS``. The SRAMs are on the same rails. Setup is signed off at 0.63 V
+(slow corner). The grid of section 2 is fed only through its M9 straps. The
+figures of this section belong to that grid as built in run 012, apart from
+the drops inside the partitions, which come from the partitions' sign-off
+runs. On VSS the drop at the top misses its share (section 10).
+
+The bump points are placed by ``scripts/bump_sources.py`` from the final
+database. Bumps stand on every fourth M9 strap pair, in twelve columns
+24 um apart and eight rows 24 um apart, with ``VDD`` and ``VSS`` alternating
+as in a checkerboard. Each rail therefore has a bump in every column, 48 um
+apart in y, and its bumps are offset by 24 um in y from one column to the
+next. A bump's pad is 16 um across. The drop analysis takes it as contact
+along 16 um of its rail's M9 strap, at points 2 um apart. The bump centres
+are listed in the following table.
+
+=====  ============================================  ========================  =====
+Rail   M9 strap x (um)                               Bump centres y (um)       Bumps
+=====  ============================================  ========================  =====
+VDD    10.16, 58.16, 106.16, 154.16, 202.16, 250.16  10, 58, 106, 154          24
+VDD    34.16, 82.16, 130.16, 178.16, 226.16, 274.16  34, 82, 130, 178          24
+VSS    7.16, 55.16, 103.16, 151.16, 199.16, 247.16   34, 82, 130, 178          24
+VSS    31.16, 79.16, 127.16, 175.16, 223.16, 271.16  10, 58, 106, 154          24
+=====  ============================================  ========================  =====
+
+3.2 Current and drop
+--------------------
+
+Power is that of the sign-off run of each level on the sustained workload
+(``test=workload``) in functional mode at the typical corner. The current
+of each level is listed in the following table.
+
+================================  ==========  ============  =====================
+Level                             Power (mW)  Current (mA)  Run
+================================  ==========  ============  =====================
+Each ``hmu_slice`` (four)         43.75       62.5          012, slice sign-off
+``hmu_ingress``                   16.32       23.3          012, ingress sign-off
+Top logic and report SRAMs        18.8        26.9          012, top sign-off
+All levels                        210.2       300.2         012, top sign-off
+================================  ==========  ============  =====================
+
+The supply figures of the committed grid are listed in the following table.
+The drop is static and counts from ideal supplies at the bump points, so the
+drop in the chip's bumps, package and board comes on top of it.
+
+=======================================  ===============  ===============================  ==========
+Figure                                   VDD              VSS                              Run
+=======================================  ===============  ===============================  ==========
+Bumps                                    48               48                               012
+Contact points                           426              426                              012
+Current                                  300 mA           300 mA                           012
+Current per bump, mean                   6.3 mA           6.3 mA                           012
+Worst static drop                        7.69 mV (1.10%)  8.02 mV (1.15%)                  016
+Place of the worst drop                  ``u_slice3``,    ``u_slice1``, centre             016
+                                         centre
+Mean static drop                         0.59 mV          0.63 mV                          012
+Share of the top                         10.5 mV (1.5%)   10.5 mV (1.5%)                   limit
+=======================================  ===============  ===============================  ==========
+
+The bumps of the row at y = 10 um have eight contact points, not nine,
+because the straps begin at y = 2.15 um. The limit of 2% per rail (14 mV) is
+shared as 0.5% inside a partition and 1.5% at the top, because the drops add
+(Murrelet-HMU Plan, section 8). The top's analysis gives each partition one
+node at its centre, so the drop inside a partition comes on top of the
+figures above. That drop is at most 3.27 mV (0.47%) in a slice and 1.87 mV
+(0.27%) in the ingress partition (run 012).
+
+In run 012 the worst VSS drop, 34.2 mV (4.89%), lay in the row of the
+top's cells just outside the south halos of ``u_slice0`` and ``u_slice1``,
+whose VSS rail met its first via up to 90 um away, because the top's M5
+straps stop short of the partitions. The top's floorplan now cuts the
+outermost row of cells beside the north and south edges of every slice and
+report SRAM, before taps and rails are made, and in the release the worst
+VSS drop is at the centre of ``u_slice1`` (run 016).
+
+4 Clocks
+========
+
+4.1 Clocks and constraints
+--------------------------
+
+The block has two clocks, which are asynchronous to each other. They are
+listed in the following table.
+
+============  =============  ==========================  ==========================
+Clock         Pin            Functional mode             Shift mode
+============  =============  ==========================  ==========================
+``clk``       north, M5      1.0 GHz (1,000 ps)          200 MHz (5,000 ps)
+``ring_clk``  south, M5      125 MHz (8,000 ps)          200 MHz (5,000 ps)
+============  =============  ==========================  ==========================
+
+The constraints give both clocks 30 ps of setup and 10 ps of hold
+uncertainty, with 5% early and late derates on cells and nets. Each path
+between the two clocks passes the toggle handshake of a ring node. It is
+bounded to 1,000 ps without clock latency and has no hold check
+(Murrelet-HMU Plan, section 4).
+
+4.2 Trees
+---------
+
+At the top, ``flow/murrelet_hmu/htree.tcl`` builds the ``clk`` H-tree. An M7
+trunk runs from the ``clk`` pin down the vertical channel to a root buffer
+(``BUFx16f_ASAP7_75t_SL``) at the crossing of the channels. Two arms in the
+horizontal channel each feed a north and a south slice at the middle of its
+pin edge. A fifth tap feeds the clock pin of the ingress partition and is
+sized to the mean arrival of the slice taps. The trunk and arm nets are
+routed at double width and spacing on M4 to M7.
+
+Two more branches from the arms feed the top's own registers. The branch to
+the tree of the east column is delayed until the top's registers arrive with
+those of the partitions. Its delay buffers stand behind the branch buffer,
+so that the two report SRAMs, which hang on the branch buffer's net, keep
+their lead over the registers. The top's registers in the channels, which
+are the list, quota and epoch registers at the partitions' pins, have a
+branch of their own at their centroid and are delayed to the east column. A
+port register that still arrives 20 ps or more from the mean of the port
+registers is moved to the nearest leaf within 30 um whose registers arrive
+within 10 ps of that mean. In run 012 the channel branch carries 375 of the
+top's 1,814 ``clk`` registers, and one port register was moved.
+
+For ``ring_clk`` the same script places a branch buffer at the centroid of
+the top's ring registers and a tap buffer beside the ``ring_clk`` pin of each
+partition. Each tap is delayed and sized to the latest tap, and the top's
+ring registers are delayed to the partitions' ring registers (Murrelet-HMU
+Plan, section 7).
+
+4.3 Measured trees
+------------------
+
+The trees across all levels come from the flat clock tree report of run 012,
+which reads the final netlists and parasitics of all levels. Arrivals are late
+arrivals with the 5% derate, counted from the clock pin of the block. The
+figures are listed in the following table, in ps.
+
+===============================  ==============  ==============  ==============  ==============  =====
+Figure                           ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``    Limit
+                                                                 slow            fast
+===============================  ==============  ==============  ==============  ==============  =====
+Partition tap arrivals           102.4 to 108.5  71.3 to 77.7    169.8 to 188.4  126.1 to 127.6
+Tap arrival spread               6.2             6.4             18.6            1.5             20
+Flop arrivals                    262.0 to 319.8  172.0 to 222.5  163.3 to 247.4  122.8 to 162.4
+SRAM clock pin arrivals          206.1 to 214.6  146.4 to 159.7  --              --
+Insertion delay from the pin     319.8           222.5           247.4           162.4           600
+Flop skew                        57.9            50.5            84.1            39.6            100
+===============================  ==============  ==============  ==============  ==============  =====
+
+The limits are those of ``clk`` (Murrelet-HMU Plan, section 7), and the
+report holds ``ring_clk`` to them as well. Both clocks pass at both corners.
+The ``ring_clk`` taps keep only 1.4 ps of their 20 ps at the slow corner,
+because their delays were set on placement estimates.
+
+The SRAM clock pins come ahead of the flops by design, so that the SRAMs
+meet their input hold time. At the slow corner they lead the mean flop
+arrival by 68 to 77 ps, and the two report SRAMs by 69 and 77 ps. At the
+fast corner the leads are 30 to 43 ps, and those of the report SRAMs 36 and
+43 ps.
+
+5 Resets
+========
+
+The block has one reset for each clock domain. Both are active low. They
+are listed in the following table.
+
+================  ============  ==============================  ==================================
+Reset             Domain        Synchronizer at the top         Resets
+================  ============  ==============================  ==================================
+``rst_n``         ``clk``       ``u_clk_reset_sync``, two       Counts, filters, queues, lists,
+                                stages on ``clk``               reports, quotas and ``clk``
+                                                                registers
+``ring_rst_n``    ``ring_clk``  ``u_ring_reset_sync``, two      Ring nodes and ``SCRATCH``
+                                stages on ``ring_clk``          registers
+================  ============  ==============================  ==================================
+
+Each reset is asserted asynchronously at its pin and synchronized once at
+the top. Its synchronizer drops at once when the pin falls and releases on
+the second clock edge after the pin rises. The released reset then passes
+one register stage on its way to each partition, and the top logic takes
+the same number of stages, so all levels leave reset in the same cycle
+(Murrelet-HMU Plan, section 4). All other registers reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset, so the clock of a
+domain must run while its reset is low. Each reset pin reaches only its
+synchronizer. Its path is bounded to 1,000 ps without clock latency and has
+no removal check at the pin. In run 012 both meet the bound with at least
+708 ps to spare at the slow corner.
+
+Either domain can be reset while the other runs. What the block does at its
+ports in each case is listed in the following table.
+
+==============================  ===================================================  ==================
+Event                           Behaviour at the ports                               Interface section
+==============================  ===================================================  ==================
+``rst_n`` falls                 Within 4 cycles, and for as long as the ``clk``      7.2, 8.2
+                                domain is in reset, ``headN_active``,
+                                ``mig_active`` and ``mig_valid`` are 0 and no
+                                credits are sent. The ``ring_clk`` domain keeps
+                                running. A ring access to a ``clk`` register
+                                completes at once with status 1 and has no effect.
+``rst_n`` rises                 ``headN_active`` rises within 8 cycles, and the      2.2, 6.3, 8.2
+                                8 credits of each head follow within 16 cycles of
+                                it. ``mig_active`` rises within 8 cycles, and the
+                                first word after it is a header. Epoch 0 starts in
+                                the first cycle after reset, and the first epoch
+                                end follows ``EPOCH_CYCLES`` (4,096) cycles later.
+``ring_rst_n`` falls            ``ring_out_valid`` is 0 while the ``ring_clk``       8.3
+                                domain is in reset. Counting and reports go on. A
+                                frame in flight is lost, and a write already passed
+                                to the ``clk`` domain may or may not take effect.
+``ring_rst_n`` rises            Each node ignores ring bytes until it has seen an    8.3
+                                idle cycle. A frame whose first byte arrives 8 or
+                                more ``ring_clk`` cycles after the rise, with the
+                                ring idle in between, is served.
+==============================  ===================================================  ==================
+
+While ``headN_active`` is 0 the sender must clear its credit counter
+(Murrelet-HMU Interface, section 2.2). When ``mig_active`` falls, the
+migration engine must discard any report that it has not received completely
+(Murrelet-HMU Interface, section 6.3).
+
+6 Scan
+======
+
+The layout flow swaps all flops except the four of the top's reset
+synchronizers for a scan flop and stitches the scan flops of each level into
+chains by placement. Each chain holds the flops of one clock. The last chain
+of a level takes its ``ring_clk`` flops, and the others share its ``clk``
+flops evenly (Murrelet-HMU Plan, section 4). ``scan_en`` at 1 selects shift
+and must be 0 in functional mode. Shift runs at 200 MHz (5,000 ps) on both
+``clk`` and ``ring_clk``, each chain on the clock of its flops. The chains
+behind the top's scan pins are listed in the following table with their
+lengths in the scan chain reports of run 012, where s is the index of the
+slice (0 to 3).
+
+==================  ===========  ==========  ============  ====================
+Top scan pins       Level        Chains      Clock         Flops per chain
+==================  ===========  ==========  ============  ====================
+0 to 2              top          0 to 2      ``clk``       604, 604, 604
+3                   top          3           ``ring_clk``  112
+4 to 10             ingress      0 to 6      ``clk``       827 or 828
+11                  ingress      7           ``ring_clk``  102
+12+4s to 14+4s      slice s      0 to 2      ``clk``       997, 998, 998
+15+4s               slice s      3           ``ring_clk``  111
+==================  ===========  ==========  ============  ====================
+
+The seven ``clk`` chains of the ingress partition share its 5,794 ``clk``
+flops, with 827 in chains 0 and 3 and 828 in the others. The longest chain
+sets the shift time of one load. It is a slice chain of 998 flops, 5.0 us
+at 200 MHz, against an ingress chain of 1,932 flops (9.7 us) in run 010.
+
+Each scan flop feeds the next from its inverting output, so a chain of odd
+length returns its ``scan_in`` data complemented at ``scan_out``. These are
+the chains on top scan pins 4 and 7 and on pins 12+4s and 15+4s. In run 012
+all 28 chains flushed through the final netlists of all levels with no
+mismatch.
+
+7 Port budgets
+==============
+
+The outside delays of the top ports are those of the sign-off configuration
+and the constraints of the top (Murrelet-HMU Plan, section 5.1). They count
+from the mean clock arrival at the block's port registers. All inputs are
+driven by a ``BUFx4_ASAP7_75t_L`` and all outputs loaded by 10 fF, in both
+modes and at all corners, and the minimum outside delay is 0 ps on all
+ports. Each port meets a buffer inside the block before any logic
+(sign-off, run 012). The budgets of functional mode are listed in the
+following table. The inside share is the period less the outside delay and
+the 30 ps setup uncertainty.
+
+==========================  =======================================  ============  ===========  ============
+Interface                   Ports                                    Clock         Outside      Inside
+                                                                                   delay (ps)   share (ps)
+==========================  =======================================  ============  ===========  ============
+Head inputs                 ``headN_valid``, ``headN_rec``           ``clk``       450          520
+Head outputs                ``headN_credit``, ``headN_active``       ``clk``       450          520
+Migration input             ``mig_ready``                            ``clk``       550          420
+Migration outputs           ``mig_valid``, ``mig_data``,             ``clk``       550          420
+                            ``mig_last``, ``mig_active``
+Ring input                  ``ring_in_valid``, ``ring_in_data``      ``ring_clk``  3,200        4,770
+Ring output                 ``ring_out_valid``, ``ring_out_data``    ``ring_clk``  3,200        4,770
+Scan, ``clk`` chains        ``scan_in``, ``scan_out`` of pins 0      ``clk``       450          520
+                            to 2, 4 to 10 and 12+4s to 14+4s
+Scan, ``ring_clk`` chains   ``scan_in``, ``scan_out`` of pins 3,     ``ring_clk``  3,200        4,770
+                            11, 15, 19, 23 and 27
+Scan enable                 ``scan_en``                              --            held         --
+Resets                      ``rst_n``, ``ring_rst_n``                --            1,000 max    --
+==========================  =======================================  ============  ===========  ============
+
+``scan_en`` is held at 0 in functional mode and at 1 in shift mode by case
+analysis, so it has no budget in the hand-off constraints. The
+layout flow builds the ``scan_en`` tree against the 450 ps budget of a
+``clk`` input. The resets are bounded by a maximum delay instead of a budget (section 5). In
+shift mode the same outside delays apply at the 5,000 ps period of both
+clocks.
+
+The mean clock arrivals at the port registers, which the outside delays
+count from, are listed in the following table as the sign-off of run 012
+measured them, in ps.
+
+============  ========  ========  ========  ==============
+Clock         Slow      Typical   Fast      Port registers
+============  ========  ========  ========  ==============
+``clk``       262.1     207.2     178.3     78
+``ring_clk``  217.9     170.0     144.4     44
+============  ========  ========  ========  ==============
+
+At the slow corner the ``clk`` port registers lie within 10.4 ps of their
+mean, against a limit of 50 ps, and the ``ring_clk`` port registers within
+65.1 ps, against 400 ps (run 012).
+
+8 Hand-off views
+================
+
+``make handoff``, which ``make signoff`` also runs, gathers the views for the
+chip from the final database of each level into ``build/handoff/LEVEL/``,
+where LEVEL is ``murrelet_hmu``, ``hmu_ingress`` or ``hmu_slice``. The
+corners are slow (SS), typical (TT) and fast (FF), and the modes are
+``func`` and ``shift``. The views are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 30 24
+
+   * - View
+     - Top
+     - Each partition
+     - Corners or modes
+   * - Layout
+     - ``murrelet_hmu.gds``, with the partitions' GDS merged in
+     - ``LEVEL.gds``
+     - --
+   * - Netlist
+     - ``murrelet_hmu.v``
+     - ``LEVEL.v``
+     - --
+   * - Parasitics
+     - ``murrelet_hmu_slow.spef``, ``murrelet_hmu_typical.spef``,
+       ``murrelet_hmu_fast.spef``
+     - ``LEVEL.spef``
+     - One extraction
+   * - Constraints
+     - ``murrelet_hmu_func.sdc``, ``murrelet_hmu_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, the budgets that the
+       partition was built to
+     - ``func``, ``shift``
+   * - Abstract
+     - ``murrelet_hmu.lef``, with signal pins on M4 and M5 at the edges,
+       blockages over M1 to M7, and the M8 and M9 straps as supply pins
+     - ``LEVEL.lef``, with signal pins on M4 or M5, supply pins on the M5
+       straps, and blockages over M1 to M5
+     - --
+   * - Timing
+     - ``murrelet_hmu_slow.lib``, ``murrelet_hmu_typical.lib``,
+       ``murrelet_hmu_fast.lib``
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Slow, typical, fast
+
+The netlist and parasitics of the top hold the top's cells and nets with the
+partitions as cells, so the partition views complete them for flat analysis.
+The three SPEF files of the top hold the flow's one extraction, because the
+platform's extraction rules have a single RC set. The SRAMs have no layout
+and stay empty cells in the GDS. The Liberty views are functional, with
+``scan_en`` low. Their arcs include the block's insertion delay but carry no
+derates and no source latency, so the chip applies its derates and clock
+latency. The constraints source the sign-off's ``/opt/signoff/sdc.tcl``
+for the mean clock arrival at the port registers. A chip flow without that
+file replaces those calls by the arrivals of section 7.
+
+The views of all three levels were gathered from the final databases of
+run 012 and carry the 28 scan pairs. The top's database of run 012 was
+built before its floorplan cut the rows beside the slices and report SRAMs
+(section 3.2).
+
+9 Estimates
+===========
+
+Several figures of this datasheet rest on models that are not signed-off
+views, and are therefore estimates. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Figure or view
+     - Rests on
+     - Note
+   * - Timing through the SRAMs at the slow and fast corners: setup and
+       hold at their pins, read clock-to-output, minimum period, the SRAM
+       clock lead
+     - The SRAMs ``fakeregfile_128x64`` (16, in the slices) and
+       ``fakeram_256x64`` (2, at the top) have a typical Liberty view only,
+       read at all corners
+     - The constraints derate the SRAMs by 10% early and late, against 5%
+       for the cells
+   * - Power, current per rail and per bump, static drop (section 3)
+     - SRAM power: each instance's typical Liberty power plus an estimate
+       of 3 mW for a ``fakeregfile_128x64`` and 4 mW for a
+       ``fakeram_256x64``. In the sign-off runs this makes 8.5 mW and
+       6.8 mW an instance (5.5 and 2.8 mW from Liberty), and 149.8 mW for
+       the 18 SRAMs out of 210.2 mW (run 012)
+     - Activity comes from a simulation without cell delays, so glitch
+       power is left out
+   * - Static drop at the top (section 3)
+     - The partition abstracts: each partition's current enters the top's
+       grid as one node at its centre, with the power of the partition's
+       sign-off run (43.75 and 16.32 mW, run 012)
+     - The drops inside the partitions add (section 3)
+   * - Top's sign-off timing and the top's hand-off Liberty views
+     - The Liberty abstracts of the partitions, written from their routed
+       databases
+     - The flat timing of run 012 reads the netlists and parasitics of
+       all levels instead and passes both modes and corners (setup
+       +42.3 ps slow, hold +6.0 ps fast, against +40.6 and +6.8 ps in the
+       top's sign-off, run 016)
+   * - Parasitics at the slow and fast corners
+     - One RC set for all corners
+     - The three SPEF files of the top are identical
+   * - DRC and LVS of the SRAM areas and of the partitions at the top
+     - The SRAMs are taken as their LEF pins. The partitions are traced to
+       their pins at the top
+     - The sign-off of each partition checks its inside
+
+10 Open items
+=============
+
+The sign-off's pending list holds one item, which keeps no level from
+SIGNOFF PASS. It is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Item
+     - State
+     - Run
+   * - Surviving mutants (``surviving_mutants``)
+     - The mutants check passes at every level. Five mutants that run 009
+       left alive survive a trace of their behaviour at the ports, because
+       none can be seen there. Mutants 25 (top quota reset value), 97
+       (launch toggle of slice 2's ring node) and 103 (fold count of a
+       flushed filter slot of head 2), numbered at the top, are
+       equivalent. Mutant 29 (carry of the dropped-reports counter) needs
+       65,536 dropped reports, and mutant 99 of the ingress partition
+       (arbiter pointer of slice 2) changes only an order that the
+       Murrelet-HMU Interface, section 8.1, leaves free. The other
+       survivors of the partitions' checks (ingress 9 and 93, slice 3,
+       90, 99 and 107) have not been traced
+     - 014
+
+The port-register skew, the SRAM clock lead, the ``ring_clk`` tree and the
+length of the ingress scan chains, which stood open after run 010, are
+closed in run 012 (sections 4.3, 6 and 7).

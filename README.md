@@ -10,66 +10,67 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 ![Routed top level](doc/images/murrelet_hmu_final.png)
 
-Every level is routed, streamed to GDS and run through the full sign-off.
-The two partitions are **signed off** (SIGNOFF PASS). The top is **not
-signed off** (SIGNOFF OPEN): 27 checks pass, DRC and LVS among them, and
-its static drop (8.2% against its 1.5% share) and the clock skew of one
-port register (50.06 ps against 50 ps) fail and stand in
-`signoff/pending`.
+This is release 1.0. The release run (run 016 of `runs/`) built every
+level from a clean checkout of commit c08d9c0 with an empty `build/`,
+ran `make signoff`, which builds the hand-off views too, and then
+`signoff run --release` on each level. Every level is
+**signed off**: `signoff run` gives SIGNOFF PASS for `hmu_slice`,
+`hmu_ingress` and `murrelet_hmu`, and every own check passes. The
+partitions also pass `signoff run --release`; the top's release run is
+recorded in run 016.
 
 ## Targets and results
 
-The figures below come from the databases built by the scripts of commit
-14ebcdf: the partitions' sign-off from run 008 (their databases came out
-of later runs unchanged, and the ingress's own run was repeated on its
-re-streamed GDS), the top and the flat checks from run 010 of `runs/`, and
-the bench as listed. Setup is at the slow corner and hold at the fast
+The figures below come from the release run (run 016) unless the source
+names another run. Setup is at the slow corner and hold at the fast
 corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS | `signoff run`, run 008 |
-| Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS | `signoff run`, run 008 |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF OPEN: ir and clocks fail (pending) | `signoff run`, run 010 |
+| Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS (27 checks), and with `--release` | `signoff run` |
+| Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (26 checks), and with `--release` | `signoff run` |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF PASS (28 checks) | `signoff run` |
+| Outline, slice / ingress / top | at most 8,306 / 9,468 / 57,623 um2 | 8,305.7 / 9,467.9 / 57,622.0 um2 | `signoff run`, goals |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
 | Pass-through latency, head pin to count write | at most 12 cycles | 11 (all 16 head-slice pairs) | `make latency` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
-| Cells, ingress partition | about 19,000 (limit 38,000) | 29,072 | synthesis |
+| Cells, ingress partition | about 19,000 (limit 38,000) | 29,076 | synthesis |
 | Cells, each slice | about 20,000 (limit 40,000) | 21,463 | synthesis |
-| Cells, top's own | about 11,000 (limit 22,000) | 9,774 | synthesis |
+| Cells, top's own | about 11,000 (limit 22,000) | 9,767 | synthesis |
 | Utilization at floorplan, slice | 54% | 54.0% | `scripts/check_floorplan.py` |
 | Utilization at floorplan, ingress | 52% | 52.1% | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.8 to 11.0 um | `scripts/check_floorplan.py` |
-| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +23.1 / +6.0 ps, ingress +47.6 / +6.6 ps, top +48.4 / +8.2 ps | `signoff run` |
-| Flat setup and hold, both modes and corners | no violation | setup +51.4 ps (slow, func), hold +6.0 ps (fast); every corner and mode passes (run 010) | `make flat` |
-| Clock tap arrivals | within 20 ps | 8.9 ps (slow), 9.4 ps (fast), run 010 | `scripts/clock_tree_report.tcl` |
-| Insertion delay, clk pin to every flop and SRAM | at most 600 ps | 333.6 ps (slow), 233.3 ps (fast), run 010 | `scripts/clock_tree_report.tcl` |
-| Clock skew | at most 100 ps | 75.1 ps (slow), 64.2 ps (fast) for clk, run 010; ring_clk 116.7 ps, not judged (open) | `scripts/clock_tree_report.tcl` |
-| SRAM clock lead over the flops | about 60 ps | slices 64 to 77 ps, top 36 to 41 ps (open) | `scripts/clock_tree_report.tcl`, run 010 |
-| Hold buffers | under 10% of cell area | slice 2.03%, ingress 1.60%, top 2.99% | `scripts/check_cells.py` |
-| SLVT share at each level | at most 28% | slice 12.6%, ingress 17.7%, top 13.2% | `scripts/check_cells.py` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | slice and ingress within 0.5%, top 8.2% (open) | `signoff run` |
-| Scan flush, all 24 chains | every chain | 24 passed (final netlists, run 010); ingress chains 1,931 flops, against about 1,000 (open) | `make scan-flush-final` |
-| Coverage at RTL freeze | 90% of lines and branches | 99.5% lines, 98.7% branches (slice) | `signoff run`, coverage |
+| Scan chains | balanced, at most about 1,000 flops | ingress 7 x 827 to 828 and 102, slice 3 x 997 to 998 and 111, top 3 x 604 and 112 | `scripts/check_floorplan.py` |
+| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +23.1 / +6.0 ps, ingress +40.5 / +7.3 ps, top +40.6 / +6.8 ps | `signoff run` |
+| Flat setup and hold, both modes and corners | no violation | setup +42.3 ps (slow, func), hold +6.0 ps (fast) | `make flat` |
+| Clock tap arrivals, clk and ring_clk | within 20 ps | clk 4.9 ps (slow), 4.5 ps (fast); ring_clk 17.7 ps (slow), 1.5 ps (fast) | `scripts/clock_tree_report.tcl` |
+| Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 303.8 ps (slow), 205.6 ps (fast); ring_clk 251.6 ps, 168.9 ps | `scripts/clock_tree_report.tcl` |
+| Clock skew | at most 100 ps | clk 39.1 ps (slow), 31.4 ps (fast); ring_clk 80.9 ps, 39.4 ps | `scripts/clock_tree_report.tcl` |
+| SRAM clock lead over the flops, slow corner | about 60 ps | slices 64 to 77 ps (run 012), top 61 to 64 ps | `scripts/clock_tree_report.tcl` |
+| Port-register skew, top | at most 50 ps | 21.7 ps (clk), 61.7 ps of 400 (ring_clk) | `signoff run`, clocks |
+| Hold buffers | under 10% of cell area | slice 2.03%, ingress 1.65%, top 1.62% | `scripts/check_cells.py` |
+| SLVT share at each level | at most 28% | slice 12.6%, ingress 17.6%, top 13.0% | `scripts/check_cells.py` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | slice 0.47%, ingress 0.27%, top 1.15% (VSS) and 1.10% (VDD) | `signoff run` |
+| Scan flush, all 28 chains | every chain | 28 passed (final netlists) | `make scan-flush-final` |
+| Coverage at RTL freeze | 90% of lines and branches | slice 99.5% / 98.7%, ingress 99.2% / 98.3%, top 99.3% / 98.9% | `signoff run`, coverage |
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-table (`doc/design_review.rst`), the RTL, frozen at commit 951a7e2
-(`doc/plan.rst`, section 11), the testbench and mutants at every level,
-synthesis, floorplan, power grid, scan, placement, clock trees, routing,
-the eco stage, GDS and abstracts of every level, both partitions' sign-off,
-and the project's own checks listed above where they pass.
+table (`doc/design_review.rst`), the RTL (frozen at commit 951a7e2, with one
+change of the scan ports at commit 71ba06f, `doc/plan.rst`, section 11), the
+testbench and mutants at every level, synthesis, floorplan, power grid,
+scan, placement, clock trees, routing, the eco stage, GDS, abstracts and
+hand-off views of every level, the sign-off of every level, and the
+project's own checks listed above.
 
-Open: the top's static drop (8.2% against its 1.5% share) and one port
-register's clock skew (50.06 ps against 50 ps), which keep the top from
-SIGNOFF PASS; the top's SRAM clock lead (36 to 41 ps against about 60);
-ring_clk's spread across the levels (taps 50 ps, flops 117 ps), which no
-check judges yet; the ingress's scan chains of 1,931 flops against about
-1,000; and five surviving mutants that need better tests. Each miss stands
-in `signoff/pending` with its figure, and the run records in `runs/` give
-the analysis.
+Open: five mutants survive that no test at the ports can tell apart from
+the design (three are equivalent, one needs 65,536 dropped reports and one
+changes only an order that the specification leaves free, run 014); the
+partitions' other surviving mutants have not been traced. The ring_clk taps
+keep only 1 to 2 ps of their 20 ps at the slow corner, and the top's worst
+hold slack is 6.8 ps. `signoff/pending` holds the mutants row.
 
 ## Tools
 
@@ -92,10 +93,12 @@ Verilator, Icarus Verilog and Python 3.
 | `make four-state`, `make latency` | The project's own checks of reset and latency |
 
 Results go to `build/`, which may be a link to a cache folder. Make reruns a
-stage when the content of its inputs changes. Each level's hand-off views
-are in `build/LEVEL/`: `6_final.gds`, `6_final.v`, `6_final.spef`,
-`6_final.def`, and for the partitions `abstract/` (LEF and Liberty at the
-slow, typical and fast corners); the constraints by mode are in `flow/sdc/`.
+stage when the content of its inputs changes. Each level's final database
+and views are in `build/LEVEL/`, and the hand-off views are gathered in
+`build/handoff/` (below). `scripts/ir/grid_sections.py`, which splits the
+top's static drop by grid section from the sign-off analysis's own files,
+needs SciPy in a Python environment of its own (`python3 -m venv`,
+`pip install numpy scipy`); no make target runs it.
 
 ## Hand-off views
 
