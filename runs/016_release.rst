@@ -24,7 +24,7 @@ modes and the slow, typical and fast corners.
 Figure                            ``hmu_slice``    ``hmu_ingress``  ``murrelet_hmu``
 ================================  ===============  ===============  ================
 ``signoff run``                   SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
-``signoff run --release``         SIGNOFF PASS     SIGNOFF PASS     running
+``signoff run --release``         SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
 Checks passed (plain run)         27               26               28
 Setup slack, worst (ps)           +23.1            +40.5            +40.6
 Hold slack, worst (ps)            +6.0             +7.3             +6.8
@@ -45,9 +45,14 @@ DRC and router violations         0 and 0          0 and 0          0 and 0
 
 The lock check had nothing to compare in the clean folder, which has no
 locked copy beside it; ``signoff lock`` passes in the working checkout.
-The partitions' release runs compared their figures with this run's
-record and found them within 2%. The top's release run was still running
-when this record was written.
+The release runs passed 28, 27 and 29 checks; each compared its figures
+with this run's record and found them within 2%.
+
+.. code-block:: text
+
+   SIGNOFF PASS hmu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hmu_ingress: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS murrelet_hmu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Own checks
 ==========

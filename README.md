@@ -15,9 +15,8 @@ level from a clean checkout of commit c08d9c0 with an empty `build/`,
 ran `make signoff`, which builds the hand-off views too, and then
 `signoff run --release` on each level. Every level is
 **signed off**: `signoff run` gives SIGNOFF PASS for `hmu_slice`,
-`hmu_ingress` and `murrelet_hmu`, and every own check passes. The
-partitions also pass `signoff run --release`; the top's release run is
-recorded in run 016.
+`hmu_ingress` and `murrelet_hmu`, every level also passes
+`signoff run --release`, and every own check passes.
 
 ## Targets and results
 
@@ -29,7 +28,7 @@ corner.
 |---|---|---|---|
 | Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS (27 checks), and with `--release` | `signoff run` |
 | Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (26 checks), and with `--release` | `signoff run` |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF PASS (28 checks) | `signoff run` |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF PASS (28 checks), and with `--release` | `signoff run` |
 | Outline, slice / ingress / top | at most 8,306 / 9,468 / 57,623 um2 | 8,305.7 / 9,467.9 / 57,622.0 um2 | `signoff run`, goals |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
