@@ -88,6 +88,38 @@ and ``mig_ready`` is 0, ``mig_valid``, ``mig_data`` and ``mig_last`` hold.
 The engine may hold ``mig_ready`` low for any number of cycles. A report is
 193 words, header first, and ``mig_last`` is 1 on its last word.
 
+2.4 Scan
+--------
+
+In shift mode ``clk`` and ``ring_clk`` both run at 200 MHz (5,000 ps), and
+each chain shifts on the clock of its flops. ``scan_in`` is sampled and
+``scan_out`` changes as for the other inputs and outputs of that clock.
+``scan_en`` stays constant while a chain is loaded and unloaded, and
+changes only between the last shift edge and the capture edge, and between
+the capture edge and the first shift edge of the next load. Its timing at
+the port is given in the following table, with times counted from the
+rising edge of ``clk`` at the ``clk`` pin that precedes the change.
+
+==========================================  ============  ==========
+Parameter                                   Value         Unit
+==========================================  ============  ==========
+Shift and capture period                    5,000         ps
+``scan_en`` change, earliest                2,000         ps
+``scan_en`` change, latest                  2,500         ps
+Cycles from the change to the capture edge  1             cycle
+Cycles from the change to the next shift    1             cycle
+Distribution inside the block, slow corner  at most 1,000 ps
+==========================================  ============  ==========
+
+The tester therefore gives ``scan_en`` one shift cycle to settle before
+capture and one before shifting again. A change made at 2,000 ps or later
+reaches no scan flop until long after the edge before it has been captured,
+because the clock reaches every flop within 600 ps, so ``scan_en`` has no
+hold requirement. The latest change, the 1,000 ps distribution inside the
+block, the 60 ps setup time of a scan flop at the slow corner and the 30 ps
+setup uncertainty leave 1,410 ps of the cycle for the chip's own
+``scan_en`` wiring.
+
 3 Access record
 ===============
 

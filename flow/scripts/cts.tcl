@@ -10,9 +10,6 @@ set dbu   [$block getDefUnits]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
-# scan_en is held by case analysis in both sign-off modes (see place.tcl).
-set_false_path -setup -from [get_ports scan_en]
-
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_SL
 
@@ -282,7 +279,6 @@ report_worst_slack -min -digits 1
 # is read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -8,9 +8,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
 
-# scan_en is held by case analysis in both sign-off modes (see place.tcl).
-set_false_path -setup -from [get_ports scan_en]
-
 # ----------------------------------------------------------------------------
 # Fillers
 # ----------------------------------------------------------------------------

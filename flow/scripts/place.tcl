@@ -11,11 +11,6 @@ set block [ord::get_db_block]
 # no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
-# scan_en is held by case analysis in both sign-off modes, so only its hold
-# and design rules count; a setup path through the enable tree at 1 GHz would
-# steer placement and repair for nothing.
-set_false_path -setup -from [get_ports scan_en]
-
 # Placement density per level, a few points over the floorplan's utilization
 set density [dict get {hmu_slice 0.64 hmu_ingress 0.62 murrelet_hmu 0.60} $level]
 
@@ -30,6 +25,11 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 # Ordered by the flops' places, and stitched ahead of the first database, so
 # that the gate and the early checks see the chains.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 # Timing-driven placement adds buffers, whose supply pins the grid's rules
 # must join before the database is written. Joining them after the

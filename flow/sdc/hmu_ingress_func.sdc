@@ -92,8 +92,12 @@ set_output_delay {*}$outside -max 650 $clk_scan_out
 set_output_delay {*}$outside -min 0   $clk_scan_out
 
 if {$scan_free} {
-  set_input_delay {*}$outside -max 650 [get_ports scan_en]
-  set_input_delay {*}$outside -min -40 [get_ports scan_en]
+  # Layout only. The tester changes scan_en in the middle of a shift cycle
+  # (Murrelet-HMU Interface, section 2.4), so its tree is bounded from the
+  # port instead of timed against clk, and has no hold check.
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set_max_delay 650 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # ============================================================================
