@@ -44,7 +44,7 @@ set scan_en_levels {
   {8   90.0 BUFx12f_ASAP7_75t_L}
   {8  400.0 BUFx12f_ASAP7_75t_L}
 }
-set scan_en_root_buffer BUFx12f_ASAP7_75t_L
+set scan_en_root_buffer BUFx16f_ASAP7_75t_L
 
 source [file join [file dirname [info script]] cluster.tcl]
 
@@ -55,10 +55,10 @@ proc load_point {iterm} {
                [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
 
-proc net_loads {net} {
+proc net_loads {net {blocks 0}} {
   set points {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] == $blocks} {
       lappend points [concat [list $iterm] [load_point $iterm]]
     }
   }
@@ -72,7 +72,7 @@ proc iterm_pin {iterm} {
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-set scan_en_sinks [llength [net_loads $scan_en_net]]
+set scan_en_sinks [expr {[llength [net_loads $scan_en_net]] + [llength [net_loads $scan_en_net 1]]}]
 set scan_en_count 0
 set depth 0
 foreach setting $scan_en_levels {
@@ -92,6 +92,17 @@ foreach setting $scan_en_levels {
   puts "scan_enable: level $depth, $index buffers of $cell"
   incr scan_en_count $index
   incr depth
+}
+
+# A partition's pin gets a buffer of its own beside it, on the root's net,
+# since the top's tree to its pins has 500 ps of the 1,000 ps budget. As one
+# leaf among the top's flops, a slice pin came 345 ps after the port.
+foreach point [net_loads $scan_en_net 1] {
+  set iterm [lindex $point 0]
+  set name scan_en_tree_[string map {/ _} [[$iterm getInst] getName]]
+  insert_buffer -buffer_cell $scan_en_root_buffer -net [$scan_en_net getName] \
+    -load_pins [list [iterm_pin $iterm]] -location [lrange $point 1 2] -buffer_name $name -net_name $name
+  incr scan_en_count
 }
 
 # Root buffer beside the port

@@ -96,7 +96,7 @@ if {$scan_free} {
   # (Murrelet-HMU Interface, section 2.4), so its tree is bounded from the
   # port instead of timed against clk, and has no hold check.
   set_input_delay 0 -clock clk [get_ports scan_en]
-  set_max_delay 650 -ignore_clock_latency -from [get_ports scan_en]
+  set_max_delay 500 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
 

@@ -26,9 +26,9 @@ set_timing_derate -late  -net_delay  1.05
 
 # The report SRAM has a typical view only, read at every corner. Its delays are
 # scaled as the cells' are between corners, by the largest SS/TT ratio late
-# (1.47) and the smallest FF/TT ratio early (0.71), each with the 5% OCV.
+# (1.48) and the smallest FF/TT ratio early (0.71), each with the 5% OCV.
 set_timing_derate -early -cell_delay 0.68 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  -cell_delay 1.54 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.56 [get_lib_cells */fakeram_256x64]
 
 # ============================================================================
 # Mode
@@ -89,9 +89,9 @@ if {$scan_free} {
   # (Murrelet-HMU Interface, section 2.4), so its tree is bounded from the
   # port instead of timed against clk, and has no hold check.
   set_input_delay 0 -clock clk [get_ports scan_en]
-  # The partitions take 650 ps of the 1,000 ps from their own pins.
+  # The partitions take 500 ps of the 1,000 ps from their own pins.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
-  set_max_delay 350  -ignore_clock_latency -from [get_ports scan_en] \
+  set_max_delay 500  -ignore_clock_latency -from [get_ports scan_en] \
     -to [get_pins -of_objects [get_cells {u_ingress u_slice*}] -filter "name == scan_en"]
   set_false_path -hold -from [get_ports scan_en]
 }
