@@ -163,7 +163,7 @@ stage_command = $(if $(filter abstract,$2),\
 # take their timing reports from flow/scripts/report/.
 stage_extra = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/floorplan.done)) \
               $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/cts.done))
-stage_extra_files = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/2_floorplan.odb)) \
+stage_extra_files = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/2_floorplan.odb) $(wildcard flow/$1/pdn.tcl)) \
                     $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/clock_arrival.txt) $(wildcard flow/$1/htree.tcl)) \
                     $(if $(filter eco,$2),$(wildcard flow/scripts/eco/*.tcl)) \
                     $(if $(filter place cts grt finish,$2),flow/scripts/report/timing.tcl)

@@ -114,7 +114,11 @@ tapcell \
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] pdn.tcl]
+if {[file exists $root/flow/$level/pdn.tcl]} {
+  source $root/flow/$level/pdn.tcl
+} else {
+  source [file join [file dirname [info script]] pdn.tcl]
+}
 
 report_design_area
 write_db $build_dir/2_floorplan.odb
