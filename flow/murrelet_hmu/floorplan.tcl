@@ -48,7 +48,7 @@ initialize_floorplan \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
   -site      asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # ----------------------------------------------------------------------------
 # Partitions

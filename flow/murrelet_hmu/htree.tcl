@@ -130,50 +130,101 @@ foreach net [list $clk_net $arms [[$west findITerm Y] getNet] [[$east findITerm 
 }
 
 # ----------------------------------------------------------------------------
-# ring_clk
+# ring_clk tree
 # ----------------------------------------------------------------------------
-# ring_clk reaches the top's ring node at the east edge and the five
-# partitions' ring_clk pins across the die. Left to the tree builder as one
-# net, its leaves stood at the points of a die-wide tree and were legalized
-# into the channels up to 110 um from their registers, with 168 ps of clock
-# slew at the typical corner (run 008). The top's own ring registers now get
-# a branch buffer at their centroid, whose net alone goes to the tree
-# builder, and each partition pin a buffer of its own beside it.
+# ring_clk enters at the south edge and runs up to a root in the horizontal
+# channel, 1.8 um east of the clk root, like the ring pins beside the clk
+# pins. Every tap is three equal buffer stages from the root, and each
+# stage's wires are of one length: the root feeds a west and an east node
+# 86 um away, each node feeds an arm in the channel and a tap 36 um away,
+# and the arms feed the slices' pins. The west node's tap stands at the
+# ingress pin and the east node's tap is the root of the top's own ring
+# registers.
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_top_sinks {}
-set ring_partition_pins {}
 foreach iterm [$ring_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ring_partition_pins $iterm
-  } else {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
     lappend ring_top_sinks $iterm
   }
 }
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $ring_top_sinks {
-  lassign [iterm_xy $iterm] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+set ring_slice_pins {}
+foreach index {0 1 2 3} {
+  lappend ring_slice_pins [[$block findInst u_slice$index] findITerm ring_clk]
 }
-set ring_x [expr {$sum_x / [llength $ring_top_sinks]}]
-set ring_y [expr {$sum_y / [llength $ring_top_sinks]}]
-set ring_branch [add_buffer ring_clk_top $htree_buffer $ring_net $ring_top_sinks $ring_x $ring_y]
-[[$ring_branch findITerm Y] getNet] rename ring_top
-foreach iterm $ring_partition_pins {
-  lassign [iterm_xy $iterm] x y
-  set name ring_clk_tap_[string map {/ _ . _} [[$iterm getInst] getName]]
-  add_buffer $name BUFx8_ASAP7_75t_SL $ring_net [list $iterm] $x $y
+set ring_ingress_pin [[$block findInst u_ingress] findITerm ring_clk]
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_port_x [expr {double([$ring_box xMin] + [$ring_box xMax]) / 2 / $dbu}]
+set ring_port_y [expr {double([$ring_box yMin] + [$ring_box yMax]) / 2 / $dbu}]
+
+lassign [iterm_xy [lindex $ring_slice_pins 0]] ring_west_x
+lassign [iterm_xy [lindex $ring_slice_pins 1]] ring_east_x
+lassign [iterm_xy $ring_ingress_pin] ring_ingress_x ring_ingress_y
+set ring_root_x   [expr {($ring_west_x + $ring_east_x) / 2}]
+set ring_y        [expr {$channel_y + 0.54}]
+set ring_node_run [expr {($ring_west_x - $ring_ingress_x + abs($ring_ingress_y - $ring_y)) / 2}]
+set ring_west_node_x [expr {$ring_west_x - $ring_node_run}]
+set ring_east_node_x [expr {$ring_east_x + $ring_node_run}]
+
+# The top's tap lies one node run from the east node, down the east column
+set ring_top_x [expr {$ring_east_node_x + min($ring_node_run, 12.0)}]
+set ring_top_y [expr {$ring_y - ($ring_node_run - ($ring_top_x - $ring_east_node_x))}]
+
+# The trunk from the pin is buffered at its middle
+set ring_port_buffer [add_buffer ring_htree_port $htree_buffer $ring_net {} $ring_port_x [expr {$ring_port_y + 3.0}]]
+set ring_trunk [[$ring_port_buffer findITerm Y] getNet]
+$ring_trunk rename ring_htree_trunk
+set ring_trunk_run [expr {(($ring_y - $ring_port_y) + ($ring_port_x - $ring_root_x)) / 2}]
+set ring_trunk_buffer [add_buffer ring_htree_trunk $htree_buffer $ring_trunk {} \
+  $ring_port_x [expr {min($ring_port_y + $ring_trunk_run, $ring_y)}]]
+set ring_trunk_upper [[$ring_trunk_buffer findITerm Y] getNet]
+$ring_trunk_upper rename ring_htree_trunk_upper
+set ring_root [add_buffer ring_htree_root $htree_buffer $ring_trunk_upper {} $ring_root_x $ring_y]
+set ring_nodes [[$ring_root findITerm Y] getNet]
+$ring_nodes rename ring_htree_nodes
+set ring_west_node [add_buffer ring_htree_west $htree_buffer $ring_nodes {} $ring_west_node_x $ring_y]
+set ring_east_node [add_buffer ring_htree_east $htree_buffer $ring_nodes {} $ring_east_node_x $ring_y]
+set ring_west_net [[$ring_west_node findITerm Y] getNet]
+set ring_east_net [[$ring_east_node findITerm Y] getNet]
+$ring_west_net rename ring_htree_west_node
+$ring_east_net rename ring_htree_east_node
+
+set ring_west_arm [add_buffer ring_htree_west_arm $htree_buffer $ring_west_net \
+  [list [lindex $ring_slice_pins 0] [lindex $ring_slice_pins 2]] $ring_west_x $ring_y]
+set ring_east_arm [add_buffer ring_htree_east_arm $htree_buffer $ring_east_net \
+  [list [lindex $ring_slice_pins 1] [lindex $ring_slice_pins 3]] $ring_east_x $ring_y]
+set ring_ingress_tap [add_buffer ring_htree_ingress $htree_buffer $ring_west_net \
+  [list $ring_ingress_pin] [expr {$ring_ingress_x + 1.5}] $ring_ingress_y]
+
+# The tree builder moves the driver of each net that it expands to the
+# centre of its sinks, which would pull the top's tap off its place, and a
+# branch buffer there with the builder's tree below came 32 ps after the
+# partitions' ring registers. The top's ring registers are split by place
+# into clusters instead, each with a leaf buffer at its centre on the tap.
+source [file join $root flow scripts cluster.tcl]
+set ring_top_tap [add_buffer ring_htree_top $htree_buffer $ring_east_net {} $ring_top_x $ring_top_y]
+set ring_top_net [[$ring_top_tap findITerm Y] getNet]
+$ring_top_net rename ring_top
+set ring_leaves 0
+foreach cluster [split_points [lmap iterm $ring_top_sinks {concat [list $iterm] [iterm_xy $iterm]}] 24 40.0] {
+  lassign [centre $cluster] x y
+  add_buffer ring_top_leaf_$ring_leaves $clock_buffer $ring_top_net [lmap point $cluster {lindex $point 0}] $x $y
+  incr ring_leaves
 }
-puts [format "htree: ring_clk branch at (%.2f, %.2f) for %d top registers, %d partition taps" \
-  $ring_x $ring_y [llength $ring_top_sinks] [llength $ring_partition_pins]]
+
+foreach net [list $ring_net $ring_trunk $ring_trunk_upper $ring_nodes $ring_west_net $ring_east_net \
+               [[$ring_west_arm findITerm Y] getNet] [[$ring_east_arm findITerm Y] getNet] \
+               [[$ring_ingress_tap findITerm Y] getNet] $ring_top_net] {
+  assign_ndr -ndr htree -net [$net getName]
+}
+puts [format "htree: ring_clk root at (%.2f, %.2f), nodes at x %.2f and %.2f, %.1f um node runs, %d top ring registers on %d leaves" \
+  $ring_root_x $ring_y $ring_west_node_x $ring_east_node_x $ring_node_run [llength $ring_top_sinks] $ring_leaves]
 
 # ----------------------------------------------------------------------------
 # Top's own tree
 # ----------------------------------------------------------------------------
 # Listing the nets keeps the tree builder off the H-tree.
 clock_tree_synthesis \
-  -clk_nets [list clk_top clk_channel ring_top] \
+  -clk_nets [list clk_top clk_channel] \
   -root_buf $clock_buffer \
   -buf_list [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $clock_buffer] \
   -sink_clustering_enable \
@@ -277,48 +328,31 @@ puts [format "htree: channel registers at %.1f ps, east column's at %.1f ps afte
 # ----------------------------------------------------------------------------
 # ring_clk balance
 # ----------------------------------------------------------------------------
-# The partition taps hang on one net from the ring_clk pin at the south-east
-# edge, so the nearer taps come early (116 ps against the ingress's 167 ps,
-# run 010). Each tap is delayed and sized to the latest one, and the top's
-# ring registers to the partitions' ring registers behind their own trees.
+# The ingress tap drives one pin where each arm drives two, so it is sized
+# to the arms' mean arrival.
 proc ring_arrival {iterms} {
   return [mean_arrival [iterm_pins $iterms] ring_clk]
 }
 
-set tap_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set ring_target 0.0
-foreach iterm $ring_partition_pins {
-  set ring_target [expr {max($ring_target, [ring_arrival [list $iterm]])}]
-}
-foreach iterm $ring_partition_pins {
-  set tap_inst ""
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set tap_inst [$candidate getInst]
-    }
-  }
-  lassign [iterm_xy $iterm] x y
-  set delays 0
-  while {[ring_arrival [list $iterm]] < $ring_target - 12.0 && $delays < 8} {
-    set input [$tap_inst findITerm A]
-    add_buffer [$tap_inst getName]_delay_$delays $delay_buffer [$input getNet] [list $input] $x $y
-    refresh
-    incr delays
-  }
-  set best ""
-  foreach size $tap_sizes {
-    $tap_inst swapMaster [[ord::get_db] findMaster $size]
-    refresh
-    set error [expr {abs([ring_arrival [list $iterm]] - $ring_target)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $size $error]
-    }
-  }
-  $tap_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+set ring_target [ring_arrival $ring_slice_pins]
+set best ""
+foreach size {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
+  $ring_ingress_tap swapMaster [[ord::get_db] findMaster $size]
   refresh
-  puts [format "htree: ring_clk tap %s, %d delay buffers, %s, %.1f ps (target %.1f)" \
-    [$tap_inst getName] $delays [lindex $best 0] [ring_arrival [list $iterm]] $ring_target]
+  set error [expr {abs([ring_arrival [list $ring_ingress_pin]] - $ring_target)}]
+  if {$best eq "" || $error < [lindex $best 1]} {
+    set best [list $size $error]
+  }
 }
+$ring_ingress_tap swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+refresh
+set ring_taps {}
+foreach iterm [concat $ring_slice_pins [list $ring_ingress_pin]] {
+  lappend ring_taps [ring_arrival [list $iterm]]
+}
+puts [format "htree: ring_clk taps %s ps, ingress tap %s, spread %.1f ps" \
+  [join [lmap tap $ring_taps {format %.1f $tap}] " "] [lindex $best 0] \
+  [expr {[tcl::mathfunc::max {*}$ring_taps] - [tcl::mathfunc::min {*}$ring_taps]}]]
 
 set ring_depth [expr {[dict get $record ring_flop_mean_ps] - [dict get $record ring_port_arrival_ps]}]
 set ring_top_target [expr {$ring_target + $ring_depth}]
@@ -331,10 +365,16 @@ foreach pin [flop_clock_pins] {
   }
 }
 set ring_top_mean [mean_arrival $ring_flop_pins ring_clk]
-set loads [list [$ring_branch findITerm A]]
+set loads {}
+foreach iterm [$ring_top_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+lassign [iterm_xy [$ring_top_tap findITerm Y]] x y
 set index 0
 while {$ring_top_mean < $ring_top_target - 8.0 && $index < 16} {
-  set buffer [add_buffer ring_clk_delay_$index $delay_buffer $ring_net $loads $ring_x $ring_y]
+  set buffer [add_buffer ring_top_delay_$index $delay_buffer $ring_top_net $loads $x $y]
   set loads [list [$buffer findITerm A]]
   refresh
   set ring_top_mean [mean_arrival $ring_flop_pins ring_clk]

@@ -21,12 +21,16 @@ set port_buffer BUFx2_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_R
 set touched_names {}
 
+# The top's clock nets that drive no register, the trunks and arms among
+# them, keep to M6 and M7 (Murrelet-HMU Plan, section 7).
 if {$is_top} {
-  set top_layer M7
+  set top_layer    M7
+  set clock_layers M6-M7
 } else {
-  set top_layer M5
+  set top_layer    M5
+  set clock_layers M4-M5
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 # Only buffers and inverters may meet a port. scan_en is left out: it is
 # held by case analysis in both modes and reaches every scan flop.

@@ -8,20 +8,22 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
-# scan_en is held by case analysis in both sign-off modes (see place.tcl).
-set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 # Partitions route on M2 to M5 and keep M6 and above for the top.
+# The top's clock nets that drive no register, the trunks and arms among
+# them, keep to M6 and M7 (Murrelet-HMU Plan, section 7).
 if {$is_top} {
-  set top_layer M7
+  set top_layer    M7
+  set clock_layers M6-M7
 } else {
-  set top_layer M5
+  set top_layer    M5
+  set clock_layers M4-M5
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # ----------------------------------------------------------------------------
@@ -34,6 +36,31 @@ estimate_parasitics -global_routing
 puts "\n==== before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Top's clock trees
+# ----------------------------------------------------------------------------
+# Repair and legalization leave the trees' own buffers and nets alone: the
+# incremental route below took a changed trunk net off M6 and M7 (the
+# ring_clk trunk went to M4 for 94 um).
+if {$is_top} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(clk_htree_|ring_htree_|ring_top_leaf_|ring_top_delay_|clk_channel_delay_)} [$inst getName]]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+      }
+    }
+    incr held
+  }
+  puts "grt: $held tree buffers held"
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -10,16 +10,20 @@ if {![grt::have_routes]} {
   error "route: $design_input holds no global route"
 }
 
+# The top's clock nets that drive no register, the trunks and arms among
+# them, keep to M6 and M7 (Murrelet-HMU Plan, section 7).
 if {$is_top} {
-  set top_layer M7
+  set top_layer    M7
+  set clock_layers M6-M7
 } else {
-  set top_layer M5
+  set top_layer    M5
+  set clock_layers M4-M5
 }
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 detailed_route \
   -output_drc           $build_dir/route_drc.rpt \
   -output_maze          $build_dir/route_maze.log \
