@@ -324,12 +324,17 @@ cells: $(LEVELS:%=cells-%)
 $(LEVELS:%=cells-%): cells-%: finish-%
 	$(OPENROAD) -python -exit scripts/check_cells.py $* build/$*/6_final.odb | tee build/$*/cells.txt
 
+# Placed cells of every level and the block, by class
+.PHONY: placed-cells
+placed-cells: $(LEVELS:%=finish-%)
+	$(OPENROAD) -python -exit scripts/count_placed.py build | tee build/placed_cells.txt
+
 # Flat timing and the clock tree report across all levels, with each
 # level's extracted parasitics, at both corners
 .PHONY: flat
 flat: finish
 	tests/flat/run.sh
 
-own-checks: $(LEVELS:%=floorplan-check-%) $(LEVELS:%=cells-%) flat four-state latency scan-flush-final
+own-checks: $(LEVELS:%=floorplan-check-%) $(LEVELS:%=cells-%) placed-cells flat four-state latency scan-flush-final
 
 include flow/handoff.mk

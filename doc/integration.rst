@@ -21,7 +21,8 @@ This datasheet belongs to release 1.0. Every level is signed off in the
 release run (run 016), which built every level from a clean checkout. The
 results of the sign-off of each level in that run are listed in the
 following table. Slack is the worst over both modes and the slow, typical
-and fast corners, and the power of the top counts all levels.
+and fast corners, and the power of the top counts all levels. Power and
+drop are estimates (section 9).
 
 ================  ============  ===========  ==========  ============  ==========
 Level             Verdict       Setup slack  Hold slack  Worst static  Power (mW)
@@ -33,9 +34,8 @@ Level             Verdict       Setup slack  Hold slack  Worst static  Power (mW
 ================  ============  ===========  ==========  ============  ==========
 
 Measured figures name the run of the Murrelet-HMU Runs table that produced
-them. Run 012 built the same design before the release with one
-difference at the top (section 3.2), and the figures of the top that the
-release changed are given from run 016.
+them. They come from the release run unless they record an earlier state
+of the design.
 
 1 Outline and pins
 ==================
@@ -48,9 +48,9 @@ The block is a rectangle of 286.848 by 200.880 um (57,622 um2). The core is
 outline is fixed at RTL freeze (Murrelet-HMU Plan, section 6). The data flow
 runs west to east in three columns: the ingress partition at full height, the
 2 by 2 slice array, and the top logic with the two report SRAMs. Channels
-between partitions are 10.8 um wide. The macros in the final database of
-run 012 are listed in the following table, with the lower-left corner of
-each placed outline.
+between partitions are 10.8 um wide, and 11.0 um beside the ingress
+partition. The macros in the final database of run 016 are listed in the
+following table, with the lower-left corner of each placed outline.
 
 ===================  ==================  ==================  ======  ==================
 Instance             Cell                Corner (um)         Orient  Size (um)
@@ -70,7 +70,7 @@ Instance             Cell                Corner (um)         Orient  Size (um)
 Signal pins stand on the die edge. Each is 0.024 um wide and 0.2 um deep, on
 M4 at the west and east edges and on M5 at the north and south edges. The
 pins are listed by interface in the following table, with their span along
-the edge in the final database of run 012.
+the edge in the final database of run 016.
 
 ================  ==============================  =====  =====  =====  ========================
 Interface         Ports                           Pins   Edge   Layer  Span (um)
@@ -103,7 +103,7 @@ starts. The ring pins run from west to east as ``ring_clk``,
 ``ring_out_data[0]`` to ``ring_out_data[7]``, ``ring_out_valid`` and
 ``ring_rst_n``, about 0.8 um apart.
 
-The database of run 012 has all 351 signal pins of the table, with 28 scan
+The database of run 016 has all 351 signal pins of the table, with 28 scan
 pairs. The exact positions are those of the abstract (section 8).
 
 2 Layers
@@ -112,8 +112,8 @@ pairs. The exact positions are those of the abstract (section 8).
 The block occupies all metal layers from M1 to M9 over its whole outline.
 The top routes signals on M2 to M7 and its clock trees on M4 to M7. The
 partitions route signals on M2 to M5 and clocks on M4 and M5. The use of
-each layer, with the supply grid as committed and built in run 012, is listed
-in the following table. Strap pitches are those of a VDD and VSS pair.
+each layer, with the supply grid as built in run 016, is listed in the
+following table. Strap pitches are those of a VDD and VSS pair.
 
 =====  ===================================  ==========================================
 Layer  Signals                              Supply
@@ -142,7 +142,7 @@ the partition's centre. The partition centres lie 51.84 um apart, nine M6
 pitches, so one M6 pair straddles the centre row of every partition, 0.19 um
 from each of its two straps (Murrelet-HMU Plan, section 8).
 
-In run 012 no signal wire of the top lies above M7 (1.4 mm of wire on M7,
+In run 016 no signal wire of the top lies above M7 (1.5 mm of wire on M7,
 none on M8 and M9). Nothing is left to the chip over the block. M1 to M7 are
 blocked in the abstract. M8 and M9 carry the block's supply straps, and the
 chip's bumps land on the M9 straps (section 3), so the chip must not route
@@ -159,9 +159,9 @@ chip's flow must add a routing blockage on M8 and M9 over the outline.
 The block has one supply domain, ``VDD`` at 0.70 V at the typical corner and
 ``VSS``. The SRAMs are on the same rails. Setup is signed off at 0.63 V
 (slow corner). The grid of section 2 is fed only through its M9 straps. The
-figures of this section belong to that grid as built in run 012, apart from
-the drops inside the partitions, which come from the partitions' sign-off
-runs. On VSS the drop at the top misses its share (section 10).
+figures of this section come from the sign-off of each level in run 016.
+They rest on estimated SRAM power (section 9), so the power, current and
+drop are estimates.
 
 The bump points are placed by ``scripts/bump_sources.py`` from the final
 database. Bumps stand on every fourth M9 strap pair, in twelve columns
@@ -191,10 +191,10 @@ of each level is listed in the following table.
 ================================  ==========  ============  =====================
 Level                             Power (mW)  Current (mA)  Run
 ================================  ==========  ============  =====================
-Each ``hmu_slice`` (four)         43.75       62.5          012, slice sign-off
-``hmu_ingress``                   16.32       23.3          012, ingress sign-off
-Top logic and report SRAMs        18.8        26.9          012, top sign-off
-All levels                        210.2       300.2         012, top sign-off
+Each ``hmu_slice`` (four)         43.75       62.5          016, slice sign-off
+``hmu_ingress``                   16.32       23.3          016, ingress sign-off
+Top logic and report SRAMs        18.8        26.9          016, top sign-off
+All levels                        210.2       300.2         016, top sign-off
 ================================  ==========  ============  =====================
 
 The supply figures of the committed grid are listed in the following table.
@@ -204,14 +204,14 @@ drop in the chip's bumps, package and board comes on top of it.
 =======================================  ===============  ===============================  ==========
 Figure                                   VDD              VSS                              Run
 =======================================  ===============  ===============================  ==========
-Bumps                                    48               48                               012
-Contact points                           426              426                              012
-Current                                  300 mA           300 mA                           012
-Current per bump, mean                   6.3 mA           6.3 mA                           012
+Bumps                                    48               48                               016
+Contact points                           426              426                              016
+Current                                  300 mA           300 mA                           016
+Current per bump, mean                   6.3 mA           6.3 mA                           016
 Worst static drop                        7.69 mV (1.10%)  8.02 mV (1.15%)                  016
 Place of the worst drop                  ``u_slice3``,    ``u_slice1``, centre             016
                                          centre
-Mean static drop                         0.59 mV          0.63 mV                          012
+Mean static drop                         0.59 mV          0.53 mV                          016
 Share of the top                         10.5 mV (1.5%)   10.5 mV (1.5%)                   limit
 =======================================  ===============  ===============================  ==========
 
@@ -221,7 +221,7 @@ shared as 0.5% inside a partition and 1.5% at the top, because the drops add
 (Murrelet-HMU Plan, section 8). The top's analysis gives each partition one
 node at its centre, so the drop inside a partition comes on top of the
 figures above. That drop is at most 3.27 mV (0.47%) in a slice and 1.87 mV
-(0.27%) in the ingress partition (run 012).
+(0.27%) in the ingress partition (run 016).
 
 In run 012 the worst VSS drop, 34.2 mV (4.89%), lay in the row of the
 top's cells just outside the south halos of ``u_slice0`` and ``u_slice1``,
@@ -248,7 +248,8 @@ Clock         Pin            Functional mode             Shift mode
 ============  =============  ==========================  ==========================
 
 The constraints give both clocks 30 ps of setup and 10 ps of hold
-uncertainty, with 5% early and late derates on cells and nets. Each path
+uncertainty, with 5% early and late derates on cells and nets, and the
+SRAM derates of section 9. Each path
 between the two clocks passes the toggle handshake of a ring node. It is
 bounded to 1,000 ps without clock latency and has no hold check
 (Murrelet-HMU Plan, section 4).
@@ -273,8 +274,10 @@ are the list, quota and epoch registers at the partitions' pins, have a
 branch of their own at their centroid and are delayed to the east column. A
 port register that still arrives 20 ps or more from the mean of the port
 registers is moved to the nearest leaf within 30 um whose registers arrive
-within 10 ps of that mean. In run 012 the channel branch carries 375 of the
-top's 1,814 ``clk`` registers, and one port register was moved.
+within 10 ps of that mean. In run 016 the channel branch carries 380 of the
+top's 1,814 ``clk`` registers. No port register was moved, because the one
+farthest from the mean (``partition_rst_n``, 26.4 ps after placement) had
+no such leaf nearby.
 
 For ``ring_clk`` the same script places a branch buffer at the centroid of
 the top's ring registers and a tap buffer beside the ``ring_clk`` pin of each
@@ -285,7 +288,7 @@ Plan, section 7).
 4.3 Measured trees
 ------------------
 
-The trees across all levels come from the flat clock tree report of run 012,
+The trees across all levels come from the flat clock tree report of run 016,
 which reads the final netlists and parasitics of all levels. Arrivals are late
 arrivals with the 5% derate, counted from the clock pin of the block. The
 figures are listed in the following table, in ps.
@@ -294,24 +297,24 @@ figures are listed in the following table, in ps.
 Figure                           ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``    Limit
                                                                  slow            fast
 ===============================  ==============  ==============  ==============  ==============  =====
-Partition tap arrivals           102.4 to 108.5  71.3 to 77.7    169.8 to 188.4  126.1 to 127.6
-Tap arrival spread               6.2             6.4             18.6            1.5             20
-Flop arrivals                    262.0 to 319.8  172.0 to 222.5  163.3 to 247.4  122.8 to 162.4
-SRAM clock pin arrivals          206.1 to 214.6  146.4 to 159.7  --              --
-Insertion delay from the pin     319.8           222.5           247.4           162.4           600
-Flop skew                        57.9            50.5            84.1            39.6            100
+Partition tap arrivals           98.9 to 103.8   68.4 to 72.9    177.8 to 195.5  132.8 to 134.3
+Tap arrival spread               4.9             4.5             17.7            1.5             20
+Flop arrivals                    264.7 to 303.8  174.2 to 205.6  170.6 to 251.6  129.4 to 168.9
+SRAM clock pin arrivals          206.1 to 218.3  151.8 to 160.8  --              --
+Insertion delay from the pin     303.8           205.6           251.6           168.9           600
+Flop skew                        39.1            31.4            80.9            39.4            100
 ===============================  ==============  ==============  ==============  ==============  =====
 
 The limits are those of ``clk`` (Murrelet-HMU Plan, section 7), and the
 report holds ``ring_clk`` to them as well. Both clocks pass at both corners.
-The ``ring_clk`` taps keep only 1.4 ps of their 20 ps at the slow corner,
+The ``ring_clk`` taps keep only 2.3 ps of their 20 ps at the slow corner,
 because their delays were set on placement estimates.
 
 The SRAM clock pins come ahead of the flops by design, so that the SRAMs
 meet their input hold time. At the slow corner they lead the mean flop
-arrival by 68 to 77 ps, and the two report SRAMs by 69 and 77 ps. At the
-fast corner the leads are 30 to 43 ps, and those of the report SRAMs 36 and
-43 ps.
+arrival by 61.5 to 73.8 ps, and the two report SRAMs by 61.5 and 64.1 ps. At
+the fast corner the leads are 26.5 to 35.6 ps, and those of the report SRAMs
+29.3 and 32.0 ps. The leads are estimates (section 9).
 
 5 Resets
 ========
@@ -338,8 +341,8 @@ the same number of stages, so all levels leave reset in the same cycle
 because no ASAP7 scan flop has an asynchronous reset, so the clock of a
 domain must run while its reset is low. Each reset pin reaches only its
 synchronizer. Its path is bounded to 1,000 ps without clock latency and has
-no removal check at the pin. In run 012 both meet the bound with at least
-708 ps to spare at the slow corner.
+no removal check at the pin. In run 016 both meet the bound with at least
+706.8 ps to spare at the slow corner (sign-off of the top).
 
 Either domain can be reset while the other runs. What the block does at its
 ports in each case is listed in the following table.
@@ -385,7 +388,7 @@ flops evenly (Murrelet-HMU Plan, section 4). ``scan_en`` at 1 selects shift
 and must be 0 in functional mode. Shift runs at 200 MHz (5,000 ps) on both
 ``clk`` and ``ring_clk``, each chain on the clock of its flops. The chains
 behind the top's scan pins are listed in the following table with their
-lengths in the scan chain reports of run 012, where s is the index of the
+lengths in the scan chain reports of run 016, where s is the index of the
 slice (0 to 3).
 
 ==================  ===========  ==========  ============  ====================
@@ -406,7 +409,7 @@ at 200 MHz, against an ingress chain of 1,932 flops (9.7 us) in run 010.
 
 Each scan flop feeds the next from its inverting output, so a chain of odd
 length returns its ``scan_in`` data complemented at ``scan_out``. These are
-the chains on top scan pins 4 and 7 and on pins 12+4s and 15+4s. In run 012
+the chains on top scan pins 4 and 7 and on pins 12+4s and 15+4s. In run 016
 all 28 chains flushed through the final netlists of all levels with no
 mismatch.
 
@@ -419,7 +422,7 @@ from the mean clock arrival at the block's port registers. All inputs are
 driven by a ``BUFx4_ASAP7_75t_L`` and all outputs loaded by 10 fF, in both
 modes and at all corners, and the minimum outside delay is 0 ps on all
 ports. Each port meets a buffer inside the block before any logic
-(sign-off, run 012). The budgets of functional mode are listed in the
+(sign-off, run 016). The budgets of functional mode are listed in the
 following table. The inside share is the period less the outside delay and
 the 30 ps setup uncertainty.
 
@@ -450,19 +453,19 @@ shift mode the same outside delays apply at the 5,000 ps period of both
 clocks.
 
 The mean clock arrivals at the port registers, which the outside delays
-count from, are listed in the following table as the sign-off of run 012
+count from, are listed in the following table as the sign-off of run 016
 measured them, in ps.
 
 ============  ========  ========  ========  ==============
 Clock         Slow      Typical   Fast      Port registers
 ============  ========  ========  ========  ==============
-``clk``       262.1     207.2     178.3     78
-``ring_clk``  217.9     170.0     144.4     44
+``clk``       263.2     208.3     179.3     78
+``ring_clk``  221.4     173.6     148.1     44
 ============  ========  ========  ========  ==============
 
-At the slow corner the ``clk`` port registers lie within 10.4 ps of their
+At the slow corner the ``clk`` port registers lie within 21.7 ps of their
 mean, against a limit of 50 ps, and the ``ring_clk`` port registers within
-65.1 ps, against 400 ps (run 012).
+61.7 ps, against 400 ps (run 016).
 
 8 Hand-off views
 ================
@@ -523,9 +526,7 @@ for the mean clock arrival at the port registers. A chip flow without that
 file replaces those calls by the arrivals of section 7.
 
 The views of all three levels were gathered from the final databases of
-run 012 and carry the 28 scan pairs. The top's database of run 012 was
-built before its floorplan cut the rows beside the slices and report SRAMs
-(section 3.2).
+run 016 and carry the 28 scan pairs.
 
 9 Estimates
 ===========
@@ -546,25 +547,25 @@ views, and are therefore estimates. They are listed in the following table.
      - The SRAMs ``fakeregfile_128x64`` (16, in the slices) and
        ``fakeram_256x64`` (2, at the top) have a typical Liberty view only,
        read at all corners
-     - The constraints derate the SRAMs by 10% early and late, against 5%
-       for the cells
+     - The constraints derate the SRAMs' delays by 0.68 early and 1.56
+       late, against 0.95 and 1.05 for the cells (below)
    * - Power, current per rail and per bump, static drop (section 3)
      - SRAM power: each instance's typical Liberty power plus an estimate
        of 3 mW for a ``fakeregfile_128x64`` and 4 mW for a
        ``fakeram_256x64``. In the sign-off runs this makes 8.5 mW and
        6.8 mW an instance (5.5 and 2.8 mW from Liberty), and 149.8 mW for
-       the 18 SRAMs out of 210.2 mW (run 012)
+       the 18 SRAMs out of 210.2 mW (run 016)
      - Activity comes from a simulation without cell delays, so glitch
        power is left out
    * - Static drop at the top (section 3)
      - The partition abstracts: each partition's current enters the top's
        grid as one node at its centre, with the power of the partition's
-       sign-off run (43.75 and 16.32 mW, run 012)
+       sign-off run (43.75 and 16.32 mW, run 016)
      - The drops inside the partitions add (section 3)
    * - Top's sign-off timing and the top's hand-off Liberty views
      - The Liberty abstracts of the partitions, written from their routed
        databases
-     - The flat timing of run 012 reads the netlists and parasitics of
+     - The flat timing of run 016 reads the netlists and parasitics of
        all levels instead and passes both modes and corners (setup
        +42.3 ps slow, hold +6.0 ps fast, against +40.6 and +6.8 ps in the
        top's sign-off, run 016)
@@ -575,6 +576,41 @@ views, and are therefore estimates. They are listed in the following table.
      - The SRAMs are taken as their LEF pins. The partitions are traced to
        their pins at the top
      - The sign-off of each partition checks its inside
+
+The SRAM views give one delay at every corner, whereas the delays of the
+standard cells change by about 1.3 to 1.5 times from the typical to the
+slow corner and by 0.7 to 0.8 times to the fast corner. The ratios were
+read from the platform's NLDM views of four cells at the middle point of
+their delay tables, the fourth of seven points on both axes (40 ps of
+input or clock transition and the load given below). Each ratio range
+covers the rise and fall delays of the LVT, RVT and SLVT variants. They are
+listed in the following table, with the RVT rise delay at each corner.
+
+=======================  =========  ======================  ============  ============
+Cell and arc             Load (fF)  RVT rise delay, SS /    SS/TT         FF/TT
+                                    TT / FF (ps)
+=======================  =========  ======================  ============  ============
+``DFFHQNx1``, CLK to QN  5.76       122.4 / 83.4 / 59.5     1.39 to 1.48  0.71 to 0.77
+``BUFx4``, A to Y        23.04      81.9 / 57.8 / 43.1      1.31 to 1.42  0.75 to 0.80
+``INVx2``, A to Y        11.52      54.5 / 39.6 / 30.3      1.29 to 1.38  0.77 to 0.78
+``NAND2xp5``, A to Y     2.88       48.5 / 36.2 / 28.0      1.30 to 1.39  0.73 to 0.79
+=======================  =========  ======================  ============  ============
+
+A derate of 10% therefore covers only a small part of the spread between
+corners. Because a constraint file cannot tell the corners apart, the
+SRAM derates apply at every corner. The late derate is 1.56, the largest
+SS/TT ratio of the table (1.48, the fall delay of ``DFFHQNx1`` RVT) times
+the 1.05 of the cells' OCV. The early derate is 0.68, the smallest FF/TT
+ratio (0.71, the rise delay of the same arc) times 0.95. The derates are
+pessimistic for hold at the slow corner and for setup at the fast corner,
+where the margins are large.
+
+The sign-off of run 016 applied 0.90 and 1.10 to the SRAMs. Timed again on
+the final databases of run 016 with 0.68 and 1.54, the SRAM read paths
+keep 167.8 ps of setup slack in the slice and 406 ps at the top at the slow
+corner, and the paths through the SRAMs keep at least 81 ps of hold slack
+at the slow corner and 111 ps at the fast corner. The worst paths of every
+level in run 016 pass no SRAM, and their slack does not change.
 
 10 Open items
 =============

@@ -24,13 +24,13 @@ The design is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 levels, whose names are also those of the Verilog modules and sign-off
 configurations. The levels are listed in the following table.
 
-================  ========================  =========================
-Level             Instances                 SRAMs
-================  ========================  =========================
-``hmu_ingress``   ``u_ingress``             none
+================  ============================  =========================
+Level             Instances                     SRAMs
+================  ============================  =========================
+``hmu_ingress``   ``u_ingress``                 none
 ``hmu_slice``     ``u_slice0`` to ``u_slice3``  4 ``fakeregfile_128x64``
-``murrelet_hmu``  top                       2 ``fakeram_256x64``
-================  ========================  =========================
+``murrelet_hmu``  top                           2 ``fakeram_256x64``
+================  ============================  =========================
 
 2 Units and pipelines
 =====================
@@ -86,16 +86,17 @@ The slice synthesized to 24,348 cells at 32, 22,482 at 28 and 20,338 at 24,
 so ``LIST_DEPTH`` is 24, six entries per host, the nearest to the estimate of
 20,000. The update stage was later reworked for timing (forwarding sources
 decided a cycle early, key-order flags carried with the data), which added
-about 1,100 cells. The cell counts at synthesis of that RTL (run 006) are
-listed in the following table. Buffers are counted, ties and SRAMs are not.
+about 1,100 cells. The cell counts at synthesis of the released RTL
+(run 016) are listed in the following table. Buffers are counted, ties and
+SRAMs are not.
 
 ================  ==========  =========  =======  =========
 Level             Estimate    Cells      Flops    SLVT
 ================  ==========  =========  =======  =========
-``hmu_ingress``   19,000      29,072     5,896    14.4%
-``hmu_slice``     20,000      21,467     3,104    9.6%
-``murrelet_hmu``  11,000      9,774      1,928    10.0%
-All levels        110,000     124,714
+``hmu_ingress``   19,000      29,076     5,896    14.4%
+``hmu_slice``     20,000      21,463     3,104    9.6%
+``murrelet_hmu``  11,000      9,767      1,928    10.0%
+All levels        110,000     124,695
 ================  ==========  =========  =======  =========
 
 The ingress partition is 53% over its estimate. The estimate counted about
@@ -106,6 +107,10 @@ counts and valid bits, and the pipeline registers of five stages for four
 heads. The queues were cut from four entries to two, which saved about
 8,000 cells at unchanged throughput. No function was cut to reach the
 estimate, and the ingress stays under its limit of 38,000 cells.
+
+As placed, the block holds 126,045 cells in run 016, of which 110,436 are
+logic, 4,569 clock tree buffers and 11,040 hold and repair buffers, with
+taps, fill and decaps left out (``scripts/count_placed.py``).
 
 4 Clocks, resets and modes
 ==========================
@@ -120,7 +125,9 @@ Clock         Period (func)  Period (shift)  Source pin
 ============  =============  ==============  ====================
 
 The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
-uncertainty 10 ps, with 5% derates early and late on cells and nets. In
+uncertainty 10 ps, with 5% derates early and late on cells and nets. The
+SRAMs, whose views are typical only, take 0.68 early and 1.56 late at every
+corner (Murrelet-HMU Integration, section 9). In
 ``shift`` mode ``scan_en`` is 1 by case analysis; in ``func`` it is 0.
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
@@ -171,14 +178,14 @@ from the mean clock arrival at the port registers. The port driver is
 ``BUFx4_ASAP7_75t_L`` and the load 10 fF. The budgets are listed in the
 following table.
 
-==================  ==========  ==============  =================
-Ports               Clock       Outside delay   Inside (setup)
-==================  ==========  ==============  =================
-``head*``           ``clk``     450 ps          520 ps
-``mig_*``           ``clk``     550 ps          420 ps
-``ring_in_*``       ``ring_clk`` 3,200 ps       4,770 ps
-``ring_out_*``      ``ring_clk`` 3,200 ps       4,770 ps
-==================  ==========  ==============  =================
+==================  ============  ==============  =================
+Ports               Clock         Outside delay   Inside (setup)
+==================  ============  ==============  =================
+``head*``           ``clk``       450 ps          520 ps
+``mig_*``           ``clk``       550 ps          420 ps
+``ring_in_*``       ``ring_clk``  3,200 ps        4,770 ps
+``ring_out_*``      ``ring_clk``  3,200 ps        4,770 ps
+==================  ============  ==============  =================
 
 The inside share is the period less the outside delay and the 30 ps setup
 uncertainty. A head input therefore has 520 ps from its pin to the input
@@ -226,7 +233,7 @@ The outlines come from the synthesized area at the planned utilization:
 54% in a slice and 52% in the ingress partition, counting standard cells and
 macros over the core. They are fixed at RTL freeze (section 11) as listed in
 the following table, with the utilization that ``scripts/check_floorplan.py``
-measures on the floorplan of run 008.
+measures on the floorplan of run 016.
 
 ================  ==================  ==================  ==============
 Level             Die (um)            Core (um)           Utilization
@@ -239,7 +246,8 @@ Level             Die (um)            Core (um)           Utilization
 The ingress column is 48 um wide, not the 28 um of the first estimate,
 because of the larger flop count of section 3. The slice is about 90 um
 square instead of 81 um. The die grows from about 255 by 180 um to 287 by
-201 um. The channels between partitions are 10.8 um wide.
+201 um. The channels between partitions are 10.8 um wide, and 11.0 um
+beside the ingress partition (run 016).
 
 7 Clock tree
 ============
@@ -292,18 +300,32 @@ delayed until the top's flops arrive with the partitions' flops, at the
 tap arrival plus the slice's depth from its clock pin to its flops; the
 delay stands behind the branch buffer, at the root of the east column's
 tree, so that the two report SRAMs, which hang on the branch buffer's net,
-keep their lead (69 to 77 ps at the slow corner, run 012). The top's
-registers in the channels, at the partitions' pins, get a branch of their
-own from the arms at their centroid, delayed to the east column's tree, so
-that the top's port registers lie within 11 ps of their mean (run 012).
+keep their lead (an estimated 61.5 and 64.1 ps at the slow corner,
+run 016). The top's registers in the channels, at the partitions' pins, get
+a branch of their own from the arms at their centroid, delayed to the east
+column's tree, so that the top's port registers lie within 21.7 ps of their
+mean (run 016).
 
-``ring_clk`` reaches the top's ring node at the south-east edge and the
-five partitions' ``ring_clk`` pins. Each partition pin has a tap buffer
-beside it, delayed and sized to the latest tap, and the top's ring
-registers get a branch at their centroid, delayed to the partitions' ring
-registers by the ring depth that the slice's build records. ``ring_clk`` is
-held to the figures of ``clk``. The measured trees across all levels are in
-the flat tree report (section 9).
+``ring_clk`` has a tree of its own, built by the same script from the same
+``BUFx16f`` stages. A trunk from the south pin, buffered at its middle,
+reaches a root in the horizontal channel 1.8 um east of the ``clk`` root,
+because the ring pins of the slices stand 1.8 um east of their clock pins.
+The root feeds a west and an east node, 86 um away on either side. Each
+node feeds two stages 36 um away: the west node an arm at the west slices'
+pins and a tap at the ingress pin, the east node an arm at the east slices'
+pins and a tap for the top's own ring registers. Every partition pin is
+thus three equal stages from the root, with wires of one length at each
+stage. The ingress tap, which drives one pin where an arm drives two, is
+sized to the slices' mean arrival. The top's tap drives a branch buffer at
+the ring registers' centroid, whose net alone goes to the tree builder,
+and delay buffers behind the tap bring the top's ring registers to the
+partitions' ring registers, by the ring depth that the slice's build
+records. ``ring_clk`` is held to the figures of ``clk``.
+
+The trunk and arm nets of both trees, and every other clock net of the
+top that drives no register, are routed on M6 and M7 only. The flat tree
+report measures each tree across all levels and lists the wire of each
+trunk and arm net by layer (section 9).
 
 8 Power
 =======
@@ -321,9 +343,9 @@ so the SRAMs alone draw 56 mW.
 
 The top is fed at bump points on the M9 straps, placed by
 ``scripts/bump_sources.py`` from the final database. The sum of the levels'
-power at the typical corner is 211 mW in the sign-off drop analysis of
-run 010 (each slice 43.8 mW, the ingress 16.5 mW, the top's own logic and
-report SRAMs about 20 mW), so each rail carries about 300 mA, and each slice
+power at the typical corner is an estimated 210.2 mW in the sign-off of
+run 016 (each slice 43.75 mW, the ingress 16.32 mW, the top's own logic and
+report SRAMs 18.8 mW), so each rail carries about 300 mA, and each slice
 draws 62.5 mA a rail.
 
 The drop analysis joins each hardened partition to the grid at one row: its
@@ -348,7 +370,7 @@ M9     2.0 um     6.0 um     as M8, under the bumps
 
 The M6 straps take 12% of the M6 tracks and the M7 straps 45% of the M7
 tracks over the whole die. The top routes 1.5 mm of its signals on M7
-(run 010), and the H-tree trunk runs on M7 in the vertical channel, which
+(run 016), and the H-tree trunk runs on M7 in the vertical channel, which
 keeps 1.48 um between strap pairs.
 
 The bumps stand on a 24 um square array, on every fourth M9 pair, with VDD
@@ -365,7 +387,9 @@ The rebuilt top read 7.69 mV (1.10%) on VDD at the centre of
 slices' south halos: ``pdngen`` stops the top's M5 straps short of the
 partitions and SRAMs, so that row's far rail met no via for up to 90 um.
 The top's floorplan therefore cuts the outermost row beside the north and
-south edges of every slice and SRAM; the sign-off of that top is run 015.
+south edges of every slice and SRAM. In the release build the worst static
+drop is 8.02 mV (1.15%) on VSS at the centre of ``u_slice1`` and 7.69 mV
+(1.10%) on VDD at the centre of ``u_slice3``, both estimates (run 016).
 
 9 Flow
 ======

@@ -16,13 +16,19 @@ ran `make signoff`, which builds the hand-off views too, and then
 `signoff run --release` on each level. Every level is
 **signed off**: `signoff run` gives SIGNOFF PASS for `hmu_slice`,
 `hmu_ingress` and `murrelet_hmu`, every level also passes
-`signoff run --release`, and every own check passes.
+`signoff run --release`, and every own check passes. CI (`make ci`)
+passed on commit d3a2bda (run 016), which differs from c08d9c0 only in the
+record of run 015 and in `scripts/ir/grid_sections.py`, a script that no
+make target runs.
 
 ## Targets and results
 
 The figures below come from the release run (run 016) unless the source
 names another run. Setup is at the slow corner and hold at the fast
-corner.
+corner. The SRAMs have a typical Liberty view only, which is read at every
+corner, so the figures that rest on it are marked as estimates: timing at
+the SRAM pins, the SRAM clock lead, power, current and drop (Murrelet-HMU
+Integration, section 9).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,28 +43,32 @@ corner.
 | Cells, ingress partition | about 19,000 (limit 38,000) | 29,076 | synthesis |
 | Cells, each slice | about 20,000 (limit 40,000) | 21,463 | synthesis |
 | Cells, top's own | about 11,000 (limit 22,000) | 9,767 | synthesis |
+| Cells as placed, whole block (top, 4 slices, ingress) | about 110,000 | 126,045: logic 110,436, clock tree 4,569, hold and repair buffers 11,040 | `scripts/count_placed.py`, run 016 |
+| Cells as placed, ingress / each slice / top's own | reported, no goal | 29,324 / 21,537 / 10,573 | `scripts/count_placed.py`, run 016 |
 | Utilization at floorplan, slice | 54% | 54.0% | `scripts/check_floorplan.py` |
 | Utilization at floorplan, ingress | 52% | 52.1% | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.8 to 11.0 um | `scripts/check_floorplan.py` |
 | Scan chains | balanced, at most about 1,000 flops | ingress 7 x 827 to 828 and 102, slice 3 x 997 to 998 and 111, top 3 x 604 and 112 | `scripts/check_floorplan.py` |
-| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +23.1 / +6.0 ps, ingress +40.5 / +7.3 ps, top +40.6 / +6.8 ps | `signoff run` |
-| Flat setup and hold, both modes and corners | no violation | setup +42.3 ps (slow, func), hold +6.0 ps (fast) | `make flat` |
+| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +23.1 / +6.0 ps, ingress +40.5 / +7.3 ps, top +40.6 / +6.8 ps; SRAM paths are estimates | `signoff run` |
+| Flat setup and hold, both modes and corners | no violation | setup +42.3 ps (slow, func), hold +6.0 ps (fast); SRAM paths are estimates | `make flat` |
 | Clock tap arrivals, clk and ring_clk | within 20 ps | clk 4.9 ps (slow), 4.5 ps (fast); ring_clk 17.7 ps (slow), 1.5 ps (fast) | `scripts/clock_tree_report.tcl` |
 | Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 303.8 ps (slow), 205.6 ps (fast); ring_clk 251.6 ps, 168.9 ps | `scripts/clock_tree_report.tcl` |
 | Clock skew | at most 100 ps | clk 39.1 ps (slow), 31.4 ps (fast); ring_clk 80.9 ps, 39.4 ps | `scripts/clock_tree_report.tcl` |
-| SRAM clock lead over the flops, slow corner | about 60 ps | slices 64 to 77 ps (run 012), top 61 to 64 ps | `scripts/clock_tree_report.tcl` |
+| SRAM clock lead over the flops, slow corner | about 60 ps | estimate: slices 64.2 to 73.8 ps, top 61.5 and 64.1 ps | `scripts/clock_tree_report.tcl` |
 | Port-register skew, top | at most 50 ps | 21.7 ps (clk), 61.7 ps of 400 (ring_clk) | `signoff run`, clocks |
 | Hold buffers | under 10% of cell area | slice 2.03%, ingress 1.65%, top 1.62% | `scripts/check_cells.py` |
 | SLVT share at each level | at most 28% | slice 12.6%, ingress 17.6%, top 13.0% | `scripts/check_cells.py` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | slice 0.47%, ingress 0.27%, top 1.15% (VSS) and 1.10% (VDD) | `signoff run` |
+| Power and current, sustained workload, typical corner | reported, no goal | estimate: 210.2 mW, 300 mA a rail | `signoff run` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | estimate: slice 0.47%, ingress 0.27%, top 1.15% (VSS) and 1.10% (VDD) | `signoff run` |
 | Scan flush, all 28 chains | every chain | 28 passed (final netlists) | `make scan-flush-final` |
 | Coverage at RTL freeze | 90% of lines and branches | slice 99.5% / 98.7%, ingress 99.2% / 98.3%, top 99.3% / 98.9% | `signoff run`, coverage |
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-table (`doc/design_review.rst`), the RTL (frozen at commit 951a7e2, with one
-change of the scan ports at commit 71ba06f, `doc/plan.rst`, section 11), the
+Closed: the specification (Murrelet-HMU Interface and Murrelet-HMU Plan),
+the review table (Murrelet-HMU Design Review), the RTL (frozen at commit
+951a7e2, with one change of the scan ports at commit 71ba06f, Murrelet-HMU
+Plan, section 11), the
 testbench and mutants at every level, synthesis, floorplan, power grid,
 scan, placement, clock trees, routing, the eco stage, GDS, abstracts and
 hand-off views of every level, the sign-off of every level, and the
@@ -68,8 +78,8 @@ Open: five mutants survive that no test at the ports can tell apart from
 the design (three are equivalent, one needs 65,536 dropped reports and one
 changes only an order that the specification leaves free, run 014); the
 partitions' other surviving mutants have not been traced. The ring_clk taps
-keep only 1 to 2 ps of their 20 ps at the slow corner, and the top's worst
-hold slack is 6.8 ps. `signoff/pending` holds the mutants row.
+keep only 2.3 ps of their 20 ps at the slow corner, and the top's worst
+hold slack is 6.8 ps (run 016). `signoff/pending` holds the mutants row.
 
 ## Tools
 
@@ -88,6 +98,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make -k signoff` | Every level to GDS, `signoff run` on each, and the project's own checks (`own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make flat` | Flat timing of all levels with each level's parasitics, both modes and corners, and the clock tree report |
 | `make cells` | Hold-buffer and SLVT shares of every level |
+| `make placed-cells` | Placed cells of every level and the block, by class |
 | `make scan-flush-final` | Scan flush of all 28 chains through the final netlists |
 | `make four-state`, `make latency` | The project's own checks of reset and latency |
 
