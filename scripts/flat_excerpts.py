@@ -5,8 +5,9 @@
 
 # python3 scripts/flat_excerpts.py FLAT_DIR OUTPUT RUN
 # Reads the logs that tests/flat/run.sh leaves in FLAT_DIR and writes the
-# worst setup and hold paths of each corner and mode, and the clock tree
-# tables of each corner, as a plain-text excerpt.
+# worst setup and hold paths of each corner and mode, the boundary hold
+# tables, the clock tree tables of each corner, the clock trunk layers and
+# the scan_en distribution, as a plain-text excerpt.
 
 import os
 import re
@@ -46,10 +47,27 @@ def paths_of(path):
     return found
 
 
+def section(path, first, last):
+    """Lines of the log from the one starting with first to the one starting with last."""
+    if not os.path.exists(path):
+        fail(f"no {path}")
+    text = open(path).read().splitlines()
+    begin = next((i for i, line in enumerate(text) if line.startswith(first)), None)
+    if begin is None:
+        fail(f"no '{first}' in {path}")
+    end = next((i for i in range(begin, len(text)) if text[i].startswith(last)), None)
+    if end is None:
+        fail(f"no '{last}' after '{first}' in {path}")
+    return text[begin:end + 1]
+
+
 lines = [f"Flat timing and clock tree excerpts of run {run}, written by",
          "scripts/flat_excerpts.py from the logs of tests/flat/run.sh; the tree",
-         "figures come from scripts/clock_tree_report.tcl, and the top's tree",
-         "from flow/murrelet_hmu/htree.tcl.", ""]
+         "figures come from scripts/clock_tree_report.tcl, the trunk layers from",
+         "scripts/clock_trunk_layers.py, the scan_en figures from",
+         "scripts/scan_enable_report.tcl, and the top's tree from",
+         "flow/murrelet_hmu/htree.tcl.", ""]
+
 
 # ----------------------------------------------------------------------------
 # Worst paths
@@ -100,6 +118,31 @@ for corner in ("slow", "fast"):
             break
         lines.append(line)
     lines.append("")
+
+# ----------------------------------------------------------------------------
+# Hold across partition boundaries
+# ----------------------------------------------------------------------------
+for mode in ("func", "shift"):
+    path = os.path.join(flat_dir, f"timing_fast_{mode}.log")
+    lines.append(f"== hold across partition boundaries, fast corner, {mode} mode")
+    lines.extend(section(path, "Hold across partition boundaries", "BOUNDARY "))
+    lines.append("")
+
+# ----------------------------------------------------------------------------
+# Clock trunk layers
+# ----------------------------------------------------------------------------
+lines.append("== clock trunk and arm nets, wire by layer")
+lines.extend(section(os.path.join(flat_dir, "tree_trunks.log"), "Clock trunk and arm nets", "TRUNKS "))
+lines.append("")
+
+# ----------------------------------------------------------------------------
+# scan_en distribution
+# ----------------------------------------------------------------------------
+path = os.path.join(flat_dir, "scan_en_slow.log")
+lines.append("== scan_en distribution, slow corner")
+lines.extend(section(path, "scan_en distribution", "worst arrival"))
+lines.extend(section(path, "SCAN_EN ", "SCAN_EN "))
+lines.append("")
 
 with open(output, "w") as handle:
     handle.write("\n".join(lines).rstrip() + "\n")

@@ -504,6 +504,232 @@ foreach name [lrange [lsort $open] 0 49] {
 }
 
 # ============================================================================
+# Hold across partition boundaries
+# ============================================================================
+# A path crosses a boundary when its startpoint and endpoint lie in
+# different levels. The cells of one level, and the input ports for the
+# top, are the startpoints of one search, and each endpoint of another
+# level counts once in its class, with its worst hold path from them.
+# Every class between the top and a partition must have paths, and so must
+# every pair of partitions that the top wires together, through repeaters
+# at most. The table is made at the fast corner only.
+set boundary_verdict PASS
+set boundary_figures ""
+if {$corner eq "fast"} {
+  set levels [concat top [dict keys $copies]]
+
+  proc level_of {name} {
+    set first [lindex [split $name /] 0]
+    if {$first ne $name && [dict exists $::copies $first]} {
+      return $first
+    }
+    return top
+  }
+
+  # Partitions that an output pin of the instance drives
+  proc wired_partitions {pin} {
+    set found {}
+    set nets [get_nets -quiet -of_objects $pin]
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [get_full_name $net]]} continue
+      dict set seen [get_full_name $net] 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[dict exists $::copies [get_full_name $cell]]} {
+          lappend found [get_full_name $cell]
+          continue
+        }
+        set library_cell [$cell liberty_cell]
+        if {$library_cell ne "NULL" && ([$library_cell is_buffer] || [$library_cell is_inverter])} {
+          lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    return [lsort -unique $found]
+  }
+
+  set required {}
+  foreach instance [dict keys $copies] {
+    lappend required top,$instance $instance,top
+    foreach pin [get_pins $instance/* -filter "direction == output"] {
+      foreach sink [wired_partitions $pin] {
+        if {$sink ne $instance} {
+          lappend required $instance,$sink
+        }
+      }
+    }
+  }
+  set required [lsort -unique $required]
+
+  # One search a level
+  set classes {}
+  set reached {}
+  foreach source $levels {
+    if {$source eq "top"} {
+      set from [all_inputs]
+      foreach cell [get_cells *] {
+        if {![dict exists $copies [get_full_name $cell]]} {
+          lappend from $cell
+        }
+      }
+    } else {
+      set from [get_cells $source/*]
+    }
+    foreach path_end [find_timing_paths -path_delay min -from $from -group_path_count 1000000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      dict set reached $endpoint 1
+      set sink [level_of $endpoint]
+      if {$sink eq $source} continue
+      set slack [get_property $path_end slack]
+      set key $source,$sink
+      if {[dict exists $classes $key endpoints $endpoint]} continue
+      dict set classes $key endpoints $endpoint 1
+      if {![dict exists $classes $key slack] || $slack < [dict get $classes $key slack]} {
+        dict set classes $key slack $slack
+        dict set classes $key path "[get_full_name [get_property $path_end startpoint]] -> $endpoint"
+      }
+    }
+  }
+
+  # Hold endpoints that no level's search reached
+  set missed 0
+  foreach pin [sta::endpoints] {
+    if {[checked $pin min] && ![dict exists $reached [get_full_name $pin]]} {
+      incr missed
+    }
+  }
+
+  # Top and partitions first, then pairs of partitions
+  set order {}
+  foreach instance [dict keys $copies] {
+    lappend order $instance,top top,$instance
+  }
+  foreach key [lsort [concat $required [dict keys $classes]]] {
+    if {$key ni $order} {
+      lappend order $key
+    }
+  }
+
+  puts ""
+  puts "Hold across partition boundaries, corner $corner, mode $mode (ps)"
+  puts ""
+  puts [format "%-10s %-10s %-8s %9s %9s  %-7s %s" from to required endpoints worst verdict "worst path"]
+  set worst ""
+  set total 0
+  set failed {}
+  foreach key $order {
+    lassign [split $key ,] source sink
+    if {[dict exists $classes $key]} {
+      set count [dict size [dict get $classes $key endpoints]]
+      set slack [dict get $classes $key slack]
+      set check [expr {$slack < 0 ? "FAIL" : "PASS"}]
+      set text [format "%9.1f" $slack]
+      set path [dict get $classes $key path]
+      incr total $count
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    } else {
+      set count 0
+      set check [expr {$key in $required ? "FAIL" : "PASS"}]
+      set text [format "%9s" --]
+      set path "no path"
+    }
+    if {$check ne "PASS"} {
+      lappend failed "$source to $sink"
+    }
+    set needed [expr {$key in $required ? "yes" : "no"}]
+    puts [format "%-10s %-10s %-8s %9d %s  %-7s %s" $source $sink $needed $count $text $check $path]
+  }
+  puts ""
+  puts "hold endpoints: [dict size $reached] reached from the levels' startpoints, $missed missed"
+  if {$missed} {
+    lappend failed "$missed endpoints missed"
+  }
+
+  # Derates as the session holds them
+  set derate_file $root/build/flat/derates_[pid].sdc
+  file mkdir [file dirname $derate_file]
+  write_sdc -no_timestamp $derate_file
+  set channel [open $derate_file]
+  set written [read $channel]
+  close $channel
+  file delete $derate_file
+
+  set derates {}
+  foreach line [split $written "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ne "set_timing_derate"} continue
+    set types {}
+    set arcs {}
+    set side ""
+    foreach word $words {
+      switch -- $word {
+        -cell_delay { lappend types cell }
+        -cell_check { lappend types check }
+        -net_delay  { lappend types net }
+        -clock - -data - -rise - -fall { lappend arcs [string range $word 1 end] }
+        -early - -late { set side [string range $word 1 end] }
+      }
+    }
+    if {$side eq "" || ![regexp {\s-(?:early|late)\s+([\d.]+)} $line -> factor]} {
+      fail "unparsed derate: $line"
+    }
+    set scope "every cell and net"
+    if {[regexp {\[get_lib_cells \{?([^\]\}]+)\}?\]} $line -> names]} {
+      set instances 0
+      foreach library_cell [get_lib_cells -quiet $names] {
+        incr instances [llength [get_cells -quiet -hierarchical -filter "ref_name == [get_name $library_cell]"]]
+      }
+      set scope "[lindex [split $names /] end], $instances instances"
+    } elseif {[regexp {\[get_\w+ [^\]]*\]} $line objects]} {
+      set scope $objects
+    }
+    if {![llength $types]} {
+      set types {cell net}
+    }
+    if {![llength $arcs]} {
+      set arcs all
+    }
+    dict set derates [list $scope [join $types ", "] [join $arcs " "]] $side $factor
+  }
+
+  puts ""
+  puts "Derates in the session"
+  puts ""
+  puts [format "%-36s %-12s %-12s %7s %7s" scope delays arcs early late]
+  dict for {key factors} $derates {
+    set values {}
+    foreach side {early late} {
+      if {[dict exists $factors $side]} {
+        lappend values [format %.3f [dict get $factors $side]]
+      } else {
+        lappend values --
+      }
+    }
+    puts [format "%-36s %-12s %-12s %7s %7s" {*}$key {*}$values]
+  }
+  if {![dict size $derates]} {
+    lappend failed "no derate in the session"
+  }
+
+  if {[llength $failed]} {
+    set boundary_verdict FAIL
+  }
+  if {$worst ne ""} {
+    set worst [format %.1f $worst]
+  } else {
+    set worst --
+  }
+  set boundary_figures [format "worst %s classes %d endpoints %d" $worst [llength $order] $total]
+  puts ""
+  puts [format "BOUNDARY %-5s %-5s %s %s%s" $corner $mode $boundary_figures $boundary_verdict \
+    [expr {[llength $failed] ? ": [join $failed {, }]" : ""}]]
+}
+
+# ============================================================================
 # Summary
 # ============================================================================
 proc figure {args} {
@@ -519,7 +745,7 @@ set parasitics [expr {[file readable $spef($top)] ? "spef" : "none"}]
 set clocks     [expr {$::clock_tree_built ? "propagated" : "ideal"}]
 
 set verdict PASS
-if {$setup_wns < 0 || $hold_wns < 0 || [llength $open]} {
+if {$setup_wns < 0 || $hold_wns < 0 || [llength $open] || $boundary_verdict ne "PASS"} {
   set verdict FAIL
 }
 puts [format "FLAT %-5s %-5s setup_wns %8s setup_tns %9s hold_wns %8s hold_tns %9s unconstrained %d parasitics %s clocks %s %s" \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : flat timing and clock tree report of all levels
+# run.sh : flat timing, clock tree and scan_en reports
 # ============================================================================
 
 set -uo pipefail
@@ -10,7 +10,7 @@ logs=$root/build/flat
 mkdir -p "$logs"
 cd "$root"
 
-# FLAT_INPUTS and FLAT_DEV pass through to the scripts. OpenSTA runs one
+# FLAT_INPUTS and FLAT_DEV pass through to the scripts. Each session runs one
 # thread, so at most four sessions share the machine.
 jobs=4
 
@@ -21,18 +21,37 @@ steps=(
   "timing fast shift"
   "tree slow func"
   "tree fast func"
+  "scan slow func"
+  "trunks - -"
 )
+
+log_of() {
+  case $1 in
+    timing) echo "$logs/timing_$2_$3.log" ;;
+    tree)   echo "$logs/tree_$2.log" ;;
+    scan)   echo "$logs/scan_en_$2.log" ;;
+    trunks) echo "$logs/tree_trunks.log" ;;
+  esac
+}
 
 run_step() {
   local kind=$1 corner=$2 mode=$3
-  local script=scripts/flat_timing.tcl
-  local log=$logs/${kind}_${corner}_${mode}.log
-  if [ "$kind" = tree ]; then
-    script=scripts/clock_tree_report.tcl
-    log=$logs/tree_${corner}.log
-  fi
-  FLAT_CORNER=$corner FLAT_MODE=$mode \
-    sta -no_init -no_splash -threads 1 -exit "$script" > "$log" 2>&1
+  local log
+  log=$(log_of "$@")
+  case $kind in
+    timing)
+      FLAT_CORNER=$corner FLAT_MODE=$mode \
+        sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$log" 2>&1 ;;
+    tree)
+      FLAT_CORNER=$corner FLAT_MODE=$mode \
+        sta -no_init -no_splash -threads 1 -exit scripts/clock_tree_report.tcl > "$log" 2>&1 ;;
+    # scan_en is left free in functional mode, so that its distribution is timed.
+    scan)
+      SDC_SCAN_FREE=1 FLAT_CORNER=$corner FLAT_MODE=$mode \
+        sta -no_init -no_splash -threads 1 -exit scripts/scan_enable_report.tcl > "$log" 2>&1 ;;
+    trunks)
+      openroad -python -exit -threads 1 scripts/clock_trunk_layers.py > "$log" 2>&1 ;;
+  esac
   echo $? > "$log.rc"
 }
 
@@ -49,31 +68,47 @@ wait
 # Summary
 # ============================================================================
 failed=0
-printf '\n%-6s %-5s %-5s %-6s %s\n' step corner mode result figures
-for step in "${steps[@]}"; do
-  set -- $step
-  if [ "$1" = tree ]; then
-    log=$logs/tree_$2.log
-    figures=$(grep -E '^TREE +[a-z]+ +(clk|ring_clk) ' "$log" | sed -E 's/^TREE +[a-z]+ +//' | paste -sd ';' | sed 's/;/; /g')
-  else
-    log=$logs/timing_$2_$3.log
-    figures=$(grep -E '^FLAT ' "$log" | tail -n 1 | sed -E 's/^FLAT +[a-z]+ +[a-z]+ +//')
-  fi
-  rc=$(cat "$log.rc" 2>/dev/null || echo 1)
 
-  # A tree log without its overall verdict fails, whatever the exit code.
-  if [ "$1" = tree ] && ! grep -qE '^TREE +[a-z]+ +overall +(PASS|IDEAL)$' "$log"; then
+# One summary row; a log without its summary line fails, whatever the exit code.
+row() {
+  local step=$1 corner=$2 mode=$3 log=$4 pattern=$5 figures=$6
+  local rc result=PASS
+  rc=$(cat "$log.rc" 2>/dev/null || echo 1)
+  if ! grep -qE "$pattern" "$log" 2>/dev/null; then
     rc=1
   fi
-  result=PASS
   if [ "$rc" != 0 ]; then
     result=FAIL
     failed=1
     if [ -z "$figures" ]; then
-      figures=$(grep -m1 -E 'FLAT ERROR|Error' "$log" || echo "no result, see $log")
+      figures=$(grep -m1 -E 'FLAT ERROR|TRUNKS FAIL:|Error' "$log" 2>/dev/null || echo "no result, see $log")
     fi
   fi
-  printf '%-6s %-5s %-5s %-6s %s\n' "$1" "$2" "$3" "$result" "$figures"
+  printf '%-9s %-6s %-5s %-6s %s\n' "$step" "$corner" "$mode" "$result" "$figures"
+}
+
+printf '\n%-9s %-6s %-5s %-6s %s\n' step corner mode result figures
+for step in "${steps[@]}"; do
+  set -- $step
+  log=$(log_of "$@")
+  case $1 in
+    timing)
+      figures=$(grep -E '^FLAT ' "$log" | tail -n 1 | sed -E 's/^FLAT +[a-z]+ +[a-z]+ +//')
+      row timing "$2" "$3" "$log" '^FLAT .* PASS$' "$figures"
+      if [ "$2" = fast ]; then
+        figures=$(grep -E '^BOUNDARY ' "$log" | sed -E 's/^BOUNDARY +[a-z]+ +[a-z]+ +//')
+        row boundary "$2" "$3" "$log" '^BOUNDARY .* PASS$' "$figures"
+      fi ;;
+    tree)
+      figures=$(grep -E '^TREE +[a-z]+ +(clk|ring_clk) ' "$log" | sed -E 's/^TREE +[a-z]+ +//' | paste -sd ';' | sed 's/;/; /g')
+      row tree "$2" "$3" "$log" '^TREE +[a-z]+ +overall +(PASS|IDEAL)$' "$figures" ;;
+    scan)
+      figures=$(grep -E '^SCAN_EN ' "$log" | sed -E 's/^SCAN_EN +[a-z]+ +//')
+      row scan_en "$2" "$3" "$log" '^SCAN_EN .* PASS$' "$figures" ;;
+    trunks)
+      figures=$(grep -E '^TRUNKS nets' "$log" | sed -E 's/^TRUNKS +//')
+      row trunks route -- "$log" '^TRUNKS nets .* PASS$' "$figures" ;;
+  esac
 done
 
 echo
