@@ -104,12 +104,10 @@ orfs_results = build/$1/orfs/results/asap7/$1/base
 # loads it into OpenROAD, which needs the partitions' LEF abstracts.
 synth_goal = $(if $(filter $1,$(TOP)),$(CURDIR)/$(call orfs_results,$1)/1_2_yosys.v,synth)
 
-# The top reads the partitions' abstracts once they exist (see its config.mk).
-synth_views = $(if $(filter $1,$(TOP)),$$$$(ls build/hmu_*/abstract/*.lef build/hmu_*/abstract/*_slow.lib 2> /dev/null || true))
 
 define synth_rules
 build/$1/synth.inputs: FORCE
-	$$(call stamp,$$(sort $$(wildcard rtl/*.v)) flow/$1/config.mk flow/sdc/$1_func.sdc $(SYNTH_TOOLING) $(call synth_views,$1),\
+	$$(call stamp,$$(sort $$(wildcard rtl/*.v)) flow/$1/config.mk flow/sdc/$1_func.sdc $(SYNTH_TOOLING),\
 	  '$$(SYNTH_DONT_USE)' "$$$$($(YOSYS) -V)",build/$1/synth.done,build/$1/1_synth.v)
 
 build/$1/synth.done: build/$1/synth.inputs
@@ -307,7 +305,7 @@ signoff/murrelet_hmu.power.toml: build/murrelet_hmu/finish.done
 	$(OPENROAD) -python -exit scripts/bump_sources.py build/murrelet_hmu/6_final.odb $@
 
 .PHONY: signoff own-checks $(LEVELS:%=signoff-%) $(LEVELS:%=floorplan-check-%)
-signoff: $(LEVELS:%=signoff-%) own-checks handoff
+signoff: $(LEVELS:%=signoff-%) own-checks handoff handoff-check
 
 $(PARTITIONS:%=signoff-%): signoff-%: gds-%
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*

@@ -521,12 +521,31 @@ platform's extraction rules have a single RC set. The SRAMs have no layout
 and stay empty cells in the GDS. The Liberty views are functional, with
 ``scan_en`` low. Their arcs include the block's insertion delay but carry no
 derates and no source latency, so the chip applies its derates and clock
-latency. The constraints source the sign-off's ``/opt/signoff/sdc.tcl``
-for the mean clock arrival at the port registers. A chip flow without that
-file replaces those calls by the arrivals of section 7.
+latency.
 
-The views of all three levels were gathered from the final databases of
-run 016 and carry the 28 scan pairs.
+The hand-off constraints stand alone. For each level and mode they are
+written by ``make handoff`` from the flow's SDC as sign-off reads it, with
+``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, the input drivers
+set and the clocks propagated. Each port budget counts from a named
+reference pin (``-reference_pin``), the clock pin of the register whose
+arrival stays nearest the mean arrival of its clock at the slow, typical
+and fast corners together, measured in the level's final database and SPEF
+one corner a session. A comment above the pins gives the mean arrival of
+each clock at each corner and the pin's offset from it. The files source
+no other file, so a chip flow reads them as they are.
+
+``make handoff-check``, which ``make signoff`` also runs, times the netlist,
+SPEF and hand-off SDC of every level in OpenSTA alone, with the platform's
+and the SRAMs' Liberty and, at the top, the partitions' Liberty views, in
+both modes at the slow and fast corners. Each session is repeated with the
+flow's own SDC. The check fails when the worst setup or hold slack, or the
+worst slack through any port, differs by more than 2 ps without a listed
+cause, or when OpenSTA reports an unconstrained endpoint.
+
+``build/handoff/MANIFEST`` gives the commit that the views were built from,
+whether the checkout was clean, the name of the run (``HANDOFF_RUN``,
+otherwise ``unrecorded``) and the SHA-256 of every view in the format of
+``sha256sum``.
 
 9 Estimates
 ===========

@@ -6,6 +6,9 @@ HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := $(ABSTRACT_CORNERS)
 HANDOFF_MODES   := func shift
 
+# The MANIFEST names the run that made the views, e.g. HANDOFF_RUN=017.
+HANDOFF_RUN ?= unrecorded
+
 # ============================================================================
 # Top abstract
 # ============================================================================
@@ -35,13 +38,52 @@ build/$(TOP)/handoff_abstract.done: build/$(TOP)/handoff_abstract.inputs
 	cp $< $@
 
 # ============================================================================
+# Hand-off constraints
+# ============================================================================
+# The flow's SDC of each mode, with every port budget counted from a named
+# reference pin instead of the sign-off helper's at_mean_arrival. The pin is
+# the register nearest the mean clock arrival at every corner, measured in
+# the final database one corner a session, because with several corners
+# loaded the arrivals mix.
+HANDOFF_SDC_SCRIPTS := flow/handoff/arrivals.tcl flow/handoff/resolve_sdc.py flow/scripts/load.tcl \
+                       /opt/signoff/sdc.tcl
+
+handoff_sdc_dir   = build/$1/handoff_sdc
+handoff_sdc_files = build/$1/6_final.odb build/$1/6_final.spef $(HANDOFF_MODES:%=flow/sdc/$1_%.sdc) \
+                    $(HANDOFF_SDC_SCRIPTS) \
+                    $(if $(filter $1,$(TOP)),$(foreach partition,$(PARTITIONS),$(call stage_outputs,$(partition),abstract)))
+handoff_sdc_views = $(HANDOFF_MODES:%=$(call handoff_sdc_dir,$1)/$1_%.sdc)
+
+define handoff_sdc_rules
+build/$1/handoff_sdc.inputs: build/$1/finish.done $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/abstract.done)) FORCE
+	$$(call stamp,$(call handoff_sdc_files,$1),"$$$$($(OPENROAD) -version)",build/$1/handoff_sdc.done,$(call handoff_sdc_views,$1))
+
+build/$1/handoff_sdc.done: build/$1/handoff_sdc.inputs
+	rm -rf $(call handoff_sdc_dir,$1)
+	mkdir -p $(call handoff_sdc_dir,$1)
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    LEVEL=$1 MODE=$$$$mode CORNER=$$$$corner ARRIVALS=$(call handoff_sdc_dir,$1)/arrivals_$$$${mode}_$$$$corner.tsv \
+	      $(OPENROAD) -exit -threads 1 -log $(call handoff_sdc_dir,$1)/arrivals_$$$${mode}_$$$$corner.log \
+	      flow/handoff/arrivals.tcl; \
+	  done; \
+	  $(PYTHON) flow/handoff/resolve_sdc.py $1 $$$$mode flow/sdc/$1_$$$$mode.sdc $(call handoff_sdc_dir,$1)/$1_$$$$mode.sdc \
+	    $(HANDOFF_CORNERS:%=$(call handoff_sdc_dir,$1)/arrivals_$$$${mode}_%.tsv); \
+	done
+	ls $(call handoff_sdc_views,$1) > /dev/null
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
+
+# ============================================================================
 # Views by level
 # ============================================================================
 # Each entry is SOURCE:VIEW. The platform's extraction rules hold one RC set,
 # so the top's three SPEF files carry the flow's single extraction.
 handoff_copies = build/$1/6_final.gds:$1.gds \
                  build/$1/6_final.v:$1.v \
-                 $(foreach mode,$(HANDOFF_MODES),flow/sdc/$1_$(mode).sdc:$1_$(mode).sdc) \
+                 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_dir,$1)/$1_$(mode).sdc:$1_$(mode).sdc) \
                  build/$1/abstract/$1.lef:$1.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),build/$1/abstract/$1_$(corner).lib:$1_$(corner).lib) \
                  $(if $(filter $1,$(TOP)),\
@@ -50,7 +92,8 @@ handoff_copies = build/$1/6_final.gds:$1.gds \
 
 handoff_sources  = $(sort $(foreach copy,$(call handoff_copies,$1),$(firstword $(subst :, ,$(copy)))))
 handoff_views    = $(foreach copy,$(call handoff_copies,$1),$(HANDOFF_DIR)/$1/$(lastword $(subst :, ,$(copy))))
-handoff_upstream = build/$1/gds.done $(if $(filter $1,$(TOP)),build/$1/handoff_abstract.done,build/$1/abstract.done)
+handoff_upstream = build/$1/gds.done build/$1/handoff_sdc.done \
+                   $(if $(filter $1,$(TOP)),build/$1/handoff_abstract.done,build/$1/abstract.done)
 
 define handoff_rules
 build/$1/handoff.inputs: $(call handoff_upstream,$1) FORCE
@@ -68,5 +111,23 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
+# ============================================================================
+# Manifest
+# ============================================================================
+# Written on every run, since the commit and the checkout can change while
+# the views stay as they are.
 .PHONY: handoff
-handoff: $(LEVELS:%=handoff-%)
+handoff: $(LEVELS:%=handoff-%) $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/MANIFEST: $(LEVELS:%=build/%/handoff.done) flow/handoff/manifest.sh FORCE
+	flow/handoff/manifest.sh $(HANDOFF_DIR) '$(HANDOFF_RUN)' > $@.new
+	mv $@.new $@
+
+# ============================================================================
+# Check
+# ============================================================================
+# Each level's views timed in OpenSTA with the hand-off SDC alone, and again
+# with the flow's SDC, at the slow and fast corners of both modes.
+.PHONY: handoff-check
+handoff-check: handoff
+	tests/handoff/run.sh $(HANDOFF_DIR)

@@ -35,21 +35,12 @@ export ADDITIONAL_LIBS  = $(PLATFORM_VIEWS)/lib/NLDM/fakeram_256x64.lib
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# The partitions are hardened on their own and stay black boxes here. Their
-# abstracts are read once they exist, the slow view to match CORNER.
+# The partitions are hardened on their own and stay black boxes here, with
+# no view read, so that the netlist does not depend on whether they are
+# built yet. The slice RTL is elaborated before it becomes a black box, so
+# the SRAM cell inside it must resolve.
 export SYNTH_BLACKBOXES = hmu_ingress hmu_slice
-
-ABSTRACTS := $(PROJECT_DIR)/build
-ADDITIONAL_LEFS += $(wildcard $(ABSTRACTS)/hmu_ingress/abstract/hmu_ingress.lef)
-ADDITIONAL_LEFS += $(wildcard $(ABSTRACTS)/hmu_slice/abstract/hmu_slice.lef)
-ADDITIONAL_LIBS += $(wildcard $(ABSTRACTS)/hmu_ingress/abstract/hmu_ingress_slow.lib)
-ADDITIONAL_LIBS += $(wildcard $(ABSTRACTS)/hmu_slice/abstract/hmu_slice_slow.lib)
-
-# Without its abstract, the slice RTL is elaborated before it becomes a black
-# box, so the SRAM cell inside it must resolve.
-ifeq ($(wildcard $(ABSTRACTS)/hmu_slice/abstract/hmu_slice_slow.lib),)
 ADDITIONAL_LIBS += $(PLATFORM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
-endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
