@@ -21,6 +21,12 @@ proc inst_clk_iterm {name} {
   return [$inst findITerm clk]
 }
 
+proc iterm_xy_of_bterm {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
+               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
+}
+
 proc iterm_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
@@ -79,7 +85,13 @@ foreach iterm [$clk_net getITerms] {
 # ----------------------------------------------------------------------------
 # Root, arms and taps
 # ----------------------------------------------------------------------------
-set root_buffer [add_buffer clk_htree_root $htree_buffer $clk_net {} $trunk_x $channel_y]
+# A buffer at the pin takes the trunk off the pin's M5: driven from the pin
+# itself, the detailed router kept the trunk on M5 for 82 um.
+lassign [iterm_xy_of_bterm clk] clk_pin_x clk_pin_y
+set pin_buffer [add_buffer clk_htree_pin $htree_buffer $clk_net {} $trunk_x [expr {$clk_pin_y - 3.0}]]
+set clk_trunk [[$pin_buffer findITerm Y] getNet]
+$clk_trunk rename clk_htree_trunk
+set root_buffer [add_buffer clk_htree_root $htree_buffer $clk_trunk {} $trunk_x $channel_y]
 set arms  [[$root_buffer findITerm Y] getNet]
 $arms rename clk_htree_arms
 
@@ -125,7 +137,7 @@ puts [format "htree: %d of the top's %d clk sinks on the channel branch" [llengt
 # ----------------------------------------------------------------------------
 # Double width and spacing on the trunk and arm layers
 create_ndr -name htree -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064} -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
-foreach net [list $clk_net $arms [[$west findITerm Y] getNet] [[$east findITerm Y] getNet] [[$ingress_tap findITerm Y] getNet]] {
+foreach net [list $clk_net $clk_trunk $arms [[$west findITerm Y] getNet] [[$east findITerm Y] getNet] [[$ingress_tap findITerm Y] getNet]] {
   assign_ndr -ndr htree -net [$net getName]
 }
 
@@ -174,7 +186,7 @@ set ring_port_buffer [add_buffer ring_htree_port $htree_buffer $ring_net {} $rin
 set ring_trunk [[$ring_port_buffer findITerm Y] getNet]
 $ring_trunk rename ring_htree_trunk
 set ring_trunk_run [expr {(($ring_y - $ring_port_y) + ($ring_port_x - $ring_root_x)) / 2}]
-set ring_trunk_buffer [add_buffer ring_htree_trunk $htree_buffer $ring_trunk {} \
+set ring_trunk_buffer [add_buffer ring_htree_middle $htree_buffer $ring_trunk {} \
   $ring_port_x [expr {min($ring_port_y + $ring_trunk_run, $ring_y)}]]
 set ring_trunk_upper [[$ring_trunk_buffer findITerm Y] getNet]
 $ring_trunk_upper rename ring_htree_trunk_upper
