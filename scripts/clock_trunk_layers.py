@@ -36,7 +36,11 @@ PARTITION_PINS = ("clk", "ring_clk")
 # Trunks belong on M6 and M7. Below M6 a net may carry only the via stacks
 # at its pins, and a stack may step over by up to one cell row on each
 # layer it passes, from the pin's own layer to M5, to reach a free track.
+# A partition's clock pin stands on its edge and is driven by an arm buffer
+# in the channel, so its landing may also run across the halo and half the
+# channel (1.08 + 10.8 / 2 um, Murrelet-HMU Plan, section 6).
 TRUNK_BOTTOM = "M6"
+PARTITION_LANDING = 1.08 + 10.8 / 2
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -190,6 +194,9 @@ for name, (clock, driver) in trunks.items():
         continue
     below = sum(length for layer, length in lengths.items() if routing[layer] < bottom)
     allowance = sum(max(0, bottom - level) * landing for pin, level in pins)
+    allowance += PARTITION_LANDING * sum(1 for iterm in net.getITerms()
+                                         if iterm.getInst().getMaster().isBlock()
+                                         and iterm.getInst().getMaster().getName().startswith("hmu_"))
     report.append((clock, name, driver, len(pins), lengths, below, allowance))
 
 # Every partition clock pin hangs on a trunk
