@@ -38,9 +38,14 @@ PARTITION_PINS = ("clk", "ring_clk")
 # layer it passes, from the pin's own layer to M5, to reach a free track.
 # A partition's clock pin stands on its edge and is driven by an arm buffer
 # in the channel, so its landing may also run across the halo and half the
-# channel (1.08 + 10.8 / 2 um, Murrelet-HMU Plan, section 6).
+# channel (1.08 + 10.8 / 2 um, Murrelet-HMU Plan, section 6). The tree's
+# buffers stand up to 3 um off the trunk's line (the pin buffer below the
+# clk pin, the branch and delay buffers beside the root), and the router
+# reaches them by a vertical spur on M5 as readily as on M7, so each other
+# pin may add a 3 um spur.
 TRUNK_BOTTOM = "M6"
 PARTITION_LANDING = 1.08 + 10.8 / 2
+BUFFER_SPUR = 3.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -194,9 +199,10 @@ for name, (clock, driver) in trunks.items():
         continue
     below = sum(length for layer, length in lengths.items() if routing[layer] < bottom)
     allowance = sum(max(0, bottom - level) * landing for pin, level in pins)
-    allowance += PARTITION_LANDING * sum(1 for iterm in net.getITerms()
-                                         if iterm.getInst().getMaster().isBlock()
-                                         and iterm.getInst().getMaster().getName().startswith("hmu_"))
+    partition_pins = sum(1 for iterm in net.getITerms()
+                         if iterm.getInst().getMaster().isBlock()
+                         and iterm.getInst().getMaster().getName().startswith("hmu_"))
+    allowance += PARTITION_LANDING * partition_pins + BUFFER_SPUR * (len(pins) - partition_pins)
     report.append((clock, name, driver, len(pins), lengths, below, allowance))
 
 # Every partition clock pin hangs on a trunk
@@ -217,7 +223,9 @@ print()
 print(f"Allowance below {TRUNK_BOTTOM}: {landing:.2f} um (one cell row) at each pin for every layer from "
       f"the pin's layer to M5,")
 print(f"so {5 * landing:.2f} um at a buffer pin on M1, {2 * landing:.2f} um at a partition pin on M4 and "
-      f"{landing:.2f} um at a partition or port pin on M5.")
+      f"{landing:.2f} um at a partition or port pin on M5,")
+print(f"and a landing of {PARTITION_LANDING:.2f} um at each partition clock pin and a spur of {BUFFER_SPUR:.2f} um "
+      f"at each other pin.")
 print()
 header = f"{'clock':<9}{'net':<36}{'driver':<32}{'pins':>5}" + "".join(f"{layer:>8}" for layer in LAYERS)
 header += f"{'below ' + TRUNK_BOTTOM:>10}{'allowed':>9}  verdict"
