@@ -106,7 +106,7 @@ close $channel
 # Buffers and inverters driving a net over the slew limit take the next
 # size up.
 set upsize {
-  BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
 }
 set channel [open $slew_list]
