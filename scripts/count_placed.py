@@ -53,6 +53,7 @@ REPAIR_NAMES = {
     "input":       re.compile(r"^input\d+$"),        # buffer_ports
     "output":      re.compile(r"^output\d+$"),       # buffer_ports
     "port_buffer": re.compile(r"^port_buffer_\d+$"), # eco stage, ports
+    "slew_clone":  re.compile(r"^slew_clone_\d+$"),  # eco stage, slew
 }
 
 failures = []

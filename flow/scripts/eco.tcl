@@ -128,6 +128,21 @@ foreach name [split [string trim [read $channel]] "\n"] {
   lappend slew_swaps [list $inst ${next}_$flavour]
 }
 close $channel
+
+# A buffer that drives many loads is cloned as well, each copy taking the
+# loads on its side: on a wide net the wire sets the slew, and sizing a
+# BUFx10 with 98 loads up to BUFx12f took the top's worst slew only from
+# 334.8 to 322.1 ps.
+set clone_loads 48
+set slew_clones {}
+foreach item $slew_swaps {
+  set inst [lindex $item 0]
+  if {[regexp {^BUF} [[$inst getMaster] getName]]
+      && [llength [[[$inst findITerm Y] getNet] getITerms]] > $clone_loads + 1} {
+    lappend slew_clones $inst
+  }
+}
+puts "eco: [llength $slew_clones] buffers to clone for slew"
 puts "eco: [llength $slew_swaps] buffers and inverters to size up for slew"
 
 puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
@@ -200,6 +215,39 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps]} {
         dict set touched_names [[$iterm getNet] getName] 1
       }
     }
+  }
+
+  source [file join [file dirname [info script]] cluster.tcl]
+  set index 0
+  foreach inst $slew_clones {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set points {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend points [list $iterm [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                                    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      }
+    }
+    set half [lindex [split_points $points [expr {([llength $points] + 1) / 2}] 1e9] end]
+    set name slew_clone_$index
+    incr index
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $net
+    foreach point $half {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $net
+    }
+    lassign [centre $half] x y
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    foreach touched_net [list $input $output $net] {
+      dict set touched_names [$touched_net getName] 1
+    }
+    puts "eco: $name takes [llength $half] of the [llength $points] loads of [$inst getName]"
   }
 
   detailed_placement
