@@ -333,6 +333,12 @@ placed-cells: $(LEVELS:%=finish-%)
 flat: finish
 	tests/flat/run.sh
 
-own-checks: $(LEVELS:%=floorplan-check-%) $(LEVELS:%=cells-%) placed-cells flat four-state latency scan-flush-final
+# Bench runs with assertions bound to internal signals, as built and with
+# each synchronizer taking a change one cycle late at random
+.PHONY: assertions
+assertions:
+	tests/assertions/run.sh
+
+own-checks: $(LEVELS:%=floorplan-check-%) $(LEVELS:%=cells-%) placed-cells flat four-state latency scan-flush-final assertions
 
 include flow/handoff.mk

@@ -29,12 +29,14 @@ module murrelet_hmu_tb;
   localparam logic [7:0] OP_PHASE    = 8'h11;
   localparam logic [7:0] OP_CONFIG   = 8'h12;
   localparam logic [7:0] OP_RSTREAD  = 8'h13;
+  localparam logic [7:0] OP_BUDGET   = 8'h14;
 
   localparam int SCRIPT_DEPTH = 32768;
   localparam int REPORT_DEPTH = 64 * 194;
   localparam int FIFO_DEPTH   = 4096;
   localparam int REPORT_WORDS = 193;
   localparam logic [31:0] NO_DEADLINE = 32'hFFFF_FFFF;
+  localparam longint      NO_BUDGET   = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Inputs change a little after the edge that samples them, so that a
   // clock that reaches the flops a delta later still sees the old value.
@@ -136,6 +138,7 @@ module murrelet_hmu_tb;
   longint      watchdog_cycles;
   bit          judging;
   bit          clk_reset;
+  int          deadline_slack;
   int          reset_edges;
   int          release_edges;
 
@@ -216,6 +219,7 @@ module murrelet_hmu_tb;
   int          measure_stop;
   longint      measured;
   longint      generated [4];
+  longint      budget [4];
   bit          sent_pages [bit [31:0]];
 
   logic [3:0]  next_valid;
@@ -257,7 +261,7 @@ module murrelet_hmu_tb;
   always @(posedge clk) begin
     for (int h = 0; h < 4; h++) begin
       if (traffic_mode != 0 && head_active[h])
-        while (fifo_level(h) < 4)
+        while (fifo_level(h) < 4 && generated[h] < budget[h])
           generate_record(h);
 
       if (!head_active[h]) begin
@@ -623,8 +627,10 @@ module murrelet_hmu_tb;
     end
   endtask
 
+  // Each register access takes longer when a synchronizer resolves late,
+  // so runs with such a model widen the quiet windows by deadline_slack.
   task automatic check_deadline(input logic [31:0] deadline, input string what);
-    if (deadline != NO_DEADLINE && cycle > int'(deadline))
+    if (deadline != NO_DEADLINE && cycle > int'(deadline) + deadline_slack)
       fail($sformatf("%s ended at cycle %0d, after the quiet window that closed at %0d", what, cycle,
                      deadline));
   endtask
@@ -687,7 +693,8 @@ module murrelet_hmu_tb;
     check_deadline(w[95:64], what);
   endtask
 
-  // ring_rst_n pulse in the middle of a request frame
+  // ring_rst_n pulse in the middle of a request frame, or a set number of
+  // ring cycles after its first byte while the request is on its way
   task automatic op_ringcut(input logic [127:0] w);
     logic [7:0] bytes [6];
     int         cut;
@@ -698,7 +705,7 @@ module murrelet_hmu_tb;
     hold = int'(w[79:72]);
     ring_tolerant = 1'b1;
     start = frames;
-    for (int i = 0; i < 6 + hold + 2; i++) begin
+    for (int i = 0; i < 6 + hold + 2 || i <= cut + hold; i++) begin
       @(posedge ring_clk);
       #(DRIVE);
       ring_in_valid = i < 6;
@@ -854,13 +861,13 @@ module murrelet_hmu_tb;
 
   // Runs
   //   workload    even full-rate traffic, throughput
-  //   random      strided pages, random-page throughput
+  //   random      strided pages, random-page throughput, counter carry
   //   filter      folding, replaced slots, saturation in every slot, demand
   //   quota       decay, own lowest, no way, fallback, wide occupancy
   //   backtoback  same-set distances 1 to 4, after sweep, list order
   //   report      back-pressure, dropped report, idle host
   //   reset       rst_n in mid-traffic, mid-report and mid-access
-  //   ringreset   ring_rst_n in mid-frame and mid-traffic, first frames
+  //   ringreset   ring_rst_n in mid-frame, mid-traffic and at each node's decode, first frames
   //   registers   every register, clamp, unused bits, quotas, in reset
   //   mixed       hot and cold pages of four hosts
 
@@ -954,6 +961,16 @@ module murrelet_hmu_tb;
           watchdog_cycles = longint'(w[31:0]);
         OP_RSTREAD:
           op_reset_read(w);
+        // A budget caps the records generated on a head since the start of
+        // the run, so that a counter can be brought to a chosen value. A
+        // budget of 0 lifts the cap.
+        OP_BUDGET:
+          for (int h = 0; h < 4; h++) begin
+            budget[h] = w[24 * h +: 24] == 24'd0 ? NO_BUDGET : longint'(w[24 * h +: 24]);
+            if (budget[h] < generated[h])
+              fail($sformatf("head %0d budget of %0d records, but %0d are generated already", h, budget[h],
+                             generated[h]));
+          end
         default:
           fail($sformatf("unknown script operation %02h at %0d", w[127:120], pc - 1));
       endcase
@@ -985,6 +1002,7 @@ module murrelet_hmu_tb;
       rise_edge[h] = -1;
       credits_since_rise[h] = 0;
       generated[h] = 0;
+      budget[h] = NO_BUDGET;
     end
     active_last = 4'd0;
     mig_ready = 1'b0;
@@ -1020,6 +1038,8 @@ module murrelet_hmu_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("deadline_slack=%d", deadline_slack))
+      deadline_slack = 0;
     for (int i = 0; i < SCRIPT_DEPTH; i++)
       script[i] = {8'hFF, 120'd0};
     for (int i = 0; i < REPORT_DEPTH; i++)

@@ -35,6 +35,7 @@ OP_SPACING = 0x10
 OP_PHASE = 0x11
 OP_CONFIG = 0x12
 OP_RSTREAD = 0x13
+OP_BUDGET = 0x14
 
 # Read compare modes
 CMP_EQUAL = 0
@@ -68,6 +69,17 @@ REG_OCCUPANCY = 0x01
 REG_SLICE_UPDATES = 0x05
 REG_DROP_DECAY = 0x06
 REG_DROP_NOWAY = 0x07
+
+# Counter halves carry between these values; one epoch holds the climb.
+CARRY_BELOW = 0xFFC0
+CARRY_ABOVE = 0x10040
+LONG_EPOCH = 0xFFFFF
+
+# Ring cycle, counted from a request's first byte, on which ring_rst_n must
+# fall for the reset to reach the node in the cycle that decodes the
+# request: the top, the ingress and the slices 0, 1, 3 and 2 in ring order.
+RING_DECODE_CUTS = ((0, REG_EPOCH_COUNT, 4), (1, REG_RECORDS, 5), (4, REG_SLICE_UPDATES, 7),
+                    (5, REG_SLICE_UPDATES, 9), (7, REG_SLICE_UPDATES, 11), (6, REG_SLICE_UPDATES, 13))
 
 
 def word(op, **fields):
@@ -317,7 +329,7 @@ def build_workload(c):
 
 
 def build_random(c):
-    c.config(34000)
+    c.config(120000)
     c.window(first=True)
     c.phase(1)
     c.wr(0, REG_QUOTA_CTRL, 1)
@@ -359,16 +371,44 @@ def build_random(c):
     c.drain(settle=200, deadline=NO_DEADLINE)
     c.collect()
     first = c.model.epoch
-    for k in range(4):
+    for k in range(3):
         c.free_report(KIND_RANDOM, first + k)
-    c.reports(len(c.expected) - 2, start + EPOCH + 2000)
+    c.reports(len(c.expected) - 1, start + EPOCH + 2000)
     c.phase(31)
+    counter_reads(c, scripted, scripted_updates, slice_updates)
+
+    # counter carry: the epoch after the traffic's last one is quiet, and
+    # the one after that holds enough generated traffic to carry the low
+    # half of every counter
+    c.phase(32)
+    c.reports(len(c.expected), start + 2 * EPOCH + 1500)
+    c.wr(0, REG_EPOCH_CYCLES, LONG_EPOCH)
+    c.free_report(KIND_RANDOM, first + 3, counts=(0, 0, 0, 0, 0))
+    c.reports(len(c.expected), start + 3 * EPOCH + 1500)
+    for phase, target in ((33, CARRY_BELOW), (34, CARRY_ABOVE)):
+        c.phase(phase)
+        budgets = [target - scripted_updates[h] for h in range(4)]
+        if max(budgets) >= 1 << 24:
+            raise RuntimeError("carry budgets %s out of range" % budgets)
+        for h in range(4):
+            if not 0xFF80 <= CARRY_BELOW - scripted_updates[h] + scripted[h] <= 0xFFFF:
+                raise RuntimeError("head %d records miss the carry window" % h)
+        c.emit(OP_BUDGET, **{"head%d" % h: ((24 * h, 24), budgets[h]) for h in range(4)})
+        c.emit(OP_TRAFFIC, mode=((96, 2), 1))
+        c.wait(16)
+        c.drain(settle=200, deadline=NO_DEADLINE)
+        c.emit(OP_TRAFFIC, mode=((96, 2), 0))
+        counter_reads(c, scripted, scripted_updates, slice_updates)
+    c.end(len(c.expected))
+
+
+# Each read adds the records that the bench's traffic generator made.
+def counter_reads(c, scripted, scripted_updates, slice_updates):
     for h in range(4):
         c.rd(1, REG_RECORDS + h, tally=0x10 + h, expect=scripted[h], deadline=NO_DEADLINE)
         c.rd(1, REG_UPDATES + h, tally=0x10 + h, expect=scripted_updates[h], deadline=NO_DEADLINE)
     for s in range(4):
         c.rd(4 + s, REG_SLICE_UPDATES, tally=0x20 + s, expect=slice_updates[s], deadline=NO_DEADLINE)
-    c.end(len(c.expected) - 2)
 
 
 # Pages of one head, one for each filter slot in allocation order; the
@@ -787,7 +827,7 @@ def build_reset(c):
 
 
 def build_ringreset(c):
-    c.config(13000)
+    c.config(40000)
     c.window(first=True)
     c.phase(1)
     for node in (0, 1, 4, 5, 6, 7):
@@ -823,7 +863,19 @@ def build_ringreset(c):
         c.wait(20)
         c.reset_release()
         c.wait(100)
-    c.end(2)
+
+    # ring_rst_n reaching each node around the cycle in which it decodes a
+    # write to a read-only clk register, which then has no effect either way
+    c.phase(8)
+    c.wr(0, REG_EPOCH_CYCLES, LONG_EPOCH)
+    c.free_report(KIND_RANDOM, 0, counts=(0, 0, 0, 0, 0))
+    for node, addr, decode_cut in RING_DECODE_CUTS:
+        for cut in range(decode_cut - 1, decode_cut + 2):
+            c.emit(OP_RINGCUT, node=((112, 3), node), addr=((104, 8), addr), byte=((64, 8), cut),
+                   hold=((72, 8), 1), data=((0, 32), 0x0BAD0000 + (node << 8) + cut))
+            c.model.reset_ring()
+    c.reports(len(c.expected), EPOCH + 1500)
+    c.end(len(c.expected))
 
 
 def build_registers(c):
