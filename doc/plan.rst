@@ -384,12 +384,20 @@ partition's row is 7.9 mV (VDD) and 8.1 mV (VSS), 1.16%, of which 2.2 mV
 lies in the M5-to-M6 vias and 0.7 to 0.9 mV along the M5 pins (run 011).
 The rebuilt top read 7.69 mV (1.10%) on VDD at the centre of
 ``u_slice3`` (run 012), but 34.2 mV on VSS in the row just outside the
-slices' south halos: ``pdngen`` stops the top's M5 straps short of the
-partitions and SRAMs, so that row's far rail met no via for up to 90 um.
-The top's floorplan therefore cuts the outermost row beside the north and
-south edges of every slice and SRAM. In the release build the worst static
-drop is 8.02 mV (1.15%) on VSS at the centre of ``u_slice1`` and 7.69 mV
-(1.10%) on VDD at the centre of ``u_slice3``, both estimates (run 016).
+slices' halos on the channel side. The halo's edge lies on that row's VSS
+rail, and ``pdngen`` stops the M5 straps one M5 spacing short of the halo,
+so the rail met no via along the slice, up to 90 um. Releases 1.0 and 1.0.1
+cut that row beside every slice and report SRAM (7,444 sites, 1.1% of the
+top's rows). The partition grid now takes a halo one row short on the north
+and south edges (0.81 um), so the straps reach over the rail and drop a via
+stack onto it at each strap (66 stacks), and the rows are no longer cut.
+The SRAMs' rows never lacked vias, since the top's M5 straps run over the
+SRAMs. In the release build the worst static drop is 8.02 mV (1.15%) on VSS
+at the centre of ``u_slice1`` and 7.69 mV (1.10%) on VDD at the centre of
+``u_slice3``, both estimates (run 016). On a top rebuilt with the rows
+restored the same figures hold, and the worst cell in the restored rows
+reads 1.84 mV on VSS, against 33.85 mV with the earlier grid on the same
+placement (run 020).
 
 9 Flow
 ======

@@ -83,50 +83,6 @@ foreach macro [concat $ingress $slices $banks] {
   $macro setPlacementStatus FIRM
 }
 
-# The top's M5 straps stop short of the partitions and SRAMs, so the row
-# just outside the halo on their north and south edges has one rail with
-# no via for up to 90 um (34.2 mV of VSS drop at a clock buffer there, run
-# 012). That row is cut out beside them, before taps and rails are made.
-proc cut_row_span {row x0 x1} {
-  set box [$row getBBox]
-  if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
-    return
-  }
-  set block [ord::get_db_block]
-  set site  [$row getSite]
-  set step  [$site getWidth]
-  set name  [$row getName]
-  set y     [$box yMin]
-  set orient [$row getOrient]
-  set left  [expr {($x0 - [$box xMin]) / $step}]
-  set right [expr {([$box xMax] - $x1) / $step}]
-  set right_x [expr {[$box xMax] - $right * $step}]
-  set xmin [$box xMin]
-  odb::dbRow_destroy $row
-  if {$left > 0} {
-    odb::dbRow_create $block ${name}_west $site $xmin $y $orient HORIZONTAL $left $step
-  }
-  if {$right > 0} {
-    odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right $step
-  }
-}
-
-foreach macro [concat $slices $banks] {
-  set box [$macro getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set below [expr {[$box yMin] - $halo}]
-  set above [expr {[$box yMax] + $halo}]
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    set height  [$row_box dy]
-    if {([$row_box yMax] <= $below && [$row_box yMax] > $below - $height)
-        || ([$row_box yMin] >= $above && [$row_box yMin] < $above + $height)} {
-      cut_row_span $row $x0 $x1
-    }
-  }
-}
-
 # The channels between the slices are kept for the clock tree and the bus
 # repeaters: soft blockages keep the top's logic in the east column and let
 # repair buffers in.

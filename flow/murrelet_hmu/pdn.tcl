@@ -56,9 +56,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: the M6 straps drop onto their M5 pins
+# Partitions: the M6 straps drop onto their M5 pins. pdngen stops the M5
+# straps one M5 spacing short of a partition's halo, and the halo's north
+# and south edges lie on a rail, which would then get no via along the
+# partition. The halo is given one row short north and south, so the
+# straps reach over that rail and are trimmed back to their vias on it.
+# A halo of 0 would leave pdngen on the instance's own halo.
+set row_height 0.27
 define_pdn_grid -name partition -macro -cells $partitions -voltage_domains CORE \
-  -grid_over_boundary -halo [lrepeat 4 0]
+  -grid_over_boundary -halo [list $macro_halo [expr {$macro_halo - $row_height}]]
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # Report SRAMs
