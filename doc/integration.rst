@@ -226,10 +226,11 @@ figures above. That drop is at most 3.27 mV (0.47%) in a slice and 1.87 mV
 In run 012 the worst VSS drop, 34.2 mV (4.89%), lay in the row of the
 top's cells just outside the south halos of ``u_slice0`` and ``u_slice1``,
 whose VSS rail met its first via up to 90 um away, because the top's M5
-straps stop short of the partitions. The top's floorplan now cuts the
-outermost row of cells beside the north and south edges of every slice and
-report SRAM, before taps and rails are made, and in the release the worst
-VSS drop is at the centre of ``u_slice1`` (run 016).
+straps stop short of the partitions. Releases 1.0 and 1.0.1 cut that row
+beside every slice and report SRAM, and their worst VSS drop is at the
+centre of ``u_slice1`` (runs 016 and 019). The flow after release 1.0.1
+restores the rows and lands a via stack at each M5 strap on the rail
+instead (Murrelet-HMU Plan, section 8, run 020).
 
 4 Clocks
 ========
@@ -263,7 +264,10 @@ trunk runs from the ``clk`` pin down the vertical channel to a root buffer
 horizontal channel each feed a north and a south slice at the middle of its
 pin edge. A fifth tap feeds the clock pin of the ingress partition and is
 sized to the mean arrival of the slice taps. The trunk and arm nets are
-routed at double width and spacing on M4 to M7.
+routed at double width and spacing on M6 and M7, with every other clock
+net of the top that drives no register. Only the landings at the buffers'
+pins and at the partitions' clock pins, across the halo and half the
+channel, run below M6.
 
 Two more branches from the arms feed the top's own registers. The branch to
 the tree of the east column is delayed until the top's registers arrive with
@@ -279,11 +283,16 @@ top's 1,814 ``clk`` registers. No port register was moved, because the one
 farthest from the mean (``partition_rst_n``, 26.4 ps after placement) had
 no such leaf nearby.
 
-For ``ring_clk`` the same script places a branch buffer at the centroid of
-the top's ring registers and a tap buffer beside the ``ring_clk`` pin of each
-partition. Each tap is delayed and sized to the latest tap, and the top's
-ring registers are delayed to the partitions' ring registers (Murrelet-HMU
-Plan, section 7).
+``ring_clk`` has a tree of its own from the same script and the same
+``BUFx16f_ASAP7_75t_SL`` stages. A trunk from the south pin, buffered at
+its middle, reaches a root in the horizontal channel. The root feeds a west
+and an east node 86 um away, and each node feeds two stages 36 um away: an
+arm at the pins of the two slices on its side, and a tap at the ingress
+pin (west) or for the top's own ring registers (east). Each partition pin
+is therefore three equal stages from the root. The ingress tap is sized to
+the slices' mean arrival, and the top's ring registers hang on leaf
+buffers of the script's own behind the east tap (Murrelet-HMU Plan,
+section 7).
 
 4.3 Measured trees
 ------------------
