@@ -297,33 +297,34 @@ section 7).
 4.3 Measured trees
 ------------------
 
-The trees across all levels come from the flat clock tree report of run 016,
-which reads the final netlists and parasitics of all levels. Arrivals are late
-arrivals with the 5% derate, counted from the clock pin of the block. The
-figures are listed in the following table, in ps.
+The trees across all levels come from the flat clock tree report of the
+release candidate's build (run 019), which reads the final netlists and
+parasitics of all levels. Arrivals are late arrivals with the 5% derate,
+counted from the clock pin of the block. The figures are listed in the
+following table, in ps.
 
 ===============================  ==============  ==============  ==============  ==============  =====
 Figure                           ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``    Limit
                                                                  slow            fast
 ===============================  ==============  ==============  ==============  ==============  =====
-Partition tap arrivals           98.9 to 103.8   68.4 to 72.9    177.8 to 195.5  132.8 to 134.3
-Tap arrival spread               4.9             4.5             17.7            1.5             20
-Flop arrivals                    264.7 to 303.8  174.2 to 205.6  170.6 to 251.6  129.4 to 168.9
-SRAM clock pin arrivals          206.1 to 218.3  151.8 to 160.8  --              --
-Insertion delay from the pin     303.8           205.6           251.6           168.9           600
-Flop skew                        39.1            31.4            80.9            39.4            100
+Partition tap arrivals           103.6 to 107.0  72.3 to 75.6    182.2 to 184.6  132.1 to 134.3
+Tap arrival spread               3.4             3.3             2.3             2.2             20
+Flop arrivals                    253.5 to 305.3  175.6 to 211.2  217.5 to 308.0  159.8 to 227.3
+SRAM clock pin arrivals          204.2 to 220.7  143.4 to 165.1  --              --
+Insertion delay from the pin     305.3           211.2           308.0           227.3           600
+Flop skew                        51.8            35.6            90.5            67.5            100
 ===============================  ==============  ==============  ==============  ==============  =====
 
 The limits are those of ``clk`` (Murrelet-HMU Plan, section 7), and the
 report holds ``ring_clk`` to them as well. Both clocks pass at both corners.
-The ``ring_clk`` taps keep only 2.3 ps of their 20 ps at the slow corner,
-because their delays were set on placement estimates.
+The ``ring_clk`` taps lie within 2.3 ps, against 17.7 ps in run 016, and
+the ``ring_clk`` skew is set by the top's own ring registers, whose latest
+arrive 70 ps after the partitions' latest at the slow corner.
 
 The SRAM clock pins come ahead of the flops by design, so that the SRAMs
 meet their input hold time. At the slow corner they lead the mean flop
-arrival by 61.5 to 73.8 ps, and the two report SRAMs by 61.5 and 64.1 ps. At
-the fast corner the leads are 26.5 to 35.6 ps, and those of the report SRAMs
-29.3 and 32.0 ps. The leads are estimates (section 9).
+arrival by 62.8 to 79.3 ps, and at the fast corner by 25.2 to 46.8 ps. The
+leads are estimates (section 9).
 
 5 Resets
 ========
@@ -455,9 +456,13 @@ Resets                      ``rst_n``, ``ring_rst_n``                --         
 ==========================  =======================================  ============  ===========  ============
 
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by case
-analysis, so it has no budget in the hand-off constraints. The
-layout flow builds the ``scan_en`` tree against the 450 ps budget of a
-``clk`` input. The resets are bounded by a maximum delay instead of a budget (section 5). In
+analysis, so it has no budget in the hand-off constraints. Its timing at
+the port is given in the Murrelet-HMU Interface, section 2.4. The layout
+flow builds its tree by placement against 1,000 ps from the port to every
+scan flop, 500 ps of it inside each partition. In run 019 it reaches all
+20,236 scan flops within 494.6 ps at the slow corner, through 1,258 buffers
+(177 at the top, 197 in each slice and 293 in the ingress) and at most 9
+cells in series. The resets are bounded by a maximum delay instead of a budget (section 5). In
 shift mode the same outside delays apply at the 5,000 ps period of both
 clocks.
 

@@ -44,6 +44,12 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 016    c08d9c0   ``hmu_slice``     release      +23.1     0      +6.0    0         0      3,163
 016    c08d9c0   ``hmu_ingress``   release      +40.5     0      +7.3    0         0      4,762
 016    c08d9c0   ``murrelet_hmu``  release      +40.6     0      +6.8    0         0      45,688
+017    f18fb4a   all levels        mutants      --        --     --      --        --     --
+018    --        ``murrelet_hmu``  grt trial    +76.6     0      +4.5    0         --     --
+019    03fdd93   ``hmu_slice``     release      +22.1     0      +5.9    0         0      3,157
+019    03fdd93   ``hmu_ingress``   release      +35.0     0      +7.6    0         0      4,734
+019    03fdd93   ``murrelet_hmu``  sign-off     +24.5     0      +6.8    0         0      --
+020    d26ae8f   ``murrelet_hmu``  finish       +40.5     0      +5.5    0         0      --
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -55,7 +61,11 @@ that of detailed routing; run 007's top route was stopped at 979.
 Run 011 tried power grids on copies of the run-010 top, run 013 records
 the clock and scan changes built in run 012, and run 014 traced the
 surviving mutants. Runs 015 and 016 are clean builds of the release; run
-015's top sign-off was stopped at its one slew miss.
+015's top sign-off was stopped at its one slew miss. Run 017 added tests
+for the surviving mutants, run 018 tried the tree and scan_en changes on
+run 016's partitions, run 019 is the clean build of the 1.0.1 candidate,
+whose top fails one slew check (its slack is the own hand-off check's), and
+run 020 restored the rows beside the partitions on the release 1.0 flow.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -10,21 +10,43 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 ![Routed top level](doc/images/murrelet_hmu_final.png)
 
-This is release 1.0. The release run (run 016 of `runs/`) built every
-level from a clean checkout of commit c08d9c0 with an empty `build/`,
-ran `make signoff`, which builds the hand-off views too, and then
-`signoff run --release` on each level. Every level is
-**signed off**: `signoff run` gives SIGNOFF PASS for `hmu_slice`,
-`hmu_ingress` and `murrelet_hmu`, every level also passes
-`signoff run --release`, and every own check passes. CI (`make ci`)
-passed on commit d3a2bda (run 016), which differs from c08d9c0 only in the
-record of run 015 and in `scripts/ir/grid_sections.py`, a script that no
-make target runs.
+Release 1.0 (commit c08d9c0, run 016) is the current release: every level
+is signed off there. The release candidate 1.0.1 (commit 03fdd93, run 019
+of `runs/`) was built from a clean checkout beside the locked limits with
+an empty `build/`. Both partitions are **signed off** in it: `signoff run`
+gives SIGNOFF PASS for `hmu_slice` and `hmu_ingress` with the `lock` check
+judged, and both pass `signoff run --release`. The top is **not signed
+off**: its `signoff run` fails the slew limit on the 98 loads of one net
+(322.1 ps against 320 ps at SS, 340.7 ps at FF), which the eco stage's
+sizing does not cure. 1.0.1 is therefore not released. Every own check of
+the build passes.
+
+The candidate changes the hand-off and the clock and scan structure of
+release 1.0, with the RTL unchanged:
+
+- Hand-off SDCs that stand alone, written from the final databases with
+  named reference pins, checked in plain OpenSTA by `make handoff-check`,
+  and `build/handoff/MANIFEST` with the commit and a SHA-256 of each view.
+- A `scan_en` buffer tree built by placement against a 1,000 ps budget
+  (Murrelet-HMU Interface, section 2.4), where release 1.0 had a chain of
+  32 cells and 2,060 ps.
+- A `ring_clk` tree of equal stages and matched wires; trunks and arms of
+  both trees on M6 and M7.
+- SRAM derates of 0.68 and 1.56 from the cells' delay ratios between
+  corners, in place of 0.90 and 1.10.
+- Flat report tables of hold across partition boundaries, `scan_en`
+  arrival and trunk wire by layer, and a count of the placed cells.
+
+Commits after the candidate add bench phases and bound assertions for the
+surviving mutants (run 017) and restore the top's rows beside the
+partitions (run 020). They are not part of the candidate's build, which
+keeps those rows cut, and the new bench runs have not yet run at gate
+level.
 
 ## Targets and results
 
-The figures below come from the release run (run 016) unless the source
-names another run. Setup is at the slow corner and hold at the fast
+The figures below come from the candidate's build (run 019) unless the
+source names another run. Setup is at the slow corner and hold at the fast
 corner. The SRAMs have a typical Liberty view only, which is read at every
 corner, so the figures that rest on it are marked as estimates: timing at
 the SRAM pins, the SRAM clock lead, power, current and drop (Murrelet-HMU
@@ -32,9 +54,9 @@ Integration, section 9).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS (27 checks), and with `--release` | `signoff run` |
-| Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (26 checks), and with `--release` | `signoff run` |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF PASS (28 checks), and with `--release` | `signoff run` |
+| Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS (28 checks, lock judged), and with `--release` (29) | `signoff run` |
+| Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (27 checks), and with `--release` (28) | `signoff run` |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | candidate: SIGNOFF FAIL, slew on 9 pins at SS and 54 at FF (`signoff/pending`); release 1.0: SIGNOFF PASS (run 016) | `signoff run` |
 | Outline, slice / ingress / top | at most 8,306 / 9,468 / 57,623 um2 | 8,305.7 / 9,467.9 / 57,622.0 um2 | `signoff run`, goals |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
@@ -43,24 +65,28 @@ Integration, section 9).
 | Cells, ingress partition | about 19,000 (limit 38,000) | 29,076 | synthesis |
 | Cells, each slice | about 20,000 (limit 40,000) | 21,463 | synthesis |
 | Cells, top's own | about 11,000 (limit 22,000) | 9,767 | synthesis |
-| Cells as placed, whole block (top, 4 slices, ingress) | about 110,000 | 126,045: logic 110,436, clock tree 4,569, hold and repair buffers 11,040 | `scripts/count_placed.py`, run 016 |
-| Cells as placed, ingress / each slice / top's own | reported, no goal | 29,324 / 21,537 / 10,573 | `scripts/count_placed.py`, run 016 |
+| Cells as placed, whole block (top, 4 slices, ingress) | about 110,000 | 126,676: logic 110,436, clock tree 4,577, hold, repair and `scan_en` buffers 11,663 | `make placed-cells` |
+| Cells as placed, ingress / each slice / top's own | reported, no goal | 29,406 / 21,638 / 10,718 | `make placed-cells` |
 | Utilization at floorplan, slice | 54% | 54.0% | `scripts/check_floorplan.py` |
 | Utilization at floorplan, ingress | 52% | 52.1% | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.8 to 11.0 um | `scripts/check_floorplan.py` |
 | Scan chains | balanced, at most about 1,000 flops | ingress 7 x 827 to 828 and 102, slice 3 x 997 to 998 and 111, top 3 x 604 and 112 | `scripts/check_floorplan.py` |
-| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +23.1 / +6.0 ps, ingress +40.5 / +7.3 ps, top +40.6 / +6.8 ps; SRAM paths are estimates | `signoff run` |
-| Flat setup and hold, both modes and corners | no violation | setup +42.3 ps (slow, func), hold +6.0 ps (fast); SRAM paths are estimates | `make flat` |
-| Clock tap arrivals, clk and ring_clk | within 20 ps | clk 4.9 ps (slow), 4.5 ps (fast); ring_clk 17.7 ps (slow), 1.5 ps (fast) | `scripts/clock_tree_report.tcl` |
-| Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 303.8 ps (slow), 205.6 ps (fast); ring_clk 251.6 ps, 168.9 ps | `scripts/clock_tree_report.tcl` |
-| Clock skew | at most 100 ps | clk 39.1 ps (slow), 31.4 ps (fast); ring_clk 80.9 ps, 39.4 ps | `scripts/clock_tree_report.tcl` |
-| SRAM clock lead over the flops, slow corner | about 60 ps | estimate: slices 64.2 to 73.8 ps, top 61.5 and 64.1 ps | `scripts/clock_tree_report.tcl` |
-| Port-register skew, top | at most 50 ps | 21.7 ps (clk), 61.7 ps of 400 (ring_clk) | `signoff run`, clocks |
-| Hold buffers | under 10% of cell area | slice 2.03%, ingress 1.65%, top 1.62% | `scripts/check_cells.py` |
-| SLVT share at each level | at most 28% | slice 12.6%, ingress 17.6%, top 13.0% | `scripts/check_cells.py` |
-| Power and current, sustained workload, typical corner | reported, no goal | estimate: 210.2 mW, 300 mA a rail | `signoff run` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | estimate: slice 0.47%, ingress 0.27%, top 1.15% (VSS) and 1.10% (VDD) | `signoff run` |
+| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +22.1 / +5.9 ps, ingress +35.0 / +7.6 ps, top +24.5 / +6.8 ps (`make handoff-check`, flow SDCs); SRAM paths are estimates | `signoff run` |
+| Flat setup and hold, both modes and corners | no violation | setup +18.6 ps (slow, func), hold +5.9 ps (fast); SRAM paths are estimates | `make flat` |
+| Hold across partition boundaries, fast corner, both modes | no violation | +10.1 ps worst over 21 classes and 794 endpoints | `make flat` |
+| `scan_en` from the port to every scan flop, slow corner | at most 1,000 ps | 494.6 ps, 20,236 of 20,236 SE pins, 1,258 buffers | `scripts/scan_enable_report.tcl` |
+| Clock tap arrivals, clk and ring_clk | within 20 ps (ring_clk aimed at 5 ps) | clk 3.4 ps (slow), 3.3 ps (fast); ring_clk 2.3 ps (slow), 2.2 ps (fast) | `scripts/clock_tree_report.tcl` |
+| Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 305.3 ps (slow), 211.2 ps (fast); ring_clk 308.0 ps, 227.3 ps | `scripts/clock_tree_report.tcl` |
+| Clock skew | at most 100 ps | clk 51.8 ps (slow), 35.6 ps (fast); ring_clk 90.5 ps, 67.5 ps | `scripts/clock_tree_report.tcl` |
+| Trunk and arm nets on M6 and M7 | no wire below M6 beyond the landings | 18 of 18 nets within their allowance | `scripts/clock_trunk_layers.py` |
+| SRAM clock lead over the flops, slow corner | about 60 ps | estimate: 62.8 to 79.3 ps | `scripts/clock_tree_report.tcl` |
+| Port-register skew, top | at most 50 ps | 21.7 ps (clk, run 016); the candidate's clocks check passes | `signoff run`, clocks |
+| Hold buffers | under 10% of cell area | slice 2.04%, ingress 1.69%, top 1.80% | `scripts/check_cells.py` |
+| SLVT share at each level | at most 28% | slice 12.6%, ingress 17.5%, top 12.8% | `scripts/check_cells.py` |
+| Power and current, sustained workload, typical corner | reported, no goal | estimate: 210.2 mW, 300 mA a rail (run 016) | `signoff run` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | estimate: slice 0.42%, ingress 0.31%, top 1.15% (VSS) and 1.10% (VDD) | `signoff run` |
 | Scan flush, all 28 chains | every chain | 28 passed (final netlists) | `make scan-flush-final` |
+| Hand-off views alone in OpenSTA | within 2 ps of the flow's SDCs, nothing unconstrained | every level within 2 ps or the listed reference-pin cause (top ring_clk ports up to 4.2 ps, pins 4.2 ps apart), no unconstrained endpoint | `make handoff-check` |
 | Coverage at RTL freeze | 90% of lines and branches | slice 99.5% / 98.7%, ingress 99.2% / 98.3%, top 99.3% / 98.9% | `signoff run`, coverage |
 
 ## Closed and open
@@ -68,18 +94,36 @@ Integration, section 9).
 Closed: the specification (Murrelet-HMU Interface and Murrelet-HMU Plan),
 the review table (Murrelet-HMU Design Review), the RTL (frozen at commit
 951a7e2, with one change of the scan ports at commit 71ba06f, Murrelet-HMU
-Plan, section 11), the
-testbench and mutants at every level, synthesis, floorplan, power grid,
-scan, placement, clock trees, routing, the eco stage, GDS, abstracts and
-hand-off views of every level, the sign-off of every level, and the
-project's own checks listed above.
+Plan, section 11), the testbench and mutants at every level, synthesis,
+floorplan, power grid, scan, placement, clock trees, routing, the eco
+stage, GDS, abstracts and hand-off views of every level, the sign-off of
+every level, and the project's own checks listed above.
 
-Open: five mutants survive that no test at the ports can tell apart from
-the design (three are equivalent, one needs 65,536 dropped reports and one
-changes only an order that the specification leaves free, run 014); the
-partitions' other surviving mutants have not been traced. The ring_clk taps
-keep only 2.3 ps of their 20 ps at the slow corner, and the top's worst
-hold slack is 6.8 ps (run 016). `signoff/pending` holds the mutants row.
+Open:
+
+- Ten mutants survive the mutants check that no test at the ports can tell
+  apart from the design. Top 25 and 97 are killed by the bound assertions
+  of `tests/assertions/run.sh` (`make assertions`), which the sign-off's
+  mutants check cannot see, because the bench may not reach inside the
+  design. Top 29 needs 65,536 dropped reports, and the others are
+  equivalent, unreachable from the top's ports or change only what the
+  specification leaves free (runs 014 and 017). `signoff/pending` holds
+  this row.
+- The bench phases of run 017 lengthen the `random` run from 28,612 to
+  96,276 cycles. They passed the bench and mutants checks at RTL, and CI
+  runs them, but the gate-level simulation of `signoff run` has not run
+  them.
+- The rows beside the partitions are restored in the flow after the
+  release (run 020), built to the end only on the release 1.0 flow.
+- Thin margins at the slow corner: `ring_clk` flop skew 90.5 of 100 ps,
+  set by the top's own ring registers (217.5 to 308.0 ps against 229.6 to
+  237.5 ps in the partitions), and flat hold +5.9 ps inside the slices.
+- Murrelet-HMU Interface, section 7.1, gives each node one ring cycle; the
+  bench measured two for each slice (run 017). The figure has not been
+  reconciled with the RTL.
+- Each partition's `ring_rst_n` must stay low for at least two `ring_clk`
+  cycles, as the top's reset synchronizer ensures; a one-cycle partition
+  ring reset is not verified (run 017).
 
 ## Tools
 
