@@ -307,17 +307,17 @@ following table, in ps.
 Figure                           ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``    Limit
                                                                  slow            fast
 ===============================  ==============  ==============  ==============  ==============  =====
-Partition tap arrivals           103.6 to 107.0  72.3 to 75.6    182.2 to 184.6  132.1 to 134.3
-Tap arrival spread               3.4             3.3             2.3             2.2             20
-Flop arrivals                    253.5 to 305.3  175.6 to 211.2  217.5 to 308.0  159.8 to 227.3
-SRAM clock pin arrivals          204.2 to 220.7  143.4 to 165.1  --              --
-Insertion delay from the pin     305.3           211.2           308.0           227.3           600
-Flop skew                        51.8            35.6            90.5            67.5            100
+Partition tap arrivals           103.6 to 106.9  72.2 to 75.5    181.9 to 184.0  131.6 to 133.9
+Tap arrival spread               3.4             3.3             2.1             2.2             20
+Flop arrivals                    252.8 to 305.2  175.1 to 211.1  217.1 to 307.7  159.5 to 227.1
+SRAM clock pin arrivals          204.1 to 220.6  143.4 to 165.0  --              --
+Insertion delay from the pin     305.2           211.1           307.7           227.1           600
+Flop skew                        52.4            36.1            90.5            67.5            100
 ===============================  ==============  ==============  ==============  ==============  =====
 
 The limits are those of ``clk`` (Murrelet-HMU Plan, section 7), and the
 report holds ``ring_clk`` to them as well. Both clocks pass at both corners.
-The ``ring_clk`` taps lie within 2.3 ps, against 17.7 ps in run 016, and
+The ``ring_clk`` taps lie within 2.1 ps, against 17.7 ps in run 016, and
 the ``ring_clk`` skew is set by the top's own ring registers, whose latest
 arrive 70 ps after the partitions' latest at the slow corner.
 
@@ -460,7 +460,7 @@ analysis, so it has no budget in the hand-off constraints. Its timing at
 the port is given in the Murrelet-HMU Interface, section 2.4. The layout
 flow builds its tree by placement against 1,000 ps from the port to every
 scan flop, 500 ps of it inside each partition. In run 019 it reaches all
-20,236 scan flops within 494.6 ps at the slow corner, through 1,258 buffers
+20,236 scan flops within 493.9 ps at the slow corner, through 1,258 buffers
 (177 at the top, 197 in each slice and 293 in the ingress) and at most 9
 cells in series. The resets are bounded by a maximum delay instead of a budget (section 5). In
 shift mode the same outside delays apply at the 5,000 ps period of both

@@ -46,9 +46,9 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 016    c08d9c0   ``murrelet_hmu``  release      +40.6     0      +6.8    0         0      45,688
 017    f18fb4a   all levels        mutants      --        --     --      --        --     --
 018    --        ``murrelet_hmu``  grt trial    +76.6     0      +4.5    0         --     --
-019    03fdd93   ``hmu_slice``     release      +22.1     0      +5.9    0         0      3,157
-019    03fdd93   ``hmu_ingress``   release      +35.0     0      +7.6    0         0      4,734
-019    03fdd93   ``murrelet_hmu``  sign-off     +24.5     0      +6.8    0         0      --
+019    7704152   ``hmu_slice``     release      +22.1     0      +5.9    0         0      3,157
+019    7704152   ``hmu_ingress``   release      +35.0     0      +7.6    0         0      4,734
+019    7704152   ``murrelet_hmu``  sign-off     +24.8     0      +7.3    0         0      --
 020    d26ae8f   ``murrelet_hmu``  finish       +40.5     0      +5.5    0         0      --
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 

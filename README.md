@@ -11,15 +11,15 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 ![Routed top level](doc/images/murrelet_hmu_final.png)
 
 Release 1.0 (commit c08d9c0, run 016) is the current release: every level
-is signed off there. The release candidate 1.0.1 (commit 03fdd93, run 019
+is signed off there. The release candidate 1.0.1 (commit 7704152, run 019
 of `runs/`) was built from a clean checkout beside the locked limits with
 an empty `build/`. Both partitions are **signed off** in it: `signoff run`
 gives SIGNOFF PASS for `hmu_slice` and `hmu_ingress` with the `lock` check
 judged, and both pass `signoff run --release`. The top is **not signed
-off**: its `signoff run` fails the slew limit on the 98 loads of one net
-(322.1 ps against 320 ps at SS, 340.7 ps at FF), which the eco stage's
-sizing does not cure. 1.0.1 is therefore not released. Every own check of
-the build passes.
+off**: its `signoff run` fails the slew limit on one pin, the input of
+the eco stage's buffer at a `scan_out` port, at 340.7 ps against 320 ps
+at SS, where a partition's pin drives the long top net. 1.0.1 is therefore
+not released. Every own check of the build passes.
 
 The candidate changes the hand-off and the clock and scan structure of
 release 1.0, with the RTL unchanged:
@@ -56,7 +56,7 @@ Integration, section 9).
 |---|---|---|---|
 | Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS (28 checks, lock judged), and with `--release` (29) | `signoff run` |
 | Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (27 checks), and with `--release` (28) | `signoff run` |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS | candidate: SIGNOFF FAIL, slew on 9 pins at SS and 54 at FF (`signoff/pending`); release 1.0: SIGNOFF PASS (run 016) | `signoff run` |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | candidate: SIGNOFF FAIL, slew on 1 pin at SS (`signoff/pending`); release 1.0: SIGNOFF PASS (run 016) | `signoff run` |
 | Outline, slice / ingress / top | at most 8,306 / 9,468 / 57,623 um2 | 8,305.7 / 9,467.9 / 57,622.0 um2 | `signoff run`, goals |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
@@ -65,19 +65,19 @@ Integration, section 9).
 | Cells, ingress partition | about 19,000 (limit 38,000) | 29,076 | synthesis |
 | Cells, each slice | about 20,000 (limit 40,000) | 21,463 | synthesis |
 | Cells, top's own | about 11,000 (limit 22,000) | 9,767 | synthesis |
-| Cells as placed, whole block (top, 4 slices, ingress) | about 110,000 | 126,676: logic 110,436, clock tree 4,577, hold, repair and `scan_en` buffers 11,663 | `make placed-cells` |
-| Cells as placed, ingress / each slice / top's own | reported, no goal | 29,406 / 21,638 / 10,718 | `make placed-cells` |
+| Cells as placed, whole block (top, 4 slices, ingress) | about 110,000 | 126,677: logic 110,436, clock tree 4,577, hold, repair and `scan_en` buffers 11,664 | `make placed-cells` |
+| Cells as placed, ingress / each slice / top's own | reported, no goal | 29,406 / 21,638 / 10,719 | `make placed-cells` |
 | Utilization at floorplan, slice | 54% | 54.0% | `scripts/check_floorplan.py` |
 | Utilization at floorplan, ingress | 52% | 52.1% | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.8 to 11.0 um | `scripts/check_floorplan.py` |
 | Scan chains | balanced, at most about 1,000 flops | ingress 7 x 827 to 828 and 102, slice 3 x 997 to 998 and 111, top 3 x 604 and 112 | `scripts/check_floorplan.py` |
-| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +22.1 / +5.9 ps, ingress +35.0 / +7.6 ps, top +24.5 / +6.8 ps (`make handoff-check`, flow SDCs); SRAM paths are estimates | `signoff run` |
-| Flat setup and hold, both modes and corners | no violation | setup +18.6 ps (slow, func), hold +5.9 ps (fast); SRAM paths are estimates | `make flat` |
-| Hold across partition boundaries, fast corner, both modes | no violation | +10.1 ps worst over 21 classes and 794 endpoints | `make flat` |
-| `scan_en` from the port to every scan flop, slow corner | at most 1,000 ps | 494.6 ps, 20,236 of 20,236 SE pins, 1,258 buffers | `scripts/scan_enable_report.tcl` |
-| Clock tap arrivals, clk and ring_clk | within 20 ps (ring_clk aimed at 5 ps) | clk 3.4 ps (slow), 3.3 ps (fast); ring_clk 2.3 ps (slow), 2.2 ps (fast) | `scripts/clock_tree_report.tcl` |
-| Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 305.3 ps (slow), 211.2 ps (fast); ring_clk 308.0 ps, 227.3 ps | `scripts/clock_tree_report.tcl` |
-| Clock skew | at most 100 ps | clk 51.8 ps (slow), 35.6 ps (fast); ring_clk 90.5 ps, 67.5 ps | `scripts/clock_tree_report.tcl` |
+| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +22.1 / +5.9 ps, ingress +35.0 / +7.6 ps, top +24.8 / +7.3 ps (`make handoff-check`, flow SDCs); SRAM paths are estimates | `signoff run` |
+| Flat setup and hold, both modes and corners | no violation | setup +20.8 ps (slow, func), hold +5.9 ps (fast); SRAM paths are estimates | `make flat` |
+| Hold across partition boundaries, fast corner, both modes | no violation | +10.2 ps worst over 21 classes and 794 endpoints | `make flat` |
+| `scan_en` from the port to every scan flop, slow corner | at most 1,000 ps | 493.9 ps, 20,236 of 20,236 SE pins, 1,258 buffers | `scripts/scan_enable_report.tcl` |
+| Clock tap arrivals, clk and ring_clk | within 20 ps (ring_clk aimed at 5 ps) | clk 3.4 ps (slow), 3.3 ps (fast); ring_clk 2.1 ps (slow), 2.2 ps (fast) | `scripts/clock_tree_report.tcl` |
+| Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 305.2 ps (slow), 211.1 ps (fast); ring_clk 307.7 ps, 227.1 ps | `scripts/clock_tree_report.tcl` |
+| Clock skew | at most 100 ps | clk 52.4 ps (slow), 36.1 ps (fast); ring_clk 90.5 ps, 67.5 ps | `scripts/clock_tree_report.tcl` |
 | Trunk and arm nets on M6 and M7 | no wire below M6 beyond the landings | 18 of 18 nets within their allowance | `scripts/clock_trunk_layers.py` |
 | SRAM clock lead over the flops, slow corner | about 60 ps | estimate: 62.8 to 79.3 ps | `scripts/clock_tree_report.tcl` |
 | Port-register skew, top | at most 50 ps | 21.7 ps (clk, run 016); the candidate's clocks check passes | `signoff run`, clocks |
