@@ -37,6 +37,9 @@ release 1.0, with the RTL unchanged:
 - Flat report tables of hold across partition boundaries, `scan_en`
   arrival and trunk wire by layer, and a count of the placed cells.
 
+CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
+c29ba3e.
+
 Commits after the candidate add bench phases and bound assertions for the
 surviving mutants (run 017) and restore the top's rows beside the
 partitions (run 020). They are not part of the candidate's build, which
