@@ -52,7 +52,7 @@ Figure                            ``hmu_slice``    ``hmu_ingress``  ``murrelet_h
 ================================  ===============  ===============  ================
 ``signoff run``                   SIGNOFF PASS     SIGNOFF PASS     SIGNOFF FAIL
 ``signoff run --release``         SIGNOFF PASS     SIGNOFF PASS     not run
-Checks passed (plain run)         28               27               electrical fails
+Checks passed (plain run)         28               27               28, 1 failed
 Setup slack, worst (ps)           +22.1            +35.0            +24.8 (own)
 Hold slack, worst (ps)            +5.9             +7.6             +7.3 (own)
 Static drop, worst rail           0.42%            0.31%            1.15% (VSS)
@@ -79,8 +79,11 @@ timing-driven placement buffer with 98 loads; at 7704152 its clone takes
 input of ``port_buffer_230``, which the eco stage puts at a ``scan_out``
 port on the north edge; the net that reaches it from a partition's pin is
 left unbuffered at the top, and the eco stage does not size a partition's
-output. The session ended before the top's sign-off of 7704152 reported
-its other checks, and before a further round.
+output. Every other check of the top's sign-off of 7704152 passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL murrelet_hmu (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks
 ==========
