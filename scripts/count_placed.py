@@ -54,6 +54,7 @@ REPAIR_NAMES = {
     "output":      re.compile(r"^output\d+$"),       # buffer_ports
     "port_buffer": re.compile(r"^port_buffer_\d+$"), # eco stage, ports
     "slew_clone":  re.compile(r"^slew_clone_\d+$"),  # eco stage, slew
+    "slew_repeater": re.compile(r"^slew_repeater_\d+$"),  # eco stage, slew at a partition pin
 }
 
 failures = []

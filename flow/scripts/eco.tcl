@@ -104,25 +104,45 @@ foreach line [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 # Buffers and inverters driving a net over the slew limit take the next
-# size up.
+# size up. A partition's pin is sized inside the partition, so at the top a
+# net that it drives over the limit gets a repeater at that pin instead.
 set upsize {
   BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
 }
+set repeater_buffer BUFx4_ASAP7_75t_R
 set channel [open $slew_list]
 set slew_swaps {}
+set slew_repeaters {}
 foreach name [split [string trim [read $channel]] "\n"] {
   if {$name eq ""} continue
-  set inst [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $name]]]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "eco: slew driver pin $name not found"
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin of [$inst getName] for slew driver $name"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      puts "eco: slew net [$net getName] of [$inst getName] is a [$net getSigType] net or do-not-touch and is left as it is"
+      continue
+    }
+    lappend slew_repeaters [list $inst $iterm]
+    continue
+  }
   if {![regexp {^((BUF|INV)x[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size family flavour]} {
-    puts "eco: slew driver $name is a $master and is left as it is"
+    puts "eco: slew driver [$inst getName] is a $master and is left as it is"
     continue
   }
   set sizes [dict get $upsize $family]
   set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
   if {$next eq "" || [lsearch $sizes $size] < 0} {
-    puts "eco: slew driver $name is a $master with no larger size in the list"
+    puts "eco: slew driver [$inst getName] is a $master with no larger size in the list"
     continue
   }
   lappend slew_swaps [list $inst ${next}_$flavour]
@@ -144,6 +164,7 @@ foreach item $slew_swaps {
 }
 puts "eco: [llength $slew_clones] buffers to clone for slew"
 puts "eco: [llength $slew_swaps] buffers and inverters to size up for slew"
+puts "eco: [llength $slew_repeaters] partition pins to take a repeater for slew"
 
 puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
 foreach item $hold_pins {
@@ -153,7 +174,7 @@ foreach item $hold_pins {
 # ----------------------------------------------------------------------------
 # Buffers and routing
 # ----------------------------------------------------------------------------
-if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps]} {
+if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llength $slew_repeaters]} {
   global_route -start_incremental
 
   # Locations of every cell, to find those that legalization moves
@@ -215,6 +236,30 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps]} {
         dict set touched_names [[$iterm getNet] getName] 1
       }
     }
+  }
+
+  # A repeater beside the partition's pin takes every load of its net. It is
+  # inserted after the port buffers, so that it drives the port's buffer.
+  set index 0
+  foreach item $slew_repeaters {
+    lassign $item inst iterm
+    set net  [$iterm getNet]
+    set box  [$iterm getBBox]
+    set x    [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    set name slew_repeater_$index
+    insert_buffer -buffer_cell $repeater_buffer -net [$net getName] -load_pins $loads \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    dict set touched_names [$net getName] 1
+    dict set touched_names ${name}_net 1
+    puts "eco: $name after [$inst getName]/[[$iterm getMTerm] getName], [llength $loads] loads"
+    incr index
   }
 
   source [file join [file dirname [info script]] cluster.tcl]

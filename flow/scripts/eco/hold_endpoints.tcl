@@ -6,8 +6,8 @@
 # database: after it, incremental detailed routing in the same session left
 # thousands of nets broken. Writes HOLD_LIST: one endpoint a line, its worst
 # hold slack over both corners (ps) and its name, for every endpoint under
-# HOLD_MARGIN ps that is not a port; and SLEW_LIST: the buffers whose output
-# net has a slew over SLEW_LIMIT ps at either corner.
+# HOLD_MARGIN ps that is not a port; and SLEW_LIST: the driver pin of each
+# net that has a slew over SLEW_LIMIT ps at either corner, one a line.
 
 set ::clock_tree_built 1
 set design_file 5_2_route.odb
@@ -59,7 +59,7 @@ foreach line [split $text "\n"] {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    dict set drivers [get_full_name $driver] 1
   }
 }
 set channel [open $slew_output w]
