@@ -512,10 +512,11 @@ corners are slow (SS), typical (TT) and fast (FF), and the modes are
      - ``LEVEL.spef``
      - One extraction
    * - Constraints
-     - ``murrelet_hmu_func.sdc``, ``murrelet_hmu_shift.sdc``
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, the budgets that the
-       partition was built to
-     - ``func``, ``shift``
+     - ``murrelet_hmu_MODE_CORNER.sdc``, such as
+       ``murrelet_hmu_func_slow.sdc``
+     - ``LEVEL_MODE_CORNER.sdc``, the budgets that the partition was
+       built to
+     - ``func`` and ``shift``; slow, typical, fast
    * - Abstract
      - ``murrelet_hmu.lef``, with signal pins on M4 and M5 at the edges,
        blockages over M1 to M7, and the M8 and M9 straps as supply pins
@@ -537,19 +538,23 @@ and stay empty cells in the GDS. The Liberty views are functional, with
 derates and no source latency, so the chip applies its derates and clock
 latency.
 
-The hand-off constraints stand alone. For each level and mode they are
-written by ``make handoff`` from the flow's SDC as sign-off reads it, with
-``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, the input drivers
-set and the clocks propagated. Each port budget counts from a named
+The hand-off constraints stand alone. For each level, mode and corner they
+are written by ``make handoff`` from the flow's SDC as sign-off reads it,
+with ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``, the input
+drivers set and the clocks propagated. Each port budget counts from a named
 reference pin (``-reference_pin``), the clock pin of the register whose
-arrival stays nearest the mean arrival of its clock at the slow, typical
-and fast corners together, measured in the level's final database and SPEF
-one corner a session. A comment above the pins gives the mean arrival of
-each clock at each corner and the pin's offset from it. The files source
-no other file, so a chip flow reads them as they are.
+arrival lies nearest the mean arrival of its clock at that corner, as the
+flow's SDC picks it, measured in the level's final database and SPEF with
+that corner alone loaded. A comment above the pins gives the mean arrival
+of each clock and the pin's offset from it. The files source no other
+file, so a chip flow reads them as they are, each with its own corner. One
+file for all corners does not serve: the top's 114 ``ring_clk`` registers
+spread unevenly, and in run 021 the register nearest the mean at every
+corner lay 7.7 ps from it at the fast corner, where the flow's SDC counts
+from a register 0.01 ps from it.
 
 ``make handoff-check``, which ``make signoff`` also runs, times the netlist,
-SPEF and hand-off SDC of every level in OpenSTA alone, with the platform's
+SPEF and hand-off SDCs of every level in OpenSTA alone, with the platform's
 and the SRAMs' Liberty and, at the top, the partitions' Liberty views, in
 both modes at the slow and fast corners. Each session is repeated with the
 flow's own SDC. The check fails when the worst setup or hold slack, or the

@@ -40,11 +40,11 @@ build/$(TOP)/handoff_abstract.done: build/$(TOP)/handoff_abstract.inputs
 # ============================================================================
 # Hand-off constraints
 # ============================================================================
-# The flow's SDC of each mode, with every port budget counted from a named
-# reference pin instead of the sign-off helper's at_mean_arrival. The pin is
-# the register nearest the mean clock arrival at every corner, measured in
-# the final database one corner a session, because with several corners
-# loaded the arrivals mix.
+# The flow's SDC of each mode and corner, with every port budget counted from
+# a named reference pin instead of the sign-off helper's at_mean_arrival. The
+# pin is the register nearest the mean clock arrival at that corner, as
+# at_mean_arrival picks it, measured in the final database one corner a
+# session, because with several corners loaded the arrivals mix.
 HANDOFF_SDC_SCRIPTS := flow/handoff/arrivals.tcl flow/handoff/resolve_sdc.py flow/scripts/load.tcl \
                        /opt/signoff/sdc.tcl
 
@@ -52,7 +52,7 @@ handoff_sdc_dir   = build/$1/handoff_sdc
 handoff_sdc_files = build/$1/6_final.odb build/$1/6_final.spef $(HANDOFF_MODES:%=flow/sdc/$1_%.sdc) \
                     $(HANDOFF_SDC_SCRIPTS) \
                     $(if $(filter $1,$(TOP)),$(foreach partition,$(PARTITIONS),$(call stage_outputs,$(partition),abstract)))
-handoff_sdc_views = $(HANDOFF_MODES:%=$(call handoff_sdc_dir,$1)/$1_%.sdc)
+handoff_sdc_views = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(call handoff_sdc_dir,$1)/$1_$(mode)_%.sdc))
 
 define handoff_sdc_rules
 build/$1/handoff_sdc.inputs: build/$1/finish.done $(if $(filter $1,$(TOP)),$(PARTITIONS:%=build/%/abstract.done)) FORCE
@@ -61,14 +61,15 @@ build/$1/handoff_sdc.inputs: build/$1/finish.done $(if $(filter $1,$(TOP)),$(PAR
 build/$1/handoff_sdc.done: build/$1/handoff_sdc.inputs
 	rm -rf $(call handoff_sdc_dir,$1)
 	mkdir -p $(call handoff_sdc_dir,$1)
-	for mode in $(HANDOFF_MODES); do \
+	set -e; for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    LEVEL=$1 MODE=$$$$mode CORNER=$$$$corner ARRIVALS=$(call handoff_sdc_dir,$1)/arrivals_$$$${mode}_$$$$corner.tsv \
 	      $(OPENROAD) -exit -threads 1 -log $(call handoff_sdc_dir,$1)/arrivals_$$$${mode}_$$$$corner.log \
 	      flow/handoff/arrivals.tcl; \
+	    $(PYTHON) flow/handoff/resolve_sdc.py $1 $$$$mode $$$$corner flow/sdc/$1_$$$$mode.sdc \
+	      $(call handoff_sdc_dir,$1)/$1_$$$${mode}_$$$$corner.sdc \
+	      $(call handoff_sdc_dir,$1)/arrivals_$$$${mode}_$$$$corner.tsv; \
 	  done; \
-	  $(PYTHON) flow/handoff/resolve_sdc.py $1 $$$$mode flow/sdc/$1_$$$$mode.sdc $(call handoff_sdc_dir,$1)/$1_$$$$mode.sdc \
-	    $(HANDOFF_CORNERS:%=$(call handoff_sdc_dir,$1)/arrivals_$$$${mode}_%.tsv); \
 	done
 	ls $(call handoff_sdc_views,$1) > /dev/null
 	cp $$< $$@
@@ -83,7 +84,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
 # so the top's three SPEF files carry the flow's single extraction.
 handoff_copies = build/$1/6_final.gds:$1.gds \
                  build/$1/6_final.v:$1.v \
-                 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_dir,$1)/$1_$(mode).sdc:$1_$(mode).sdc) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_dir,$1)/$1_$(mode)_$(corner).sdc:$1_$(mode)_$(corner).sdc)) \
                  build/$1/abstract/$1.lef:$1.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),build/$1/abstract/$1_$(corner).lib:$1_$(corner).lib) \
                  $(if $(filter $1,$(TOP)),\

@@ -2,11 +2,14 @@
 # resolve_sdc.py : hand-off SDC with its port budgets resolved
 # ============================================================================
 
-# python3 flow/handoff/resolve_sdc.py LEVEL MODE FLOW_SDC OUTPUT ARRIVALS...
-# ARRIVALS are the files of flow/handoff/arrivals.tcl for this mode, one a
+# python3 flow/handoff/resolve_sdc.py LEVEL MODE CORNER FLOW_SDC OUTPUT ARRIVALS
+# ARRIVALS is the file of flow/handoff/arrivals.tcl for this mode and
 # corner. The flow's SDC is copied as sign-off reads it, with scan_en held
 # and the input drivers set. The sign-off helper is left out, and each
-# at_mean_arrival becomes the reference pin that it stands for.
+# at_mean_arrival becomes the reference pin that it picks at this corner.
+# One SDC a corner: where a clock's registers spread unevenly, no register
+# lies near the mean at every corner (the top's ring_clk registers in run
+# 021 came no nearer than 7.7 ps at the fast corner).
 
 import re
 import sys
@@ -26,10 +29,10 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) < 6:
-    print("usage: python3 flow/handoff/resolve_sdc.py LEVEL MODE FLOW_SDC OUTPUT ARRIVALS...", file=sys.stderr)
+if len(sys.argv) != 7:
+    print("usage: python3 flow/handoff/resolve_sdc.py LEVEL MODE CORNER FLOW_SDC OUTPUT ARRIVALS", file=sys.stderr)
     sys.exit(2)
-level, mode, flow_sdc, output = sys.argv[1:5]
+level, mode, corner_named, flow_sdc, output = sys.argv[1:6]
 if mode not in SCAN_ENABLE:
     fail(f"unknown mode {mode}")
 
@@ -40,7 +43,7 @@ if mode not in SCAN_ENABLE:
 means = {}
 rising = {}
 corners = []
-for path in sys.argv[5:]:
+for path in sys.argv[6:]:
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.rstrip("\n").split("\t")
@@ -55,9 +58,11 @@ for path in sys.argv[5:]:
                 fail(f"{path}:{number}: cannot read '{line.rstrip()}'")
 if not means:
     fail("no arrivals were read")
+if corners != [corner_named]:
+    fail(f"the arrivals are of {', '.join(corners)}, not of {corner_named} alone")
 
-# The register whose rising arrival stays nearest the mean at every corner,
-# ties going to the first name, as at_mean_arrival ranks them at one corner.
+# The register whose rising arrival lies nearest the mean at this corner,
+# ties going to the first name, as at_mean_arrival ranks them.
 references = {}
 for clock, at_corner in means.items():
     if sorted(at_corner) != sorted(corners):
@@ -78,10 +83,10 @@ name_width = max(len(clock) for clock in order) + len("_reference")
 
 reference_lines = [
     "# Reference pins",
-    "# Each clock's budgets count from the register nearest the mean arrival",
-    "# of its tree at every corner, measured in the final database one corner",
-    "# a session. The mean arrival and the reference pin's offset from it are",
-    "# given in ps.",
+    f"# Each clock's budgets count from the register nearest the mean arrival",
+    f"# of its tree at the {corner_named} corner, measured in the final database with",
+    f"# that corner alone loaded. This file is for the {corner_named} corner only. The",
+    f"# mean arrival and the reference pin's offset from it are given in ps.",
     "#   " + "clock".ljust(10) + "registers  " + "".join(corner.ljust(16) for corner in corners).rstrip(),
 ]
 for clock in order:
@@ -118,7 +123,8 @@ for number, line in enumerate(lines, 1):
     if number == 3 and stripped.startswith("# ===="):
         written += [line, "",
                     f"# Written by flow/handoff/resolve_sdc.py from flow/sdc/{level}_{mode}.sdc and",
-                    f"# the final database of {level}. It sources no other file."]
+                    f"# the final database of {level}, for the {corner_named} corner. It sources no",
+                    f"# other file."]
         continue
 
     # A comment on the switches goes with them.

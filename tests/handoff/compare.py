@@ -132,10 +132,11 @@ def ps(value):
 # and its cause, or None where it does not apply.
 
 def reference_pins(flow):
-    """The hand-off SDC names one register for all corners. The flow's SDC
-    picks the one nearest the mean at this corner, and in OpenSTA alone it
-    counts the macros' clock pins into the mean, because it cannot tell
-    macros there. Port paths then move by the distance between the two."""
+    """The hand-off SDC of a corner names the register that OpenROAD finds
+    nearest the mean at that corner. The flow's SDC picks the one nearest the
+    mean in this session, and in OpenSTA alone it counts the macros' clock
+    pins into the mean, because it cannot tell macros there. Port paths then
+    move by the distance between the two."""
     bound = 0.0
     causes = []
     for clock, (flow_pin, flow_early, flow_late) in flow.references.get("flow", {}).items():

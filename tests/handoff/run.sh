@@ -39,7 +39,7 @@ run_session() {
     switches=(-u SDC_SCAN_FREE -u SDC_NO_DRIVER)
   fi
   env "${switches[@]}" LEVEL=$level MODE=$mode CORNER=$corner ROLE=$role VIEWS="$views" \
-    FLOW_SDC="$root/flow/sdc/${level}_$mode.sdc" HANDOFF_SDC="$views/$level/${level}_$mode.sdc" \
+    FLOW_SDC="$root/flow/sdc/${level}_$mode.sdc" HANDOFF_SDC="$views/$level/${level}_${mode}_$corner.sdc" \
     timeout $limit sta -no_init -no_splash -threads 1 -exit tests/handoff/timing.tcl > "$log" 2>&1
   echo $? > "$log.rc"
 }

@@ -58,7 +58,7 @@ if {$role eq "flow"} {
   set ::clock_tree_built 1
   set sdc_file $::env(FLOW_SDC)
 } else {
-  set sdc_file $views/$level/${level}_$mode.sdc
+  set sdc_file $views/$level/${level}_${mode}_$corner.sdc
 }
 result sdc_begin $sdc_file
 read_sdc $sdc_file

@@ -161,14 +161,15 @@ needs SciPy in a Python environment of its own (`python3 -m venv`,
 
 `make handoff`, which `make signoff` runs too, gathers the views for the
 chip from each level's final database in `build/handoff/LEVEL/`. The
-following table lists them, with CORNER standing for slow, typical and fast.
+following table lists them, with CORNER standing for slow, typical and fast,
+and MODE for `func` and `shift`.
 
 | View | Top, `build/handoff/murrelet_hmu/` | Each partition, `build/handoff/hmu_ingress/` and `build/handoff/hmu_slice/` |
 |---|---|---|
 | Layout | `murrelet_hmu.gds`, the partitions' GDS merged in | `LEVEL.gds` |
 | Netlist | `murrelet_hmu.v` | `LEVEL.v` |
 | Parasitics | `murrelet_hmu_CORNER.spef` | `LEVEL.spef` |
-| Constraints | `murrelet_hmu_func.sdc`, `murrelet_hmu_shift.sdc` | `LEVEL_func.sdc`, `LEVEL_shift.sdc`: the budgets the partition was built to |
+| Constraints | `murrelet_hmu_MODE_CORNER.sdc` | `LEVEL_MODE_CORNER.sdc`: the budgets the partition was built to |
 | Abstract | `murrelet_hmu.lef`: signal pins on M4 and M5 at the edges, blockages over M1 to M7, the M8 and M9 supply straps as pins | `LEVEL.lef`: signal pins on M4 or M5, supply pins on the M5 straps, blockages over M1 to M5 |
 | Timing | `murrelet_hmu_CORNER.lib` | `LEVEL_CORNER.lib` |
 
