@@ -17,8 +17,8 @@ slices ``hmu_slice`` and the top logic. The behaviour at the ports is
 specified in the Murrelet-HMU Interface and the construction in the
 Murrelet-HMU Plan.
 
-This datasheet belongs to release 1.0. Every level is signed off in the
-release run (run 016), which built every level from a clean checkout. The
+This datasheet belongs to release 1.0.1. Every level is signed off in the
+release run (run 021), which built every level from a clean checkout. The
 results of the sign-off of each level in that run are listed in the
 following table. Slack is the worst over both modes and the slow, typical
 and fast corners, and the power of the top counts all levels. Power and
@@ -28,9 +28,9 @@ drop are estimates (section 9).
 Level             Verdict       Setup slack  Hold slack  Worst static  Power (mW)
                                 (ps)         (ps)        drop
 ================  ============  ===========  ==========  ============  ==========
-``hmu_slice``     SIGNOFF PASS  +23.1        +6.0        0.47%         43.75
-``hmu_ingress``   SIGNOFF PASS  +40.5        +7.3        0.27%         16.32
-``murrelet_hmu``  SIGNOFF PASS  +40.6        +6.8        1.15% (VSS)   210.2
+``hmu_slice``     SIGNOFF PASS  +22.1        +5.9        0.42%         43.81
+``hmu_ingress``   SIGNOFF PASS  +35.0        +7.6        0.31%         16.34
+``murrelet_hmu``  SIGNOFF PASS  +28.4        +6.9        1.15% (VSS)   210.4
 ================  ============  ===========  ==========  ============  ==========
 
 Measured figures name the run of the Murrelet-HMU Runs table that produced
@@ -49,7 +49,7 @@ outline is fixed at RTL freeze (Murrelet-HMU Plan, section 6). The data flow
 runs west to east in three columns: the ingress partition at full height, the
 2 by 2 slice array, and the top logic with the two report SRAMs. Channels
 between partitions are 10.8 um wide, and 11.0 um beside the ingress
-partition. The macros in the final database of run 016 are listed in the
+partition. The macros in the final database of run 021 are listed in the
 following table, with the lower-left corner of each placed outline.
 
 ===================  ==================  ==================  ======  ==================
@@ -70,7 +70,7 @@ Instance             Cell                Corner (um)         Orient  Size (um)
 Signal pins stand on the die edge. Each is 0.024 um wide and 0.2 um deep, on
 M4 at the west and east edges and on M5 at the north and south edges. The
 pins are listed by interface in the following table, with their span along
-the edge in the final database of run 016.
+the edge in the final database of run 021.
 
 ================  ==============================  =====  =====  =====  ========================
 Interface         Ports                           Pins   Edge   Layer  Span (um)
@@ -103,7 +103,7 @@ starts. The ring pins run from west to east as ``ring_clk``,
 ``ring_out_data[0]`` to ``ring_out_data[7]``, ``ring_out_valid`` and
 ``ring_rst_n``, about 0.8 um apart.
 
-The database of run 016 has all 351 signal pins of the table, with 28 scan
+The database of run 021 has all 351 signal pins of the table, with 28 scan
 pairs. The exact positions are those of the abstract (section 8).
 
 2 Layers
@@ -112,7 +112,7 @@ pairs. The exact positions are those of the abstract (section 8).
 The block occupies all metal layers from M1 to M9 over its whole outline.
 The top routes signals on M2 to M7 and its clock trees on M4 to M7. The
 partitions route signals on M2 to M5 and clocks on M4 and M5. The use of
-each layer, with the supply grid as built in run 016, is listed in the
+each layer, with the supply grid as built in run 021, is listed in the
 following table. Strap pitches are those of a VDD and VSS pair.
 
 =====  ===================================  ==========================================
@@ -142,7 +142,7 @@ the partition's centre. The partition centres lie 51.84 um apart, nine M6
 pitches, so one M6 pair straddles the centre row of every partition, 0.19 um
 from each of its two straps (Murrelet-HMU Plan, section 8).
 
-In run 016 no signal wire of the top lies above M7 (1.5 mm of wire on M7,
+In run 021 no signal wire of the top lies above M7 (1.4 mm of wire on M7,
 none on M8 and M9). Nothing is left to the chip over the block. M1 to M7 are
 blocked in the abstract. M8 and M9 carry the block's supply straps, and the
 chip's bumps land on the M9 straps (section 3), so the chip must not route
@@ -159,7 +159,7 @@ chip's flow must add a routing blockage on M8 and M9 over the outline.
 The block has one supply domain, ``VDD`` at 0.70 V at the typical corner and
 ``VSS``. The SRAMs are on the same rails. Setup is signed off at 0.63 V
 (slow corner). The grid of section 2 is fed only through its M9 straps. The
-figures of this section come from the sign-off of each level in run 016.
+figures of this section come from the sign-off of each level in run 021.
 They rest on estimated SRAM power (section 9), so the power, current and
 drop are estimates.
 
@@ -191,10 +191,10 @@ of each level is listed in the following table.
 ================================  ==========  ============  =====================
 Level                             Power (mW)  Current (mA)  Run
 ================================  ==========  ============  =====================
-Each ``hmu_slice`` (four)         43.75       62.5          016, slice sign-off
-``hmu_ingress``                   16.32       23.3          016, ingress sign-off
-Top logic and report SRAMs        18.8        26.9          016, top sign-off
-All levels                        210.2       300.2         016, top sign-off
+Each ``hmu_slice`` (four)         43.81       62.6          021, slice sign-off
+``hmu_ingress``                   16.34       23.3          021, ingress sign-off
+Top logic and report SRAMs        18.8        26.9          021, top sign-off
+All levels                        210.4       300.6         021, top sign-off
 ================================  ==========  ============  =====================
 
 The supply figures of the committed grid are listed in the following table.
@@ -204,14 +204,14 @@ drop in the chip's bumps, package and board comes on top of it.
 =======================================  ===============  ===============================  ==========
 Figure                                   VDD              VSS                              Run
 =======================================  ===============  ===============================  ==========
-Bumps                                    48               48                               016
-Contact points                           426              426                              016
-Current                                  300 mA           300 mA                           016
-Current per bump, mean                   6.3 mA           6.3 mA                           016
-Worst static drop                        7.69 mV (1.10%)  8.02 mV (1.15%)                  016
-Place of the worst drop                  ``u_slice3``,    ``u_slice1``, centre             016
+Bumps                                    48               48                               021
+Contact points                           426              426                              021
+Current                                  301 mA           301 mA                           021
+Current per bump, mean                   6.3 mA           6.3 mA                           021
+Worst static drop                        7.70 mV (1.10%)  8.03 mV (1.15%)                  021
+Place of the worst drop                  ``u_slice3``,    ``u_slice1``, centre             021
                                          centre
-Mean static drop                         0.59 mV          0.53 mV                          016
+Mean static drop                         0.586 mV         0.525 mV                         021
 Share of the top                         10.5 mV (1.5%)   10.5 mV (1.5%)                   limit
 =======================================  ===============  ===============================  ==========
 
@@ -220,17 +220,19 @@ because the straps begin at y = 2.15 um. The limit of 2% per rail (14 mV) is
 shared as 0.5% inside a partition and 1.5% at the top, because the drops add
 (Murrelet-HMU Plan, section 8). The top's analysis gives each partition one
 node at its centre, so the drop inside a partition comes on top of the
-figures above. That drop is at most 3.27 mV (0.47%) in a slice and 1.87 mV
-(0.27%) in the ingress partition (run 016).
+figures above. That drop is at most 2.93 mV (0.42%) in a slice and 2.14 mV
+(0.31%) in the ingress partition (run 021).
 
 In run 012 the worst VSS drop, 34.2 mV (4.89%), lay in the row of the
 top's cells just outside the south halos of ``u_slice0`` and ``u_slice1``,
 whose VSS rail met its first via up to 90 um away, because the top's M5
-straps stop short of the partitions. Releases 1.0 and 1.0.1 cut that row
-beside every slice and report SRAM, and their worst VSS drop is at the
-centre of ``u_slice1`` (runs 016 and 019). The flow after release 1.0.1
-restores the rows and lands a via stack at each M5 strap on the rail
-instead (Murrelet-HMU Plan, section 8, run 020).
+straps stop short of the partitions. Release 1.0 and the first 1.0.1
+build cut that row beside every slice and report SRAM, and their worst VSS
+drop is at the centre of ``u_slice1`` (runs 016 and 019). Release 1.0.1 restores the rows
+and lands a via stack at each M5 strap on the rail instead (Murrelet-HMU
+Plan, section 8, run 020); its worst drop stays at the centre of
+``u_slice1``, 8.03 mV (1.15%) on VSS, and 7.70 mV (1.10%) on VDD at the
+centre of ``u_slice3`` (run 021).
 
 4 Clocks
 ========
@@ -278,10 +280,10 @@ are the list, quota and epoch registers at the partitions' pins, have a
 branch of their own at their centroid and are delayed to the east column. A
 port register that still arrives 20 ps or more from the mean of the port
 registers is moved to the nearest leaf within 30 um whose registers arrive
-within 10 ps of that mean. In run 016 the channel branch carries 380 of the
-top's 1,814 ``clk`` registers. No port register was moved, because the one
-farthest from the mean (``partition_rst_n``, 26.4 ps after placement) had
-no such leaf nearby.
+within 10 ps of that mean. In run 021 the channel branch carries 382 of the
+top's 1,814 ``clk`` registers. No port register was moved, because none
+arrived 20 ps or more from the mean (the farthest 10.8 ps after
+placement).
 
 ``ring_clk`` has a tree of its own from the same script and the same
 ``BUFx16f_ASAP7_75t_SL`` stages. A trunk from the south pin, buffered at
@@ -298,7 +300,7 @@ section 7).
 ------------------
 
 The trees across all levels come from the flat clock tree report of the
-release candidate's build (run 019), which reads the final netlists and
+release build (run 021), which reads the final netlists and
 parasitics of all levels. Arrivals are late arrivals with the 5% derate,
 counted from the clock pin of the block. The figures are listed in the
 following table, in ps.
@@ -307,23 +309,25 @@ following table, in ps.
 Figure                           ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``    Limit
                                                                  slow            fast
 ===============================  ==============  ==============  ==============  ==============  =====
-Partition tap arrivals           103.6 to 106.9  72.2 to 75.5    181.9 to 184.0  131.6 to 133.9
-Tap arrival spread               3.4             3.3             2.1             2.2             20
-Flop arrivals                    252.8 to 305.2  175.1 to 211.1  217.1 to 307.7  159.5 to 227.1
-SRAM clock pin arrivals          204.1 to 220.6  143.4 to 165.0  --              --
-Insertion delay from the pin     305.2           211.1           307.7           227.1           600
-Flop skew                        52.4            36.1            90.5            67.5            100
+Partition tap arrivals           103.6 to 106.4  72.4 to 75.0    174.8 to 175.7  124.8 to 127.0
+Tap arrival spread               2.8             2.6             1.0             2.2             20
+Flop arrivals                    269.1 to 297.3  178.6 to 202.9  209.9 to 308.4  154.1 to 231.0
+SRAM clock pin arrivals          204.7 to 220.0  143.7 to 164.5  --              --
+Insertion delay from the pin     297.3           202.9           308.4           231.0           600
+Flop skew                        28.2            24.4            98.5            76.9            100
 ===============================  ==============  ==============  ==============  ==============  =====
 
 The limits are those of ``clk`` (Murrelet-HMU Plan, section 7), and the
 report holds ``ring_clk`` to them as well. Both clocks pass at both corners.
-The ``ring_clk`` taps lie within 2.1 ps, against 17.7 ps in run 016, and
-the ``ring_clk`` skew is set by the top's own ring registers, whose latest
-arrive 70 ps after the partitions' latest at the slow corner.
+The ``ring_clk`` taps lie within 1.0 ps, against 17.7 ps in run 016, and
+the ``ring_clk`` skew, 1.5 ps under its limit at the slow corner, is set by
+the top's own 114 ring registers, whose latest arrive 80 ps after the
+partitions' latest and whose earliest 11 ps before the partitions'
+earliest.
 
 The SRAM clock pins come ahead of the flops by design, so that the SRAMs
 meet their input hold time. At the slow corner they lead the mean flop
-arrival by 62.8 to 79.3 ps, and at the fast corner by 25.2 to 46.8 ps. The
+arrival by 63.3 to 78.6 ps, and at the fast corner by 25.6 to 46.3 ps. The
 leads are estimates (section 9).
 
 5 Resets
@@ -351,8 +355,8 @@ the same number of stages, so all levels leave reset in the same cycle
 because no ASAP7 scan flop has an asynchronous reset, so the clock of a
 domain must run while its reset is low. Each reset pin reaches only its
 synchronizer. Its path is bounded to 1,000 ps without clock latency and has
-no removal check at the pin. In run 016 both meet the bound with at least
-706.8 ps to spare at the slow corner (sign-off of the top).
+no removal check at the pin. In run 021 both meet the bound with at least
+708.2 ps to spare at the slow corner (sign-off of the top).
 
 Either domain can be reset while the other runs. What the block does at its
 ports in each case is listed in the following table.
@@ -398,7 +402,7 @@ flops evenly (Murrelet-HMU Plan, section 4). ``scan_en`` at 1 selects shift
 and must be 0 in functional mode. Shift runs at 200 MHz (5,000 ps) on both
 ``clk`` and ``ring_clk``, each chain on the clock of its flops. The chains
 behind the top's scan pins are listed in the following table with their
-lengths in the scan chain reports of run 016, where s is the index of the
+lengths in the scan chain reports of run 021, where s is the index of the
 slice (0 to 3).
 
 ==================  ===========  ==========  ============  ====================
@@ -419,7 +423,7 @@ at 200 MHz, against an ingress chain of 1,932 flops (9.7 us) in run 010.
 
 Each scan flop feeds the next from its inverting output, so a chain of odd
 length returns its ``scan_in`` data complemented at ``scan_out``. These are
-the chains on top scan pins 4 and 7 and on pins 12+4s and 15+4s. In run 016
+the chains on top scan pins 4 and 7 and on pins 12+4s and 15+4s. In run 021
 all 28 chains flushed through the final netlists of all levels with no
 mismatch.
 
@@ -432,7 +436,7 @@ from the mean clock arrival at the block's port registers. All inputs are
 driven by a ``BUFx4_ASAP7_75t_L`` and all outputs loaded by 10 fF, in both
 modes and at all corners, and the minimum outside delay is 0 ps on all
 ports. Each port meets a buffer inside the block before any logic
-(sign-off, run 016). The budgets of functional mode are listed in the
+(sign-off, run 021). The budgets of functional mode are listed in the
 following table. The inside share is the period less the outside delay and
 the 30 ps setup uncertainty.
 
@@ -459,27 +463,27 @@ Resets                      ``rst_n``, ``ring_rst_n``                --         
 analysis, so it has no budget in the hand-off constraints. Its timing at
 the port is given in the Murrelet-HMU Interface, section 2.4. The layout
 flow builds its tree by placement against 1,000 ps from the port to every
-scan flop, 500 ps of it inside each partition. In run 019 it reaches all
-20,236 scan flops within 493.9 ps at the slow corner, through 1,258 buffers
-(177 at the top, 197 in each slice and 293 in the ingress) and at most 9
+scan flop, 500 ps of it inside each partition. In run 021 it reaches all
+20,236 scan flops within 476.6 ps at the slow corner, through 1,255 buffers
+(174 at the top, 197 in each slice and 293 in the ingress) and at most 8
 cells in series. The resets are bounded by a maximum delay instead of a budget (section 5). In
 shift mode the same outside delays apply at the 5,000 ps period of both
 clocks.
 
 The mean clock arrivals at the port registers, which the outside delays
-count from, are listed in the following table as the sign-off of run 016
+count from, are listed in the following table as the sign-off of run 021
 measured them, in ps.
 
 ============  ========  ========  ========  ==============
 Clock         Slow      Typical   Fast      Port registers
 ============  ========  ========  ========  ==============
-``clk``       263.2     208.3     179.3     78
-``ring_clk``  221.4     173.6     148.1     44
+``clk``       261.1     206.0     176.8     78
+``ring_clk``  226.7     189.4     171.3     44
 ============  ========  ========  ========  ==============
 
-At the slow corner the ``clk`` port registers lie within 21.7 ps of their
+At the slow corner the ``clk`` port registers lie within 7.2 ps of their
 mean, against a limit of 50 ps, and the ``ring_clk`` port registers within
-61.7 ps, against 400 ps (run 016).
+61.1 ps, against 400 ps (run 021).
 
 8 Hand-off views
 ================
@@ -592,21 +596,21 @@ views, and are therefore estimates. They are listed in the following table.
        of 3 mW for a ``fakeregfile_128x64`` and 4 mW for a
        ``fakeram_256x64``. In the sign-off runs this makes 8.5 mW and
        6.8 mW an instance (5.5 and 2.8 mW from Liberty), and 149.8 mW for
-       the 18 SRAMs out of 210.2 mW (run 016)
+       the 18 SRAMs out of 210.4 mW (run 021)
      - Activity comes from a simulation without cell delays, so glitch
        power is left out
    * - Static drop at the top (section 3)
      - The partition abstracts: each partition's current enters the top's
        grid as one node at its centre, with the power of the partition's
-       sign-off run (43.75 and 16.32 mW, run 016)
+       sign-off run (43.81 and 16.34 mW, run 021)
      - The drops inside the partitions add (section 3)
    * - Top's sign-off timing and the top's hand-off Liberty views
      - The Liberty abstracts of the partitions, written from their routed
        databases
-     - The flat timing of run 016 reads the netlists and parasitics of
+     - The flat timing of run 021 reads the netlists and parasitics of
        all levels instead and passes both modes and corners (setup
-       +42.3 ps slow, hold +6.0 ps fast, against +40.6 and +6.8 ps in the
-       top's sign-off, run 016)
+       +25.3 ps slow, hold +5.9 ps fast, against +28.4 and +6.9 ps in the
+       top's sign-off, run 021)
    * - Parasitics at the slow and fast corners
      - One RC set for all corners
      - The three SPEF files of the top are identical
@@ -664,18 +668,20 @@ SIGNOFF PASS. It is listed in the following table.
      - State
      - Run
    * - Surviving mutants (``surviving_mutants``)
-     - The mutants check passes at every level. Five mutants that run 009
-       left alive survive a trace of their behaviour at the ports, because
-       none can be seen there. Mutants 25 (top quota reset value), 97
-       (launch toggle of slice 2's ring node) and 103 (fold count of a
-       flushed filter slot of head 2), numbered at the top, are
-       equivalent. Mutant 29 (carry of the dropped-reports counter) needs
-       65,536 dropped reports, and mutant 99 of the ingress partition
-       (arbiter pointer of slice 2) changes only an order that the
-       Murrelet-HMU Interface, section 8.1, leaves free. The other
-       survivors of the partitions' checks (ingress 9 and 93, slice 3,
-       90, 99 and 107) have not been traced
-     - 014
+     - The mutants check passes at every level. Ten mutants survive it
+       that no test at the ports can see. Top mutants 25 (quota reset
+       value) and 97 (launch toggle of slice 2's ring node) are killed
+       only by the bound assertions of ``tests/assertions/run.sh``
+       (``make assertions``), which the sign-off bench may not hold.
+       Top mutant 29 (carry of the dropped-reports counter) needs 65,536
+       dropped reports, and top mutant 103 is equivalent. Ingress mutant
+       93 needs a one-cycle ring reset that the top never gives, and
+       ingress mutant 99 changes only an order that the Murrelet-HMU
+       Interface, section 8.1, leaves free. Slice mutant 3 is
+       equivalent, 90 is unreachable as ingress 93 is, and 99 and 107
+       change only the handshake's timing and the data of a status 1
+       response
+     - 014, 017, 021
 
 The port-register skew, the SRAM clock lead, the ``ring_clk`` tree and the
 length of the ingress scan chains, which stood open after run 010, are

@@ -31,30 +31,30 @@ access runs over a byte-serial ring on ``ring_clk``.
 The top ports of ``murrelet_hmu`` are listed in the following table. All
 ports are active high unless the name ends in ``_n``.
 
-=====================  =====  ======  ==========  =============================================
-Port                   Dir    Width   Clock       Function
-=====================  =====  ======  ==========  =============================================
-``clk``                in     1       --          Main clock, 1.0 GHz
-``rst_n``              in     1       async       Reset of the ``clk`` domain, active low
-``ring_clk``           in     1       --          Register ring clock, 125 MHz
-``ring_rst_n``         in     1       async       Reset of the ``ring_clk`` domain, active low
-``headN_valid``        in     1       ``clk``     Record valid on head N (N = 0 to 3)
-``headN_rec``          in     48      ``clk``     Access record, section 3
-``headN_credit``       out    1       ``clk``     One credit returned to head N
-``headN_active``       out    1       ``clk``     Head N accepts records and credits count
-``mig_valid``          out    1       ``clk``     Report word valid
-``mig_data``           out    64      ``clk``     Report word, section 6
-``mig_last``           out    1       ``clk``     Last word of a report
-``mig_ready``          in     1       ``clk``     Migration engine takes the word
-``mig_active``         out    1       ``clk``     Report stream is live, section 6.3
-``ring_in_valid``      in     1       ``ring_clk`` Ring byte valid
-``ring_in_data``       in     8       ``ring_clk`` Ring byte
-``ring_out_valid``     out    1       ``ring_clk`` Ring byte valid
-``ring_out_data``      out    8       ``ring_clk`` Ring byte
-``scan_en``            in     1       shift       Scan shift enable, 0 in functional mode
-``scan_in``            in     28      shift       Scan chain inputs
-``scan_out``           out    28      shift       Scan chain outputs
-=====================  =====  ======  ==========  =============================================
+=====================  =====  ======  ============  =============================================
+Port                   Dir    Width   Clock         Function
+=====================  =====  ======  ============  =============================================
+``clk``                in     1       --            Main clock, 1.0 GHz
+``rst_n``              in     1       async         Reset of the ``clk`` domain, active low
+``ring_clk``           in     1       --            Register ring clock, 125 MHz
+``ring_rst_n``         in     1       async         Reset of the ``ring_clk`` domain, active low
+``headN_valid``        in     1       ``clk``       Record valid on head N (N = 0 to 3)
+``headN_rec``          in     48      ``clk``       Access record, section 3
+``headN_credit``       out    1       ``clk``       One credit returned to head N
+``headN_active``       out    1       ``clk``       Head N accepts records and credits count
+``mig_valid``          out    1       ``clk``       Report word valid
+``mig_data``           out    64      ``clk``       Report word, section 6
+``mig_last``           out    1       ``clk``       Last word of a report
+``mig_ready``          in     1       ``clk``       Migration engine takes the word
+``mig_active``         out    1       ``clk``       Report stream is live, section 6.3
+``ring_in_valid``      in     1       ``ring_clk``  Ring byte valid
+``ring_in_data``       in     8       ``ring_clk``  Ring byte
+``ring_out_valid``     out    1       ``ring_clk``  Ring byte valid
+``ring_out_data``      out    8       ``ring_clk``  Ring byte
+``scan_en``            in     1       shift         Scan shift enable, 0 in functional mode
+``scan_in``            in     28      shift         Scan chain inputs
+``scan_out``           out    28      shift         Scan chain outputs
+=====================  =====  ======  ============  =============================================
 
 Every input is sampled on the rising edge of its clock and every output
 changes only after a rising edge. In functional mode ``scan_en`` must be 0
@@ -108,7 +108,7 @@ Shift and capture period                    5,000         ps
 ``scan_en`` change, latest                  2,500         ps
 Cycles from the change to the capture edge  1             cycle
 Cycles from the change to the next shift    1             cycle
-Distribution inside the block, slow corner  at most 1,000 ps
+Distribution inside, slow corner, at most   1,000         ps
 ==========================================  ============  ==========
 
 The tester therefore gives ``scan_en`` one shift cycle to settle before
@@ -351,7 +351,10 @@ Byte    Content
 
 The nodes are the top (node 0), the ingress partition (node 1) and the
 slices (node 4 + slice index). A request passes the top, the ingress and the
-slices 0, 1, 3 and 2, each adding one cycle, and leaves through the top. The
+slices 0, 1, 3 and 2, and leaves through the top's exit register. The top's
+node and the ingress add one cycle each. Each slice adds two, because it
+registers the ring at its input before its node, so a byte takes 11
+``ring_clk`` cycles from ``ring_in_data`` to ``ring_out_data``. The
 addressed node removes the request and later sends its response, with the
 same node and address, from its own position. A response carries the read
 value, or for a write the value that the register then holds. Status codes are 0 (done), 1 (the

@@ -87,7 +87,7 @@ so ``LIST_DEPTH`` is 24, six entries per host, the nearest to the estimate of
 20,000. The update stage was later reworked for timing (forwarding sources
 decided a cycle early, key-order flags carried with the data), which added
 about 1,100 cells. The cell counts at synthesis of the released RTL
-(run 016) are listed in the following table. Buffers are counted, ties and
+(run 021) are listed in the following table. Buffers are counted, ties and
 SRAMs are not.
 
 ================  ==========  =========  =======  =========
@@ -108,8 +108,8 @@ heads. The queues were cut from four entries to two, which saved about
 8,000 cells at unchanged throughput. No function was cut to reach the
 estimate, and the ingress stays under its limit of 38,000 cells.
 
-As placed, the block holds 126,045 cells in run 016, of which 110,436 are
-logic, 4,569 clock tree buffers and 11,040 hold and repair buffers, with
+As placed, the block holds 126,612 cells in run 021, of which 110,436 are
+logic, 4,576 clock tree buffers and 11,600 hold and repair buffers, with
 taps, fill and decaps left out (``scripts/count_placed.py``).
 
 4 Clocks, resets and modes
@@ -233,7 +233,7 @@ The outlines come from the synthesized area at the planned utilization:
 54% in a slice and 52% in the ingress partition, counting standard cells and
 macros over the core. They are fixed at RTL freeze (section 11) as listed in
 the following table, with the utilization that ``scripts/check_floorplan.py``
-measures on the floorplan of run 016.
+measures on the floorplan of run 021.
 
 ================  ==================  ==================  ==============
 Level             Die (um)            Core (um)           Utilization
@@ -247,7 +247,7 @@ The ingress column is 48 um wide, not the 28 um of the first estimate,
 because of the larger flop count of section 3. The slice is about 90 um
 square instead of 81 um. The die grows from about 255 by 180 um to 287 by
 201 um. The channels between partitions are 10.8 um wide, and 11.0 um
-beside the ingress partition (run 016).
+beside the ingress partition (run 021).
 
 7 Clock tree
 ============
@@ -300,11 +300,11 @@ delayed until the top's flops arrive with the partitions' flops, at the
 tap arrival plus the slice's depth from its clock pin to its flops; the
 delay stands behind the branch buffer, at the root of the east column's
 tree, so that the two report SRAMs, which hang on the branch buffer's net,
-keep their lead (an estimated 61.5 and 64.1 ps at the slow corner,
-run 016). The top's registers in the channels, at the partitions' pins, get
+keep their lead (an estimated 63.8 and 78.6 ps at the slow corner,
+run 021). The top's registers in the channels, at the partitions' pins, get
 a branch of their own from the arms at their centroid, delayed to the east
-column's tree, so that the top's port registers lie within 21.7 ps of their
-mean (run 016).
+column's tree, so that the top's port registers lie within 7.2 ps of their
+mean (run 021).
 
 ``ring_clk`` has a tree of its own, built by the same script from the same
 ``BUFx16f`` stages. A trunk from the south pin, buffered at its middle,
@@ -343,10 +343,10 @@ so the SRAMs alone draw 56 mW.
 
 The top is fed at bump points on the M9 straps, placed by
 ``scripts/bump_sources.py`` from the final database. The sum of the levels'
-power at the typical corner is an estimated 210.2 mW in the sign-off of
-run 016 (each slice 43.75 mW, the ingress 16.32 mW, the top's own logic and
+power at the typical corner is an estimated 210.4 mW in the sign-off of
+run 021 (each slice 43.81 mW, the ingress 16.34 mW, the top's own logic and
 report SRAMs 18.8 mW), so each rail carries about 300 mA, and each slice
-draws 62.5 mA a rail.
+draws 62.6 mA a rail.
 
 The drop analysis joins each hardened partition to the grid at one row: its
 supply terminal is tied to one point on each of its M5 supply pins, on the
@@ -369,8 +369,8 @@ M9     2.0 um     6.0 um     as M8, under the bumps
 =====  =========  =========  ========================================================
 
 The M6 straps take 12% of the M6 tracks and the M7 straps 45% of the M7
-tracks over the whole die. The top routes 1.5 mm of its signals on M7
-(run 016), and the H-tree trunk runs on M7 in the vertical channel, which
+tracks over the whole die. The top routes 1.4 mm of its signals on M7
+(run 021), and the H-tree trunk runs on M7 in the vertical channel, which
 keeps 1.48 um between strap pairs.
 
 The bumps stand on a 24 um square array, on every fourth M9 pair, with VDD
@@ -386,18 +386,18 @@ The rebuilt top read 7.69 mV (1.10%) on VDD at the centre of
 ``u_slice3`` (run 012), but 34.2 mV on VSS in the row just outside the
 slices' halos on the channel side. The halo's edge lies on that row's VSS
 rail, and ``pdngen`` stops the M5 straps one M5 spacing short of the halo,
-so the rail met no via along the slice, up to 90 um. Releases 1.0 and 1.0.1
-cut that row beside every slice and report SRAM (7,444 sites, 1.1% of the
+so the rail met no via along the slice, up to 90 um. Release 1.0 and the
+first 1.0.1 build (run 019) cut that row beside every slice and report SRAM (7,444 sites, 1.1% of the
 top's rows). The partition grid now takes a halo one row short on the north
 and south edges (0.81 um), so the straps reach over the rail and drop a via
 stack onto it at each strap (66 stacks), and the rows are no longer cut.
 The SRAMs' rows never lacked vias, since the top's M5 straps run over the
-SRAMs. In the release build the worst static drop is 8.02 mV (1.15%) on VSS
-at the centre of ``u_slice1`` and 7.69 mV (1.10%) on VDD at the centre of
-``u_slice3``, both estimates (run 016). On a top rebuilt with the rows
-restored the same figures hold, and the worst cell in the restored rows
-reads 1.84 mV on VSS, against 33.85 mV with the earlier grid on the same
-placement (run 020).
+SRAMs. In the release build, with the rows restored, the worst static drop
+is 8.03 mV (1.15%) on VSS at the centre of ``u_slice1`` and 7.70 mV (1.10%)
+on VDD at the centre of ``u_slice3``, both estimates (run 021), as with the
+rows cut (8.02 and 7.69 mV, run 016). On a top rebuilt with the rows
+restored, the worst cell in the restored rows reads 1.84 mV on VSS, against
+33.85 mV with the earlier grid on the same placement (run 020).
 
 9 Flow
 ======

@@ -50,6 +50,9 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 019    7704152   ``hmu_ingress``   release      +35.0     0      +7.6    0         0      4,734
 019    7704152   ``murrelet_hmu``  sign-off     +24.8     0      +7.3    0         0      --
 020    d26ae8f   ``murrelet_hmu``  finish       +40.5     0      +5.5    0         0      --
+021    c0a07cf   ``hmu_slice``     release      +22.1     0      +5.9    0         0      3,157
+021    c0a07cf   ``hmu_ingress``   release      +35.0     0      +7.6    0         0      4,734
+021    c0a07cf   ``murrelet_hmu``  release      +28.4     0      +6.9    0         0      45,690
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -65,7 +68,9 @@ surviving mutants. Runs 015 and 016 are clean builds of the release; run
 for the surviving mutants, run 018 tried the tree and scan_en changes on
 run 016's partitions, run 019 is the clean build of the 1.0.1 candidate,
 whose top fails one slew check (its slack is the own hand-off check's), and
-run 020 restored the rows beside the partitions on the release 1.0 flow.
+run 020 restored the rows beside the partitions on the release 1.0 flow,
+and run 021 is the clean build of release 1.0.1, signed off at every
+level.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -1,46 +1,46 @@
 name,figure,value
 hmu_ingress,bench_random_records_per_kcycle,3172
 hmu_ingress,bench_records_per_kcycle,3750
-hmu_ingress,cell_area_um2,4761.68
+hmu_ingress,cell_area_um2,4734.21
 hmu_ingress,core_area_um2,8844.58
 hmu_ingress,die_area_um2,9467.9
 hmu_ingress,excepted_endpoints,188
 hmu_ingress,exceptions,10
-hmu_ingress,hold_slack_ns,0.007291
+hmu_ingress,hold_slack_ns,0.007594
 hmu_ingress,max_delays_ns,1
 hmu_ingress,period_ns,1
-hmu_ingress,power_mw,16.3202
-hmu_ingress,setup_slack_ns,0.04046
+hmu_ingress,power_mw,16.3366
+hmu_ingress,setup_slack_ns,0.035032
 hmu_ingress,synth_cells,29076
 hmu_ingress,timed_endpoints,23954
-hmu_ingress,wire_length_um,161246
+hmu_ingress,wire_length_um,159551
 hmu_slice,bench_random_records_per_kcycle,3172
 hmu_slice,bench_records_per_kcycle,3750
-hmu_slice,cell_area_um2,3163.47
+hmu_slice,cell_area_um2,3157.2
 hmu_slice,core_area_um2,7728.1
 hmu_slice,die_area_um2,8305.7
 hmu_slice,excepted_endpoints,188
 hmu_slice,exceptions,10
-hmu_slice,hold_slack_ns,0.006042
+hmu_slice,hold_slack_ns,0.005866
 hmu_slice,max_delays_ns,1
 hmu_slice,period_ns,1
-hmu_slice,power_mw,43.7515
-hmu_slice,setup_slack_ns,0.023077
+hmu_slice,power_mw,43.8108
+hmu_slice,setup_slack_ns,0.022083
 hmu_slice,synth_cells,21463
 hmu_slice,timed_endpoints,13680
-hmu_slice,wire_length_um,150438
+hmu_slice,wire_length_um,150001
 murrelet_hmu,bench_random_records_per_kcycle,3172
 murrelet_hmu,bench_records_per_kcycle,3750
-murrelet_hmu,cell_area_um2,1592.95
+murrelet_hmu,cell_area_um2,1594.95
 murrelet_hmu,core_area_um2,55533.7
 murrelet_hmu,die_area_um2,57622
 murrelet_hmu,excepted_endpoints,284
 murrelet_hmu,exceptions,18
-murrelet_hmu,hold_slack_ns,0.006776
+murrelet_hmu,hold_slack_ns,0.006868
 murrelet_hmu,max_delays_ns,1
 murrelet_hmu,period_ns,1
-murrelet_hmu,power_mw,210.154
-murrelet_hmu,setup_slack_ns,0.040625
+murrelet_hmu,power_mw,210.412
+murrelet_hmu,setup_slack_ns,0.028374
 murrelet_hmu,synth_cells,9767
 murrelet_hmu,timed_endpoints,9324
-murrelet_hmu,wire_length_um,154005
+murrelet_hmu,wire_length_um,152888

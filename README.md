@@ -10,45 +10,49 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 ![Routed top level](doc/images/murrelet_hmu_final.png)
 
-Release 1.0 (commit c08d9c0, run 016) is the current release: every level
-is signed off there. The release candidate 1.0.1 (commit 7704152, run 019
-of `runs/`) was built from a clean checkout beside the locked limits with
-an empty `build/`. Both partitions are **signed off** in it: `signoff run`
-gives SIGNOFF PASS for `hmu_slice` and `hmu_ingress` with the `lock` check
-judged, and both pass `signoff run --release`. The top is **not signed
-off**: its `signoff run` fails the slew limit on one pin, the input of
-the eco stage's buffer at a `scan_out` port, at 340.7 ps against 320 ps
-at SS, where a partition's pin drives the long top net. 1.0.1 is therefore
-not released. Every own check of the build passes.
+Release 1.0.1 (commit c0a07cf, run 021 of `runs/`) is the current
+release. It was built from a clean checkout beside the locked limits with
+an empty `build/`, by one `make -k signoff` at commit 77a99f2. Commit
+c0a07cf changes only the hand-off SDC scripts and their check, which no
+layout stage and no sign-off check reads, so the hand-off views, their
+check and the top's `signoff run --release` were made again at c0a07cf
+and every other result stands for it. Every level is **signed off**
+in it: `signoff run` gives SIGNOFF PASS for `hmu_slice`, `hmu_ingress` and
+`murrelet_hmu` with the `lock` check judged, and all three pass
+`signoff run --release`. Every own check of the build passes, and
+`make handoff-check` passes on the hand-off views. Release 1.0 (commit
+c08d9c0, run 016) was the one before.
 
-The candidate changes the hand-off and the clock and scan structure of
-release 1.0, with the RTL unchanged:
+Release 1.0.1 changes the hand-off and the clock, scan and repair structure
+of release 1.0, with the RTL unchanged:
 
-- Hand-off SDCs that stand alone, written from the final databases with
-  named reference pins, checked in plain OpenSTA by `make handoff-check`,
-  and `build/handoff/MANIFEST` with the commit and a SHA-256 of each view.
+- Hand-off SDCs that stand alone, one for each level, mode and corner,
+  written from the final databases with named reference pins, checked in
+  plain OpenSTA by `make handoff-check`, and `build/handoff/MANIFEST` with
+  the commit and a SHA-256 of each view.
 - A `scan_en` buffer tree built by placement against a 1,000 ps budget
   (Murrelet-HMU Interface, section 2.4), where release 1.0 had a chain of
   32 cells and 2,060 ps.
 - A `ring_clk` tree of equal stages and matched wires; trunks and arms of
   both trees on M6 and M7.
+- The top's rows beside the partitions restored, with the M5 straps landed
+  on their rails (Murrelet-HMU Plan, section 8).
+- An eco stage that also clones a buffer with many loads for slew, and puts
+  a repeater after a partition's pin whose top net is over the slew limit.
 - SRAM derates of 0.68 and 1.56 from the cells' delay ratios between
   corners, in place of 0.90 and 1.10.
+- Bench phases and bound assertions for the surviving mutants
+  (`make assertions`, run 017), which kill top mutants 25 and 97.
 - Flat report tables of hold across partition boundaries, `scan_en`
   arrival and trunk wire by layer, and a count of the placed cells.
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
-c29ba3e.
-
-Commits after the candidate add bench phases and bound assertions for the
-surviving mutants (run 017) and restore the top's rows beside the
-partitions (run 020). They are not part of the candidate's build, which
-keeps those rows cut, and the new bench runs have not yet run at gate
-level.
+77a99f2 (620 s); the later commits change only the hand-off scripts and
+their check, which CI does not run, and the records.
 
 ## Targets and results
 
-The figures below come from the candidate's build (run 019) unless the
+The figures below come from the release build (run 021) unless the
 source names another run. Setup is at the slow corner and hold at the fast
 corner. The SRAMs have a typical Liberty view only, which is read at every
 corner, so the figures that rest on it are marked as estimates: timing at
@@ -59,7 +63,7 @@ Integration, section 9).
 |---|---|---|---|
 | Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS (28 checks, lock judged), and with `--release` (29) | `signoff run` |
 | Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (27 checks), and with `--release` (28) | `signoff run` |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS | candidate: SIGNOFF FAIL, slew on 1 pin at SS (`signoff/pending`); release 1.0: SIGNOFF PASS (run 016) | `signoff run` |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock judged), and with `--release` (30) | `signoff run` |
 | Outline, slice / ingress / top | at most 8,306 / 9,468 / 57,623 um2 | 8,305.7 / 9,467.9 / 57,622.0 um2 | `signoff run`, goals |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
@@ -68,28 +72,28 @@ Integration, section 9).
 | Cells, ingress partition | about 19,000 (limit 38,000) | 29,076 | synthesis |
 | Cells, each slice | about 20,000 (limit 40,000) | 21,463 | synthesis |
 | Cells, top's own | about 11,000 (limit 22,000) | 9,767 | synthesis |
-| Cells as placed, whole block (top, 4 slices, ingress) | about 110,000 | 126,677: logic 110,436, clock tree 4,577, hold, repair and `scan_en` buffers 11,664 | `make placed-cells` |
-| Cells as placed, ingress / each slice / top's own | reported, no goal | 29,406 / 21,638 / 10,719 | `make placed-cells` |
+| Cells as placed, whole block (top, 4 slices, ingress) | about 110,000 | 126,612: logic 110,436, clock tree 4,576, hold, repair and `scan_en` buffers 11,600 | `make placed-cells` |
+| Cells as placed, ingress / each slice / top's own | reported, no goal | 29,406 / 21,638 / 10,654 | `make placed-cells` |
 | Utilization at floorplan, slice | 54% | 54.0% | `scripts/check_floorplan.py` |
 | Utilization at floorplan, ingress | 52% | 52.1% | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.8 to 11.0 um | `scripts/check_floorplan.py` |
 | Scan chains | balanced, at most about 1,000 flops | ingress 7 x 827 to 828 and 102, slice 3 x 997 to 998 and 111, top 3 x 604 and 112 | `scripts/check_floorplan.py` |
-| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +22.1 / +5.9 ps, ingress +35.0 / +7.6 ps, top +24.8 / +7.3 ps (`make handoff-check`, flow SDCs); SRAM paths are estimates | `signoff run` |
-| Flat setup and hold, both modes and corners | no violation | setup +20.8 ps (slow, func), hold +5.9 ps (fast); SRAM paths are estimates | `make flat` |
-| Hold across partition boundaries, fast corner, both modes | no violation | +10.2 ps worst over 21 classes and 794 endpoints | `make flat` |
-| `scan_en` from the port to every scan flop, slow corner | at most 1,000 ps | 493.9 ps, 20,236 of 20,236 SE pins, 1,258 buffers | `scripts/scan_enable_report.tcl` |
-| Clock tap arrivals, clk and ring_clk | within 20 ps (ring_clk aimed at 5 ps) | clk 3.4 ps (slow), 3.3 ps (fast); ring_clk 2.1 ps (slow), 2.2 ps (fast) | `scripts/clock_tree_report.tcl` |
-| Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 305.2 ps (slow), 211.1 ps (fast); ring_clk 307.7 ps, 227.1 ps | `scripts/clock_tree_report.tcl` |
-| Clock skew | at most 100 ps | clk 52.4 ps (slow), 36.1 ps (fast); ring_clk 90.5 ps, 67.5 ps | `scripts/clock_tree_report.tcl` |
+| Setup and hold, each level, both modes, SS/TT/FF | no violation | slice +22.1 / +5.9 ps, ingress +35.0 / +7.6 ps, top +28.4 / +6.9 ps; SRAM paths are estimates | `signoff run` |
+| Flat setup and hold, both modes and corners | no violation | setup +25.3 ps (slow, func), hold +5.9 ps (fast); SRAM paths are estimates | `make flat` |
+| Hold across partition boundaries, fast corner, both modes | no violation | +6.1 ps worst over 21 classes and 794 endpoints | `make flat` |
+| `scan_en` from the port to every scan flop, slow corner | at most 1,000 ps | 476.6 ps, 20,236 of 20,236 SE pins, 1,255 buffers | `scripts/scan_enable_report.tcl` |
+| Clock tap arrivals, clk and ring_clk | within 20 ps (ring_clk aimed at 5 ps) | clk 2.8 ps (slow), 2.6 ps (fast); ring_clk 1.0 ps (slow), 2.2 ps (fast) | `scripts/clock_tree_report.tcl` |
+| Insertion delay, each clock pin to every flop and SRAM | at most 600 ps | clk 297.3 ps (slow), 202.9 ps (fast); ring_clk 308.4 ps, 231.0 ps | `scripts/clock_tree_report.tcl` |
+| Clock skew | at most 100 ps | clk 28.2 ps (slow), 24.4 ps (fast); ring_clk 98.5 ps, 76.9 ps | `scripts/clock_tree_report.tcl` |
 | Trunk and arm nets on M6 and M7 | no wire below M6 beyond the landings | 18 of 18 nets within their allowance | `scripts/clock_trunk_layers.py` |
-| SRAM clock lead over the flops, slow corner | about 60 ps | estimate: 62.8 to 79.3 ps | `scripts/clock_tree_report.tcl` |
-| Port-register skew, top | at most 50 ps | 21.7 ps (clk, run 016); the candidate's clocks check passes | `signoff run`, clocks |
-| Hold buffers | under 10% of cell area | slice 2.04%, ingress 1.69%, top 1.80% | `scripts/check_cells.py` |
+| SRAM clock lead over the flops, slow corner | about 60 ps | estimate: 63.3 to 78.6 ps | `scripts/clock_tree_report.tcl` |
+| Port-register skew, top | at most 50 ps | clk 7.2 ps at SS over 78 port registers; ring_clk 61.1 ps over 44, against its own 400 ps | `signoff run`, clocks |
+| Hold buffers | under 10% of cell area | slice 2.04%, ingress 1.69%, top 1.49% | `scripts/check_cells.py` |
 | SLVT share at each level | at most 28% | slice 12.6%, ingress 17.5%, top 12.8% | `scripts/check_cells.py` |
-| Power and current, sustained workload, typical corner | reported, no goal | estimate: 210.2 mW, 300 mA a rail (run 016) | `signoff run` |
+| Power and current, sustained workload, typical corner | reported, no goal | estimate: 210.4 mW, 300 mA a rail at 0.7 V | `signoff run` |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | estimate: slice 0.42%, ingress 0.31%, top 1.15% (VSS) and 1.10% (VDD) | `signoff run` |
 | Scan flush, all 28 chains | every chain | 28 passed (final netlists) | `make scan-flush-final` |
-| Hand-off views alone in OpenSTA | within 2 ps of the flow's SDCs, nothing unconstrained | every level within 2 ps or the listed reference-pin cause (top ring_clk ports up to 4.2 ps, pins 4.2 ps apart), no unconstrained endpoint | `make handoff-check` |
+| Hand-off views alone in OpenSTA | within 2 ps of the flow's SDCs, nothing unconstrained | every level within 2 ps or the listed reference-pin cause (top's slow sessions: 61 ring and scan port slacks, pins 7.66 ps apart), no unconstrained endpoint | `make handoff-check` |
 | Coverage at RTL freeze | 90% of lines and branches | slice 99.5% / 98.7%, ingress 99.2% / 98.3%, top 99.3% / 98.9% | `signoff run`, coverage |
 
 ## Closed and open
@@ -106,24 +110,21 @@ Open:
 
 - Ten mutants survive the mutants check that no test at the ports can tell
   apart from the design. Top 25 and 97 are killed by the bound assertions
-  of `tests/assertions/run.sh` (`make assertions`), which the sign-off's
-  mutants check cannot see, because the bench may not reach inside the
-  design. Top 29 needs 65,536 dropped reports, and the others are
-  equivalent, unreachable from the top's ports or change only what the
-  specification leaves free (runs 014 and 017). `signoff/pending` holds
-  this row.
-- The bench phases of run 017 lengthen the `random` run from 28,612 to
-  96,276 cycles. They passed the bench and mutants checks at RTL, and CI
-  runs them, but the gate-level simulation of `signoff run` has not run
-  them.
-- The rows beside the partitions are restored in the flow after the
-  release (run 020), built to the end only on the release 1.0 flow.
-- Thin margins at the slow corner: `ring_clk` flop skew 90.5 of 100 ps,
-  set by the top's own ring registers (217.5 to 308.0 ps against 229.6 to
-  237.5 ps in the partitions), and flat hold +5.9 ps inside the slices.
-- Murrelet-HMU Interface, section 7.1, gives each node one ring cycle; the
-  bench measured two for each slice (run 017). The figure has not been
-  reconciled with the RTL.
+  of `tests/assertions/run.sh` (`make assertions`, passed in run 021),
+  which the sign-off's mutants check cannot see, because the bench may not
+  reach inside the design. Top 29 needs 65,536 dropped reports, and the
+  others are equivalent, unreachable from the top's ports or change only
+  what the specification leaves free (runs 014 and 017). `signoff/pending`
+  holds this row.
+- Thin margins at the slow corner: `ring_clk` flop skew 98.5 of 100 ps,
+  set by the top's own 114 ring registers (209.9 to 308.4 ps against 220.8
+  to 228.7 ps in the partitions), flat hold +5.9 ps inside the slices, and
+  the top's worst slew 299.6 of 320 ps at a `scan_out` port buffer, just
+  under the eco stage's 300 ps repair threshold (run 021).
+- The hand-off check explains 61 port differences of up to 7.7 ps in the
+  top's slow sessions by the reference pins: OpenSTA alone counts the
+  partitions' `ring_clk` pins into the mean and picks another register
+  than OpenROAD does (run 021).
 - Each partition's `ring_rst_n` must stay low for at least two `ring_clk`
   cycles, as the top's reset synchronizer ensures; a one-cycle partition
   ring reset is not verified (run 017).
