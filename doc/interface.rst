@@ -279,16 +279,16 @@ its slice lists, not necessarily the host's true top 32.
 A report is 193 words of 64 bits. The word order is listed in the following
 table.
 
-=========  ============================================================
-Word       Content
-=========  ============================================================
-0          Header
-1 to 32    Host 0 region, descending key
-33 to 64   Host 1 region
-65 to 96   Host 2 region
-97 to 128  Host 3 region
-129 to 192 Global region, descending key, all hosts
-=========  ============================================================
+==========  ============================================================
+Word        Content
+==========  ============================================================
+0           Header
+1 to 32     Host 0 region, descending key
+33 to 64    Host 1 region
+65 to 96    Host 2 region
+97 to 128   Host 3 region
+129 to 192  Global region, descending key, all hosts
+==========  ============================================================
 
 The header fields are listed in the following table.
 
@@ -375,20 +375,20 @@ written value and then raises a value below 1024 to 1024.
 
 The registers of the top (node 0) are listed in the following table.
 
-=======  ==================  ====  ===========  ==========================================
-Address  Name                Type  Reset        Function
-=======  ==================  ====  ===========  ==========================================
-0x00     ``ID``              RO    0x484D5500   Node identity
-0x01     ``EPOCH_CYCLES``    RW    4096         Epoch length in ``clk`` cycles; writes
-                                                below 1024 store 1024; bits 31:20 read 0
-0x02     ``EPOCH_COUNT``     RO    0            Epochs ended since reset
-0x03     ``REPORTS_DROPPED`` RO    0            Reports dropped since reset
-0x04     ``QUOTA_CTRL``      RW    0            Bit 0: 1 fixed quotas, 0 by demand
-0x05     ``QUOTA_FIXED0``    RW    256          Fixed quota of host 0 (bits 10:0)
-0x06-08  ``QUOTA_FIXED1-3``  RW    256          Fixed quotas of hosts 1 to 3
-0x09-0C  ``QUOTA0-3``        RO    256          Quota now in force for hosts 0 to 3
-0x10     ``SCRATCH``         RW    0            ``ring_clk`` domain scratch register
-=======  ==================  ====  ===========  ==========================================
+=======  ===================  ====  ===========  ==========================================
+Address  Name                 Type  Reset        Function
+=======  ===================  ====  ===========  ==========================================
+0x00     ``ID``               RO    0x484D5500   Node identity
+0x01     ``EPOCH_CYCLES``     RW    4096         Epoch length in ``clk`` cycles; writes
+                                                 below 1024 store 1024; bits 31:20 read 0
+0x02     ``EPOCH_COUNT``      RO    0            Epochs ended since reset
+0x03     ``REPORTS_DROPPED``  RO    0            Reports dropped since reset
+0x04     ``QUOTA_CTRL``       RW    0            Bit 0: 1 fixed quotas, 0 by demand
+0x05     ``QUOTA_FIXED0``     RW    256          Fixed quota of host 0 (bits 10:0)
+0x06-08  ``QUOTA_FIXED1-3``   RW    256          Fixed quotas of hosts 1 to 3
+0x09-0C  ``QUOTA0-3``         RO    256          Quota now in force for hosts 0 to 3
+0x10     ``SCRATCH``          RW    0            ``ring_clk`` domain scratch register
+=======  ===================  ====  ===========  ==========================================
 
 The registers of the ingress partition (node 1) are listed in the following
 table.
@@ -404,16 +404,16 @@ Address  Name                Type  Reset        Function
 
 The registers of slice s (node 4 + s) are listed in the following table.
 
-=======  ==================  ====  ===========  ==========================================
-Address  Name                Type  Reset        Function
-=======  ==================  ====  ===========  ==========================================
-0x00     ``ID``              RO    0x484D5504+s Node identity
-0x01-04  ``OCCUPANCY0-3``    RO    0            Non-empty ways of hosts 0 to 3
-0x05     ``UPDATES``         RO    0            Updates applied, dropped ones included
-0x06     ``DROP_DECAY``      RO    0            Updates dropped after subtracting n
-0x07     ``DROP_NOWAY``      RO    0            Updates dropped with no candidate way
-0x10     ``SCRATCH``         RW    0            ``ring_clk`` domain scratch register
-=======  ==================  ====  ===========  ==========================================
+=======  ==================  ====  ============  ==========================================
+Address  Name                Type  Reset         Function
+=======  ==================  ====  ============  ==========================================
+0x00     ``ID``              RO    0x484D5504+s  Node identity
+0x01-04  ``OCCUPANCY0-3``    RO    0             Non-empty ways of hosts 0 to 3
+0x05     ``UPDATES``         RO    0             Updates applied, dropped ones included
+0x06     ``DROP_DECAY``      RO    0             Updates dropped after subtracting n
+0x07     ``DROP_NOWAY``      RO    0             Updates dropped with no candidate way
+0x10     ``SCRATCH``         RW    0             ``ring_clk`` domain scratch register
+=======  ==================  ====  ============  ==========================================
 
 7.3 Quotas
 ----------

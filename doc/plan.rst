@@ -387,8 +387,8 @@ The rebuilt top read 7.69 mV (1.10%) on VDD at the centre of
 slices' halos on the channel side. The halo's edge lies on that row's VSS
 rail, and ``pdngen`` stops the M5 straps one M5 spacing short of the halo,
 so the rail met no via along the slice, up to 90 um. Release 1.0 and the
-first 1.0.1 build (run 019) cut that row beside every slice and report SRAM (7,444 sites, 1.1% of the
-top's rows). The partition grid now takes a halo one row short on the north
+first 1.0.1 build (run 019) cut that row beside every slice and report
+SRAM (7,444 sites, 1.1% of the top's rows). The partition grid now takes a halo one row short on the north
 and south edges (0.81 um), so the straps reach over the rail and drop a via
 stack onto it at each strap (66 stacks), and the rows are no longer cut.
 The SRAMs' rows never lacked vias, since the top's M5 straps run over the

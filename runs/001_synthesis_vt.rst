@@ -2,9 +2,9 @@
 .. 001_synthesis_vt.rst : SLVT share at the first slice synthesis
 .. ============================================================================
 
-=====================================
+======================================
 Run 001: SLVT share at first synthesis
-=====================================
+======================================
 
 The first synthesis of ``hmu_slice``, from an early draft of its RTL with
 ``LIST_DEPTH`` 32, used ``ASAP7_USE_VT = LVT RVT SLVT`` and stopped in the

@@ -12,13 +12,13 @@ the supply fix of run 004. Timing is at the slow corner with the SDC's 5%
 derates and 30 ps setup uncertainty, ideal clocks and placement parasitics.
 Hold is at the fast corner. The results are listed in the following table.
 
-================  ===========  =========  =====  ==========  ========  =====
-Level             Core (um)    WNS (ps)   TNS    Hold (ps)   Cells     SLVT
-================  ===========  =========  =====  ==========  ========  =====
-``hmu_slice``     84.9 x 86.4  +76.0      0      -51.8       19,194    8.8%
-``hmu_ingress``   47.3 x 187.9 +170.5     0      -51.9       27,289    24.8%
-``murrelet_hmu``  278.6 x 192.2 +130.7    0      -12.0       9,692     10.8%
-================  ===========  =========  =====  ==========  ========  =====
+================  =============  =========  =====  ==========  ========  =====
+Level             Core (um)      WNS (ps)   TNS    Hold (ps)   Cells     SLVT
+================  =============  =========  =====  ==========  ========  =====
+``hmu_slice``     84.9 x 86.4    +76.0      0      -51.8       19,194    8.8%
+``hmu_ingress``   47.3 x 187.9   +170.5     0      -51.9       27,289    24.8%
+``murrelet_hmu``  278.6 x 192.2  +130.7     0      -12.0       9,692     10.8%
+================  =============  =========  =====  ==========  ========  =====
 
 The cells are the placed standard cells of the level's own netlist, taps
 aside. The worst ``clk`` paths were::

@@ -2,9 +2,9 @@
 .. 008_partitions_signed_off.rst : partitions signed off, top's first run
 .. ============================================================================
 
-==============================================
+===============================================
 Run 008: Partitions signed off, top's first run
-==============================================
+===============================================
 
 Every level was rebuilt from the floorplan with the mends of run 007
 (commit 379d169) and the eco stage. Both partitions pass the full

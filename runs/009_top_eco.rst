@@ -2,9 +2,9 @@
 .. 009_top_eco.rst : the top's second and third sign-off runs
 .. ============================================================================
 
-=======================================
+=========================================
 Runs 009 and 010: Top after the eco stage
-=======================================
+=========================================
 
 The top was rebuilt from its clock tree with the ring_clk branch, the GDS
 fix and the eco stage (run 009, commit e780c90), then from its eco stage

@@ -2,9 +2,9 @@
 .. 011_top_grid.rst : top power grid rebuilt from the drop sections
 .. ============================================================================
 
-=====================================================
+======================================================
 Run 011: Top power grid rebuilt from the drop sections
-=====================================================
+======================================================
 
 The sign-off drop analysis of run 010 read 8.2% at the top, against the
 top's 1.5% share, worst at the centre of ``u_slice3``:

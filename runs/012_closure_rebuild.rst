@@ -2,9 +2,9 @@
 .. 012_closure_rebuild.rst : every level rebuilt with the closure changes
 .. ============================================================================
 
-===================================================
+=====================================================
 Run 012: Every level rebuilt with the closure changes
-===================================================
+=====================================================
 
 Every level was rebuilt from synthesis with the changes of runs 011 and 013
 (commit 72ae656, with the working copy of the scan and grid commits before

@@ -2,9 +2,9 @@
 .. 013_clocks_and_scan.rst : port skew, ring_clk, SRAM lead and scan chains
 .. ============================================================================
 
-=================================================
+==================================================
 Run 013: Port skew, ring_clk, SRAM lead and chains
-=================================================
+==================================================
 
 Run 010 left four clock and scan figures open at the top. This record
 gives their causes and the changes, whose figures come from the run-012

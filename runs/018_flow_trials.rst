@@ -2,9 +2,9 @@
 .. 018_flow_trials.rst : scan_en tree, ring_clk tree and trunk layers
 .. ============================================================================
 
-====================================================
+=====================================================
 Run 018: scan_en tree, ring_clk tree and trunk layers
-====================================================
+=====================================================
 
 The flow changes of release 1.0.1 were tried on the final partitions of
 release 1.0 (run 016), with the top's floorplan, placement, tree and
@@ -51,13 +51,13 @@ Clock trees
 ``ring_clk`` was rebuilt as a tree of equal ``BUFx16f`` stages
 (Murrelet-HMU Plan, section 7). Three trials of the tree stage led to it.
 
-==============================================  ============  ===============
-Trial                                           Tap spread    Top ring regs
-==============================================  ============  ===============
+===============================================  ============  ===============
+Trial                                            Tap spread    Top ring regs
+===============================================  ============  ===============
 Tap of the top's registers on the builder's net  34.7 ps       --
 Branch buffer at the registers' centroid         1.0 ps        +32.1 ps
 Leaf buffers of the script's own                 1.0 ps        +9.6 ps
-==============================================  ============  ===============
+===============================================  ============  ===============
 
 In the first trial the tree builder moved the driver of the net it was
 given, the top's tap, 44 um to the centre of its sinks, and repair then

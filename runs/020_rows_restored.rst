@@ -47,12 +47,12 @@ same figures as run 016. The worst standard cells are listed in the
 following table, in mV. The last column is the grid of release 1.0 built
 again on this run's placement, with the rows present.
 
-============  ======================  ======================  ==============================
-Rail          Run 016, rows cut       This run                Earlier grid, rows present
-============  ======================  ======================  ==============================
-VSS           2.74 (``clk_sram_0``)   2.71 (``clk_sram_0``)   33.85 (``clkbuf_2_0_0_clk_channel``)
-VDD           2.26                    3.00 (``clk_htree_top``) 3.00
-============  ======================  ======================  ==============================
+============  ======================  ========================  ==============================
+Rail          Run 016, rows cut       This run                  Earlier grid, rows present
+============  ======================  ========================  ==============================
+VSS           2.74 (``clk_sram_0``)   2.71 (``clk_sram_0``)     33.85 (``clkbuf_2_0_0_clk_channel``)
+VDD           2.26                    3.00 (``clk_htree_top``)  3.00
+============  ======================  ========================  ==============================
 
 The buffer that failed in run 012 sits in a restored row at
 (118.422, 104.76) and now reads 1.84 mV on VSS, the worst of the restored
