@@ -47,8 +47,8 @@ of release 1.0, with the RTL unchanged:
   arrival and trunk wire by layer, and a count of the placed cells.
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
-77a99f2 (620 s); the later commits change only the hand-off scripts and
-their check, which CI does not run, and the records.
+aefab5b (675 s), and on 77a99f2 (620 s), the commit that the release's
+layout was built from.
 
 ## Targets and results
 
