@@ -118,9 +118,18 @@ Open:
   holds this row.
 - Thin margins at the slow corner: `ring_clk` flop skew 98.5 of 100 ps,
   set by the top's own 114 ring registers (209.9 to 308.4 ps against 220.8
-  to 228.7 ps in the partitions), flat hold +5.9 ps inside the slices, and
-  the top's worst slew 299.6 of 320 ps at a `scan_out` port buffer, just
-  under the eco stage's 300 ps repair threshold (run 021).
+  to 228.7 ps in the partitions), and flat hold +5.9 ps inside the slices
+  (run 021). The skew comes from 16 ring registers west of the tree's root
+  whose leaves hang up to 234 um of wire from the one top tap in the east
+  column. A second tap for them cut the skew to 27.9 ps, but the global
+  router then put a ring trunk net on M4 for 92.8 um, so the trunk-layer
+  check failed and the change was not kept (run 022).
+- The top's worst slew is 299.6 of 320 ps, at the port buffer of
+  `scan_out[17]` on the north edge, whose net comes from a pin on the south
+  edge of `u_slice1` (run 021). The eco stage judges slew before it routes
+  its own changes again, and in the trial of run 022 such a net to
+  `scan_out[19]` moved in that reroute and read 349.9 ps. The eco stage has
+  no slew check after its own routing.
 - The hand-off check explains 61 port differences of up to 7.7 ps in the
   top's slow sessions by the reference pins: OpenSTA alone counts the
   partitions' `ring_clk` pins into the mean and picks another register
