@@ -54,6 +54,7 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 021    c0a07cf   ``hmu_ingress``   release      +35.0     0      +7.6    0         0      4,734
 021    c0a07cf   ``murrelet_hmu``  release      +28.4     0      +6.9    0         0      45,690
 022    34a4e20   ``murrelet_hmu``  tree trial   +38.3     0      +5.6    0         0      --
+023    4a7620e   ``murrelet_hmu``  eco trial    +32.3     0      +6.9    0         0      --
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -71,8 +72,9 @@ run 016's partitions, run 019 is the clean build of the 1.0.1 candidate,
 whose top fails one slew check (its slack is the own hand-off check's), and
 run 020 restored the rows beside the partitions on the release 1.0 flow,
 run 021 is the clean build of release 1.0.1, signed off at every
-level, and run 022 tried a second tap for the top's west ring registers
-(its slack is that of the flat report).
+level, run 022 tried a second tap for the top's west ring registers
+(its slack is that of the flat report), and run 023 tried repeaters on
+partition pins to far ports.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -47,8 +47,9 @@ of release 1.0, with the RTL unchanged:
   arrival and trunk wire by layer, and a count of the placed cells.
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
-aefab5b (675 s), and on 77a99f2 (620 s), the commit that the release's
-layout was built from.
+4a7620e (648 s), and on 77a99f2 (620 s), the commit that the release's
+layout was built from. The later commits change only the run records and
+this file.
 
 ## Targets and results
 
@@ -129,7 +130,9 @@ Open:
   edge of `u_slice1` (run 021). The eco stage judges slew before it routes
   its own changes again, and in the trial of run 022 such a net to
   `scan_out[19]` moved in that reroute and read 349.9 ps. The eco stage has
-  no slew check after its own routing.
+  no slew check after its own routing. A `BUFx4` repeater at each such
+  partition pin raised the worst to 314.8 ps, because the wire sets the
+  slew, and was not kept (run 023).
 - The hand-off check explains 61 port differences of up to 7.7 ps in the
   top's slow sessions by the reference pins: OpenSTA alone counts the
   partitions' `ring_clk` pins into the mean and picks another register
