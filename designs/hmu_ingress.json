@@ -3,7 +3,8 @@
   "files": [
     "rtl/hmu_ingress*.v",
     "rtl/hmu_ring_*.v",
-    "rtl/hmu_sync.v"
+    "rtl/hmu_sync.v",
+    "rtl/hmu_clock_gate.v"
   ],
   "inc": [],
   "clocks": [

@@ -4,7 +4,8 @@
     "rtl/hmu_slice*.v",
     "rtl/hmu_ring_*.v",
     "rtl/hmu_sync.v",
-    "rtl/hmu_sram_128x64.v"
+    "rtl/hmu_sram_128x64.v",
+    "rtl/hmu_clock_gate.v"
   ],
   "inc": [],
   "clocks": [
