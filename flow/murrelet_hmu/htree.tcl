@@ -48,9 +48,41 @@ proc flops_behind {net} {
       if {$next ne "NULL"} {
         set pins [concat $pins [flops_behind $next]]
       }
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm GCLK] getNet]
+      if {$next ne "NULL"} {
+        set pins [concat $pins [flops_behind $next]]
+      }
     }
   }
   return $pins
+}
+
+# A clock net behind a clock gate, through the tree's buffers
+proc is_gated {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
 }
 
 set slice_pins   {}
@@ -213,6 +245,27 @@ set ring_ingress_tap [add_buffer ring_htree_ingress $htree_buffer $ring_west_net
 # partitions' ring registers. The top's ring registers are split by place
 # into clusters instead, each with a leaf buffer at its centre on the tap.
 source [file join $root flow scripts cluster.tcl]
+# The top node's output register and the ring exit register face the
+# ingress and the south-west slice, so the placer puts them up to 234 um
+# from this tap, and they alone set the ring_clk skew (runs 021 and 022).
+# They are moved beside the tap, since their paths run at 8 ns with
+# nanoseconds of slack; the legalizer below and the repair of the routing
+# stage take care of their long data nets.
+set ring_moved 0
+foreach iterm $ring_top_sinks {
+  set inst [$iterm getInst]
+  if {[regexp {^(u_node\.out_data|ring_exit_)} [$inst getName]]} {
+    set x [expr {$ring_top_x + 1.0 + ($ring_moved % 4) * 1.62}]
+    set y [expr {$ring_top_y - 2.0 - ($ring_moved / 4) * 0.54}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr ring_moved
+  }
+}
+if {$ring_moved == 0} {
+  error "htree: no ring exit registers found to move beside the ring tap"
+}
+puts "htree: $ring_moved ring registers moved beside the ring tap"
+
 set ring_top_tap [add_buffer ring_htree_top $htree_buffer $ring_east_net {} $ring_top_x $ring_top_y]
 set ring_top_net [[$ring_top_tap findITerm Y] getNet]
 $ring_top_net rename ring_top
@@ -234,9 +287,19 @@ puts [format "htree: ring_clk root at (%.2f, %.2f), nodes at x %.2f and %.2f, %.
 # ----------------------------------------------------------------------------
 # Top's own tree
 # ----------------------------------------------------------------------------
-# Listing the nets keeps the tree builder off the H-tree.
+# Listing the nets keeps the tree builder off the H-tree. A net behind a
+# clock gate gets a tree only if it is listed too.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    lappend gated_nets [$gated getName]
+  }
+}
+puts "htree: [llength $gated_nets] gated clock nets of the top's own"
 clock_tree_synthesis \
-  -clk_nets [list clk_top clk_channel] \
+  -clk_nets [concat clk_top clk_channel $gated_nets] \
   -root_buf $clock_buffer \
   -buf_list [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $clock_buffer] \
   -sink_clustering_enable \
@@ -386,11 +449,29 @@ foreach iterm [$ring_top_net getITerms] {
 lassign [iterm_xy [$ring_top_tap findITerm Y]] x y
 set index 0
 while {$ring_top_mean < $ring_top_target - 8.0 && $index < 16} {
+  set before $ring_top_mean
+  set previous $loads
   set buffer [add_buffer ring_top_delay_$index $delay_buffer $ring_top_net $loads $x $y]
   set loads [list [$buffer findITerm A]]
   refresh
   set ring_top_mean [mean_arrival $ring_flop_pins ring_clk]
   incr index
+}
+
+# A last buffer that overshoots more than it gained is taken out again.
+# With the exit registers beside the tap, one buffer ahead of the twelve
+# leaves put the top's ring registers 44 ps late.
+if {$index > 0 && abs($before - $ring_top_target) < abs($ring_top_mean - $ring_top_target)} {
+  set out [[$buffer findITerm Y] getNet]
+  foreach iterm $previous {
+    $iterm disconnect
+    $iterm connect $ring_top_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+  refresh
+  set ring_top_mean [mean_arrival $ring_flop_pins ring_clk]
+  incr index -1
 }
 puts [format "htree: partition ring registers near %.1f ps, top ring registers at %.1f ps after %d delay buffers" \
   $ring_top_target $ring_top_mean $index]
@@ -447,7 +528,8 @@ foreach inst [$block getInsts] {
       set boundary 1
     }
   }
-  if {$boundary} {
+  # A register behind a clock gate keeps its branch, which is its enable
+  if {$boundary && ![is_gated [[$inst findITerm CLK] getNet]]} {
     lappend port_registers $inst
   }
 }
@@ -484,7 +566,7 @@ foreach net [$block getNets] {
       lappend flops [$iterm getInst]
     }
   }
-  if {$driver ne "" && [llength $flops]} {
+  if {$driver ne "" && [llength $flops] && ![is_gated $net]} {
     lappend leaves [list $net $driver [lindex $flops 0]]
   }
 }

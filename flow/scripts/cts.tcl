@@ -282,8 +282,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition alone, and 15 ps are kept there, so hold is repaired to 25 ps.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 25
 
 detailed_placement
 optimize_mirroring

@@ -67,7 +67,7 @@ if {$is_top} {
 # ----------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 25
 
 global_route -start_incremental
 detailed_placement
