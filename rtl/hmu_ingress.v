@@ -100,6 +100,7 @@ module hmu_ingress (
   wire [3:0]   credit;
   wire [15:0]  queue_full;
   wire [15:0]  queue_empty;
+  wire [15:0]  queue_may_push;
   wire [15:0]  queue_push;
   wire [155:0] queue_word;
   wire [623:0] head_word;
@@ -112,17 +113,19 @@ module hmu_ingress (
   generate
     for (h = 0; h < 4; h = h + 1) begin : g_head
       hmu_ingress_head u_head (
-        .clk          (clk),
-        .rst_n        (reset_n),
-        .epoch_end    (epoch_end_q),
-        .record_valid (record_valid[h]),
-        .record_host  (head_record[h][31:30]),
-        .record_page  (head_record[h][29:0]),
-        .credit       (credit[h]),
-        .queue_full   (queue_full[4*h +: 4]),
-        .queue_push   (queue_push[4*h +: 4]),
-        .queue_word   (queue_word[39*h +: 39]),
-        .update_sent  (update_sent[h])
+        .clk            (clk),
+        .rst_n          (reset_n),
+        .scan_en        (scan_en),
+        .epoch_end      (epoch_end_q),
+        .record_valid   (record_valid[h]),
+        .record_host    (head_record[h][31:30]),
+        .record_page    (head_record[h][29:0]),
+        .credit         (credit[h]),
+        .queue_full     (queue_full[4*h +: 4]),
+        .queue_may_push (queue_may_push[4*h +: 4]),
+        .queue_push     (queue_push[4*h +: 4]),
+        .queue_word     (queue_word[39*h +: 39]),
+        .update_sent    (update_sent[h])
       );
     end
   endgenerate
@@ -143,6 +146,8 @@ module hmu_ingress (
         hmu_ingress_queue #(.DEPTH(QUEUE_DEPTH)) u_queue (
           .clk       (clk),
           .rst_n     (reset_n),
+          .scan_en   (scan_en),
+          .may_push  (queue_may_push[4*h+s]),
           .push      (queue_push[4*h+s]),
           .push_word (queue_word[39*h +: 39]),
           .pop       (queue_pop[4*h+s]),
@@ -226,6 +231,7 @@ module hmu_ingress (
   hmu_ingress_regs u_regs (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .record_accepted (record_valid),
     .update_sent     (update_sent),
     .reg_write       (reg_write),

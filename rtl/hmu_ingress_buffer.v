@@ -5,6 +5,7 @@
 module hmu_ingress_buffer (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         record_valid,
   input  [31:0] record_key,
   input         take,
@@ -17,12 +18,13 @@ module hmu_ingress_buffer (
   localparam DEPTH   = 8;
   localparam CREDITS = 4'd8;
 
-  reg [31:0]      entry [0:DEPTH-1];
   reg [DEPTH-1:0] write_slot;
   reg [DEPTH-1:0] read_slot;
   reg [3:0]       level;
   reg [3:0]       owed;
   reg             credit_pulse;
+
+  wire [32*DEPTH-1:0] slot_keys;
 
   integer i;
 
@@ -37,7 +39,7 @@ module hmu_ingress_buffer (
   always @(*) begin
     stored_key = 32'h0000_0000;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      stored_key = stored_key | ({32{read_slot[i]}} & entry[i]);
+      stored_key = stored_key | ({32{read_slot[i]}} & slot_keys[32*i +: 32]);
     end
   end
 
@@ -45,14 +47,29 @@ module hmu_ingress_buffer (
   assign source_key   = stored ? stored_key : record_key;
   assign source_count = level + {3'b000, record_valid};
 
-  // storage
-  always @(posedge clk) begin
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      if (write_slot[i] && record_valid && !full) begin
-        entry[i] <= record_key;
+  // storage, one clock gate per slot
+  genvar s;
+
+  generate
+    for (s = 0; s < DEPTH; s = s + 1) begin : g_slot
+      wire       slot_load = write_slot[s] & record_valid & ~full;
+      wire       slot_clk;
+      reg [31:0] slot_key;
+
+      hmu_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot_key <= record_key;
       end
+
+      assign slot_keys[32*s +: 32] = slot_key;
     end
-  end
+  endgenerate
 
   // pointers
   always @(posedge clk) begin

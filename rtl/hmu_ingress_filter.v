@@ -5,18 +5,22 @@
 module hmu_ingress_filter (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         epoch_end,
   input         source_valid,
   input  [31:0] source_key,
   input  [3:0]  source_count,
   output        take,
   input  [3:0]  queue_full,
+  output [3:0]  queue_may_push,
   output [3:0]  queue_push,
   output [38:0] queue_word,
   output        update_sent
 );
 
   localparam ENTRIES = 12;
+  localparam GROUP   = 4;
+  localparam GROUPS  = ENTRIES / GROUP;
 
   localparam [1:0] FLUSH_IDLE  = 2'd0;
   localparam [1:0] FLUSH_DRAIN = 2'd1;
@@ -28,27 +32,27 @@ module hmu_ingress_filter (
   // Keys are {host, tag, set, slice}. The hash is invertible, so equal keys
   // mean equal host and page.
 
-  reg                compare_valid;
-  reg  [31:0]        compare_key;
-  reg                update_valid;
-  reg  [31:0]        update_key;
-  reg                update_hit;
-  reg  [ENTRIES-1:0] update_slot;
+  reg                   compare_valid;
+  reg  [31:0]           compare_key;
+  reg                   update_valid;
+  reg  [31:0]           update_key;
+  reg                   update_hit;
+  reg  [ENTRIES-1:0]    update_slot;
 
-  reg  [31:0]        entry_key [0:ENTRIES-1];
-  reg  [7:0]         entry_count [0:ENTRIES-1];
-  reg  [ENTRIES-1:0] entry_valid;
-  reg  [ENTRIES-1:0] entry_nonzero;
-  reg  [ENTRIES-1:0] entry_near;
-  reg  [ENTRIES-1:0] oldest;
+  wire [32*ENTRIES-1:0] slot_keys;
+  wire [8*ENTRIES-1:0]  slot_counts;
+  reg  [ENTRIES-1:0]    entry_valid;
+  wire [ENTRIES-1:0]    entry_nonzero;
+  wire [ENTRIES-1:0]    entry_near;
+  reg  [ENTRIES-1:0]    oldest;
 
-  reg                victim_valid;
-  reg  [31:0]        victim_key;
-  reg  [7:0]         victim_count;
+  reg                   victim_valid;
+  reg  [31:0]           victim_key;
+  reg  [7:0]            victim_count;
 
-  reg  [1:0]         flush_state;
-  reg  [3:0]         old_left;
-  reg  [3:0]         marker_done;
+  reg  [1:0]            flush_state;
+  reg  [3:0]            old_left;
+  reg  [3:0]            marker_done;
 
   integer i;
 
@@ -66,7 +70,7 @@ module hmu_ingress_filter (
 
   always @(*) begin
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      key_match[i] = (entry_key[i] == compare_key);
+      key_match[i] = (slot_keys[32*i +: 32] == compare_key);
     end
   end
 
@@ -165,57 +169,102 @@ module hmu_ingress_filter (
 
   wire allocate = retire & ~update_hit;
 
-  always @(posedge clk) begin
-    for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (allocate && oldest[i]) begin
-        entry_key[i] <= update_key;
-      end
-    end
-  end
-
   // fold count of the hit slot, one adder for all slots
   reg [7:0] hit_count;
 
   always @(*) begin
     hit_count = 8'd0;
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      hit_count = hit_count | ({8{update_slot[i]}} & entry_count[i]);
+      hit_count = hit_count | ({8{update_slot[i]}} & slot_counts[8*i +: 8]);
     end
   end
 
   wire [7:0] hit_count_next = saturate ? 8'd0 : hit_count + 8'd1;
   wire       hit_near_next  = ~saturate & (hit_count == 8'd253);
 
-  always @(posedge clk) begin
-    for (i = 0; i < ENTRIES; i = i + 1) begin
-      if ((allocate && oldest[i]) || (flush_move && flush_slot[i])) begin
-        entry_count[i] <= 8'd0;
-      end else if (retire && update_slot[i]) begin
-        entry_count[i] <= hit_count_next;
-      end
-    end
-  end
+  // count clock gates, one per group of slots
+  // Coarse gates, enables kept: the exact loads follow the stall and flush logic.
+  wire [ENTRIES-1:0] count_target = update_slot | ({ENTRIES{~update_hit}} & oldest);
+  wire [GROUPS-1:0]  count_clk;
 
+  genvar g;
+  genvar s;
+
+  generate
+    for (g = 0; g < GROUPS; g = g + 1) begin : g_count_group
+      wire count_load = ~rst_n | moving | (update_valid & (|count_target[GROUP*g +: GROUP]));
+
+      hmu_clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (count_load),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk[g])
+      );
+    end
+  endgenerate
+
+  // slots
   // A fold count of 254 is flagged ahead, so the update stage knows a
   // saturating hit without decoding the count.
+  generate
+    for (s = 0; s < ENTRIES; s = s + 1) begin : g_slot
+      wire       key_load   = allocate & oldest[s];
+      wire       count_zero = key_load | (flush_move & flush_slot[s]);
+      wire       count_fold = retire & update_slot[s];
+      wire       key_clk;
+      reg [31:0] slot_key;
+      reg [7:0]  slot_count;
+      reg        slot_nonzero;
+      reg        slot_near;
+
+      hmu_clock_gate u_gate_key (
+        .clk         (clk),
+        .enable      (key_load),
+        .test_enable (scan_en),
+        .gated_clk   (key_clk)
+      );
+
+      always @(posedge key_clk) begin
+        slot_key <= update_key;
+      end
+
+      always @(posedge count_clk[s / GROUP]) begin
+        if (count_zero) begin
+          slot_count <= 8'd0;
+        end else if (count_fold) begin
+          slot_count <= hit_count_next;
+        end
+      end
+
+      always @(posedge count_clk[s / GROUP]) begin
+        if (!rst_n) begin
+          slot_nonzero <= 1'b0;
+          slot_near    <= 1'b0;
+        end else if (count_zero) begin
+          slot_nonzero <= 1'b0;
+          slot_near    <= 1'b0;
+        end else if (count_fold) begin
+          slot_nonzero <= ~saturate;
+          slot_near    <= hit_near_next;
+        end
+      end
+
+      assign slot_keys[32*s +: 32]  = slot_key;
+      assign slot_counts[8*s +: 8]  = slot_count;
+      assign entry_nonzero[s]       = slot_nonzero;
+      assign entry_near[s]          = slot_near;
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid   <= {ENTRIES{1'b0}};
-      entry_nonzero <= {ENTRIES{1'b0}};
-      entry_near    <= {ENTRIES{1'b0}};
+      entry_valid <= {ENTRIES{1'b0}};
     end else begin
       for (i = 0; i < ENTRIES; i = i + 1) begin
         if (flush_empty) begin
           entry_valid[i] <= 1'b0;
         end else if (allocate && oldest[i]) begin
           entry_valid[i] <= 1'b1;
-        end
-        if ((allocate && oldest[i]) || (flush_move && flush_slot[i])) begin
-          entry_nonzero[i] <= 1'b0;
-          entry_near[i]    <= 1'b0;
-        end else if (retire && update_slot[i]) begin
-          entry_nonzero[i] <= ~saturate;
-          entry_near[i]    <= hit_near_next;
         end
       end
     end
@@ -248,8 +297,8 @@ module hmu_ingress_filter (
     selected_key   = 32'h0000_0000;
     selected_count = 8'd0;
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      selected_key   = selected_key | ({32{victim_select[i]}} & entry_key[i]);
-      selected_count = selected_count | ({8{victim_select[i]}} & entry_count[i]);
+      selected_key   = selected_key | ({32{victim_select[i]}} & slot_keys[32*i +: 32]);
+      selected_count = selected_count | ({8{victim_select[i]}} & slot_counts[8*i +: 8]);
     end
   end
 
@@ -263,7 +312,18 @@ module hmu_ingress_filter (
     end
   end
 
-  always @(posedge clk) begin
+  // Coarse gate, enable kept: the exact load follows the stall and flush logic.
+  wire victim_may_load = moving | (update_valid & ~update_hit & victim_folded);
+  wire victim_clk;
+
+  hmu_clock_gate u_gate_victim (
+    .clk         (clk),
+    .enable      (victim_may_load),
+    .test_enable (scan_en),
+    .gated_clk   (victim_clk)
+  );
+
+  always @(posedge victim_clk) begin
     if (victim_load) begin
       victim_key   <= selected_key;
       victim_count <= selected_count;
@@ -326,6 +386,11 @@ module hmu_ingress_filter (
   wire [3:0] victim_target = {victim_slice == 2'd3, victim_slice == 2'd2, victim_slice == 2'd1, victim_slice == 2'd0};
 
   wire [7:0] primary_count = update_hit ? 8'd255 : 8'd1;
+
+  // registered superset of queue_push
+  // The queues gate their free slots on it, because queue_push itself
+  // follows the stall logic.
+  assign queue_may_push = ({4{update_valid}} & update_target) | ({4{victim_valid}} & victim_target) | ({4{marking}} & ~marker_done);
 
   assign queue_push = ({4{primary}} & update_target) | ({4{victim_send}} & victim_target) | marker_push;
 

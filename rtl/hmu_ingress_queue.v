@@ -7,6 +7,8 @@ module hmu_ingress_queue #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
+  input         may_push,
   input         push,
   input  [38:0] push_word,
   input         pop,
@@ -15,25 +17,42 @@ module hmu_ingress_queue #(
   output [38:0] head_word
 );
 
-  reg [38:0]      entry [0:DEPTH-1];
   reg [DEPTH-1:0] write_slot;
   reg [DEPTH-1:0] read_slot;
   reg [DEPTH-1:0] occupied;
   reg             full_flag;
   reg             empty_flag;
 
+  wire [39*DEPTH-1:0] slot_words;
+
   integer i;
 
-  // storage
-  // The free slot under the write pointer takes the word in every cycle,
-  // so the enable comes from registers only and push just moves the pointer.
-  always @(posedge clk) begin
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      if (write_slot[i] && !full_flag) begin
-        entry[i] <= push_word;
+  // storage, one clock gate per slot
+  // The free slot under the write pointer takes the word in every cycle
+  // that the filter's registers allow a push, so the gate enable comes from
+  // registers only and push just moves the pointer.
+  genvar s;
+
+  generate
+    for (s = 0; s < DEPTH; s = s + 1) begin : g_slot
+      wire       slot_load = write_slot[s] & ~full_flag & may_push;
+      wire       slot_clk;
+      reg [38:0] slot_word;
+
+      hmu_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot_word <= push_word;
       end
+
+      assign slot_words[39*s +: 39] = slot_word;
     end
-  end
+  endgenerate
 
   // pointers and flags
   wire [DEPTH-1:0] occupied_next = (occupied | ({DEPTH{push}} & write_slot)) & ~({DEPTH{pop}} & read_slot);
@@ -64,7 +83,7 @@ module hmu_ingress_queue #(
   always @(*) begin
     head = 39'd0;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      head = head | ({39{read_slot[i]}} & entry[i]);
+      head = head | ({39{read_slot[i]}} & slot_words[39*i +: 39]);
     end
   end
 

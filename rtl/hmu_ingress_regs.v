@@ -5,6 +5,7 @@
 module hmu_ingress_regs (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input      [3:0]  record_accepted,
   input      [3:0]  update_sent,
   input             reg_write,
@@ -36,12 +37,14 @@ module hmu_ingress_regs (
       hmu_ingress_counter u_records (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .increment (record_seen[h]),
         .value     (records[h])
       );
       hmu_ingress_counter u_updates (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .increment (update_seen[h]),
         .value     (updates[h])
       );

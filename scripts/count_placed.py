@@ -119,6 +119,7 @@ def count(level, path):
     srams = collections.Counter()
     partitions = collections.Counter()
     unknown = collections.Counter()
+    gates = 0
 
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -139,6 +140,8 @@ def count(level, path):
             unknown[f"cell {cell}"] += 1
             continue
 
+        if cell.startswith("ICG"):
+            gates += 1
         buffer = BUFFER_MASTER.match(cell) is not None
         kind = repair_name(name)
         if buffer and (CLOCK_NAME.search(name) or on_clock_net(inst)):
@@ -160,6 +163,7 @@ def count(level, path):
     planned = COPIES if level == TOP else {}
     check(dict(partitions) == planned, f"{level}: partitions {dict(partitions) or 'none'}, "
           f"planned {planned or 'none'}")
+    print(f"info  {level}: {gates} clock gates, counted as logic")
     if repairs:
         print(f"info  {level}: hold and repair by name, " +
               ", ".join(f"{kind} {repairs[kind]}" for kind in REPAIR_NAMES if repairs[kind]))

@@ -1,0 +1,9 @@
+# ============================================================================
+# hmu_slice.toml : power of the level on the idle case
+# ============================================================================
+
+include = "signoff/hmu_slice.toml"
+
+# Clock running and no records for 10,000 cycles after configuration
+[power]
+workload = "test=idle"
