@@ -9,6 +9,7 @@ module hmu_top_list_fifo (
   input  [40:0] lst_data,
   output reg    lst_credit,
   input         pop,
+  input         scan_en,
   output        head_valid,
   output [40:0] head_data
 );
@@ -49,11 +50,22 @@ module hmu_top_list_fifo (
     end
   end
 
+  // One gate for the four entries. The entry selects stay as enables,
+  // because a gate per entry would cost more than the list traffic saves.
+  wire entry_clk;
+
+  hmu_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   genvar i;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_entry
-      always @(posedge clk) begin
-        if (in_valid & (write_pointer[1:0] == i)) begin
+      always @(posedge entry_clk) begin
+        if (write_pointer[1:0] == i) begin
           entry[41*i+40:41*i] <= in_data;
         end
       end

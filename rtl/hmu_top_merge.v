@@ -6,6 +6,7 @@ module hmu_top_merge (
   input             clk,
   input             rst_n,
   input             enable,
+  input             scan_en,
   input      [3:0]  head_valid,
   input      [40:0] head0_data,
   input      [40:0] head1_data,
@@ -101,11 +102,18 @@ module hmu_top_merge (
     end
   end
 
-  always @(posedge clk) begin
-    if (take_entry) begin
-      entry_slice <= {win3 | win2, win3 | win1};
-      entry_word  <= winner_word;
-    end
+  wire entry_clk;
+
+  hmu_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (take_entry),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always @(posedge entry_clk) begin
+    entry_slice <= {win3 | win2, win3 | win1};
+    entry_word  <= winner_word;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module hmu_top_migration_reader (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             pending_valid,
   input             pending_bank,
   output            report_take,
@@ -99,13 +100,21 @@ module hmu_top_migration_reader (
 
   wire [63:0] read_data = read_bank ? bank1_read_data : bank0_read_data;
 
+  // A gate per place, because the reads are a sizeable share of the cycles
   genvar i;
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_buffer
-      always @(posedge clk) begin
-        if (issued & (write_pointer == i)) begin
-          buffer[65*i+64:65*i] <= {issued_last, read_data};
-        end
+      wire place_clk;
+
+      hmu_clock_gate u_gate_place (
+        .clk         (clk),
+        .enable      (issued & (write_pointer == i)),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always @(posedge place_clk) begin
+        buffer[65*i+64:65*i] <= {issued_last, read_data};
       end
     end
   endgenerate
@@ -160,8 +169,18 @@ module hmu_top_migration_reader (
     end
   end
 
-  always @(posedge clk) begin
-    if (pop) begin
+  // Gated on a filled buffer (registers only), the load mux kept for mig_ready
+  wire mig_data_clk;
+
+  hmu_clock_gate u_gate_mig_data (
+    .clk         (clk),
+    .enable      (~buffer_empty),
+    .test_enable (scan_en),
+    .gated_clk   (mig_data_clk)
+  );
+
+  always @(posedge mig_data_clk) begin
+    if (load) begin
       mig_data <= buffer_head[63:0];
     end
   end

@@ -5,6 +5,7 @@
 module hmu_top_quota (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             epoch_end,
   input             fixed_mode,
   input      [43:0] fixed_quota,
@@ -21,11 +22,20 @@ module hmu_top_quota (
   reg        fixed_mode_taken;
   reg [43:0] fixed_quota_taken;
 
-  always @(posedge clk) begin
+  wire taken_clk;
+
+  hmu_clock_gate u_gate_taken (
+    .clk         (clk),
+    .enable      (~rst_n | epoch_end),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always @(posedge taken_clk) begin
     if (!rst_n) begin
       fixed_mode_taken  <= 1'b0;
       fixed_quota_taken <= {4{11'd256}};
-    end else if (epoch_end) begin
+    end else begin
       fixed_mode_taken  <= fixed_mode;
       fixed_quota_taken <= fixed_quota;
     end
@@ -39,20 +49,33 @@ module hmu_top_quota (
   reg [43:0] pair23;
   reg [47:0] total;
 
+  wire pair_clk;
+  wire total_clk;
+
+  hmu_clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (demand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  hmu_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
   genvar h;
   generate
     for (h = 0; h < 4; h = h + 1) begin : g_host
-      always @(posedge clk) begin
-        if (demand_valid) begin
-          pair01[11*h+10:11*h] <= demand0[10*h+9:10*h] + demand1[10*h+9:10*h];
-          pair23[11*h+10:11*h] <= demand2[10*h+9:10*h] + demand3[10*h+9:10*h];
-        end
+      always @(posedge pair_clk) begin
+        pair01[11*h+10:11*h] <= demand0[10*h+9:10*h] + demand1[10*h+9:10*h];
+        pair23[11*h+10:11*h] <= demand2[10*h+9:10*h] + demand3[10*h+9:10*h];
       end
 
-      always @(posedge clk) begin
-        if (sum_valid) begin
-          total[12*h+11:12*h] <= pair01[11*h+10:11*h] + pair23[11*h+10:11*h];
-        end
+      always @(posedge total_clk) begin
+        total[12*h+11:12*h] <= pair01[11*h+10:11*h] + pair23[11*h+10:11*h];
       end
     end
   endgenerate
@@ -108,16 +131,27 @@ module hmu_top_quota (
   always @(posedge clk) begin
     if (!rst_n) begin
       quota_valid <= 1'b0;
-      quota_data  <= {4{11'd256}};
     end else begin
       quota_valid <= rank_valid;
-      if (rank_valid) begin
-        if (fixed_mode_taken) begin
-          quota_data <= fixed_quota_taken;
-        end else begin
-          quota_data <= {ranked3, ranked2, ranked1, ranked0};
-        end
-      end
+    end
+  end
+
+  wire quota_clk;
+
+  hmu_clock_gate u_gate_quota (
+    .clk         (clk),
+    .enable      (~rst_n | rank_valid),
+    .test_enable (scan_en),
+    .gated_clk   (quota_clk)
+  );
+
+  always @(posedge quota_clk) begin
+    if (!rst_n) begin
+      quota_data <= {4{11'd256}};
+    end else if (fixed_mode_taken) begin
+      quota_data <= fixed_quota_taken;
+    end else begin
+      quota_data <= {ranked3, ranked2, ranked1, ranked0};
     end
   end
 

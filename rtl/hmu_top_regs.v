@@ -5,6 +5,7 @@
 module hmu_top_regs (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             reg_valid,
   input             reg_write,
   input      [7:0]  reg_addr,
@@ -45,7 +46,17 @@ module hmu_top_regs (
   wire        epoch_cycles_short = (reg_wdata[19:10] == 10'd0);
   wire [19:0] epoch_cycles_new   = epoch_cycles_short ? 20'd1024 : reg_wdata[19:0];
 
-  always @(posedge clk) begin
+  // One gate on the write, the address decode kept as enables
+  wire settings_clk;
+
+  hmu_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (~rst_n | write),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
     if (!rst_n) begin
       epoch_cycles     <= 20'd4096;
       quota_fixed_mode <= 1'b0;
@@ -53,7 +64,7 @@ module hmu_top_regs (
       quota_fixed1     <= 11'd256;
       quota_fixed2     <= 11'd256;
       quota_fixed3     <= 11'd256;
-    end else if (write) begin
+    end else begin
       case (reg_addr)
         EPOCH_CYCLES: epoch_cycles     <= epoch_cycles_new;
         QUOTA_CTRL:   quota_fixed_mode <= reg_wdata[0];

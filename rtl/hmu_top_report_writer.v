@@ -5,6 +5,7 @@
 module hmu_top_report_writer (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             any_head,
   input             entry_valid,
   input      [1:0]  entry_slice,
@@ -202,18 +203,36 @@ module hmu_top_report_writer (
   always @(posedge clk) begin
     if (write_host) begin
       write_address <= host_address;
-      write_data    <= report_entry;
     end else if (write_global) begin
       write_address <= global_address;
-      write_data    <= report_entry;
     end else if (second_valid) begin
       write_address <= {2'b10, second_slot};
     end else if (fill_write) begin
       write_address <= fill_address;
-      write_data    <= 64'd0;
     end else if (state == HEADER) begin
       write_address <= HEADER_ADDRESS;
-      write_data    <= header;
+    end
+  end
+
+  // Write data, held through the second write of an entry
+  wire entry_write     = write_host | write_global;
+  wire write_data_load = entry_write | (~second_valid & (fill_write | (state == HEADER)));
+  wire write_data_clk;
+
+  hmu_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always @(posedge write_data_clk) begin
+    if (entry_write) begin
+      write_data <= report_entry;
+    end else if (fill_write) begin
+      write_data <= 64'd0;
+    end else begin
+      write_data <= header;
     end
   end
 

@@ -115,6 +115,7 @@ module murrelet_hmu (
   hmu_top_regs u_regs (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -174,6 +175,7 @@ module murrelet_hmu (
     .lst_data   (lst0_data),
     .lst_credit (lst0_credit),
     .pop        (head_pop[0]),
+    .scan_en    (scan_en),
     .head_valid (head_valid[0]),
     .head_data  (head0_data)
   );
@@ -185,6 +187,7 @@ module murrelet_hmu (
     .lst_data   (lst1_data),
     .lst_credit (lst1_credit),
     .pop        (head_pop[1]),
+    .scan_en    (scan_en),
     .head_valid (head_valid[1]),
     .head_data  (head1_data)
   );
@@ -196,6 +199,7 @@ module murrelet_hmu (
     .lst_data   (lst2_data),
     .lst_credit (lst2_credit),
     .pop        (head_pop[2]),
+    .scan_en    (scan_en),
     .head_valid (head_valid[2]),
     .head_data  (head2_data)
   );
@@ -207,6 +211,7 @@ module murrelet_hmu (
     .lst_data   (lst3_data),
     .lst_credit (lst3_credit),
     .pop        (head_pop[3]),
+    .scan_en    (scan_en),
     .head_valid (head_valid[3]),
     .head_data  (head3_data)
   );
@@ -223,6 +228,7 @@ module murrelet_hmu (
     .clk         (clk),
     .rst_n       (top_rst_n),
     .enable      (merge_enable),
+    .scan_en     (scan_en),
     .head_valid  (head_valid),
     .head0_data  (head0_data),
     .head1_data  (head1_data),
@@ -244,6 +250,7 @@ module murrelet_hmu (
   hmu_top_quota u_quota (
     .clk          (clk),
     .rst_n        (top_rst_n),
+    .scan_en      (scan_en),
     .epoch_end    (epoch_end),
     .fixed_mode   (quota_fixed_mode),
     .fixed_quota  (quota_fixed),
@@ -277,6 +284,7 @@ module murrelet_hmu (
   hmu_top_report_writer u_writer (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .any_head        (any_head),
     .entry_valid     (entry_valid),
     .entry_slice     (entry_slice),
@@ -298,6 +306,7 @@ module murrelet_hmu (
   hmu_top_migration_reader u_reader (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .pending_valid   (pending_valid),
     .pending_bank    (pending_bank),
     .report_take     (report_take),
