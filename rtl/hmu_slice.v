@@ -96,6 +96,7 @@ module hmu_slice #(
   hmu_slice_fifo #(.ADDRESS_BITS(3), .WIDTH(39)) u_queue (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .push      (update_valid),
     .push_data (update_word),
     .pop       (queue_pop),
@@ -137,6 +138,7 @@ module hmu_slice #(
   hmu_slice_pipeline u_pipeline (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .clearing      (clearing),
     .clear_address (clear_address),
     .issue_update  (issue_update),
@@ -165,6 +167,7 @@ module hmu_slice #(
   hmu_slice_stream #(.LIST_DEPTH(LIST_DEPTH)) u_stream (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .offer_valid  (offer_valid),
     .offer_key    (offer_key),
     .offer_tag    (offer_tag),
@@ -207,6 +210,7 @@ module hmu_slice #(
   hmu_slice_registers u_registers (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .event_update (event_update),
     .event_decay  (event_decay),
     .event_noway  (event_noway),

@@ -8,6 +8,7 @@ module hmu_slice_fifo #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              push,
   input  [WIDTH-1:0] push_data,
   input              pop,
@@ -17,17 +18,33 @@ module hmu_slice_fifo #(
 
   localparam DEPTH = 1 << ADDRESS_BITS;
 
-  reg [WIDTH-1:0]        entry [0:DEPTH-1];
-  reg [ADDRESS_BITS-1:0] write_pointer;
-  reg [ADDRESS_BITS-1:0] read_pointer;
-  reg [ADDRESS_BITS:0]   fill;
+  reg  [ADDRESS_BITS-1:0] write_pointer;
+  reg  [ADDRESS_BITS-1:0] read_pointer;
+  reg  [ADDRESS_BITS:0]   fill;
+  wire [WIDTH-1:0]        stored [0:DEPTH-1];
 
-  // storage
-  always @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // storage, one clock gate an entry
+  genvar i;
+  generate
+    for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+      reg  [WIDTH-1:0] entry;
+      wire             entry_load = push & (write_pointer == i);
+      wire             entry_clk;
+
+      hmu_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= push_data;
+      end
+
+      assign stored[i] = entry;
     end
-  end
+  endgenerate
 
   // pointers
   always @(posedge clk) begin
@@ -50,7 +67,7 @@ module hmu_slice_fifo #(
     end
   end
 
-  assign head  = entry[read_pointer];
+  assign head  = stored[read_pointer];
   assign empty = (fill == {(ADDRESS_BITS+1){1'b0}});
 
 endmodule

@@ -7,6 +7,7 @@ module hmu_slice_list #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   // offers inserted in this cycle, and the payload of the previous cycle's offers
   input  [3:0]  insert_valid,
@@ -15,7 +16,8 @@ module hmu_slice_list #(
   input  [79:0] payload_tag,
   input  [7:0]  payload_set,
 
-  // keys of the offers inserted next, and how this cycle's offers rank against them
+  // offers inserted next, and how this cycle's offers rank against them
+  input  [3:0]  coming_valid,
   input  [39:0] coming_key,
   input  [15:0] insert_before,
 
@@ -201,7 +203,46 @@ module hmu_slice_list #(
     end
   end
 
+  // clock gates
+  // These are coarse gates ahead of banks that keep their hold terms, which
+  // also serve slots that stay while others move. With no insert and no pop
+  // every key stays. Moved then keeps its last pattern, so tag and set must
+  // load only in the cycle after a key load. The ahead flags are read only
+  // with their offers, so they load in the cycle before.
+  wire key_load     = ~rst_n | (|insert_valid) | pop;
+  wire ahead_load   = |coming_valid;
+  reg  payload_load;
+  wire key_clk;
+  wire ahead_clk;
+  wire payload_clk;
+
   always @(posedge clk) begin
+    payload_load <= key_load;
+  end
+
+  hmu_clock_gate u_gate_key (
+    .clk         (clk),
+    .enable      (key_load),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  hmu_clock_gate u_gate_ahead (
+    .clk         (clk),
+    .enable      (ahead_load),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clk)
+  );
+
+  hmu_clock_gate u_gate_payload (
+    .clk         (clk),
+    .enable      (payload_load),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  // slot registers
+  always @(posedge key_clk) begin
     if (!rst_n) begin
       key <= {(10*SLOTS){1'b0}};
     end else begin
@@ -209,11 +250,17 @@ module hmu_slice_list #(
     end
   end
 
-  always @(posedge clk) begin
-    ahead <= next_ahead;
+  always @(posedge key_clk) begin
     moved <= next_moved;
-    tag   <= next_tag;
-    set   <= next_set;
+  end
+
+  always @(posedge ahead_clk) begin
+    ahead <= next_ahead;
+  end
+
+  always @(posedge payload_clk) begin
+    tag <= next_tag;
+    set <= next_set;
   end
 
   assign head_key = key[9:0];

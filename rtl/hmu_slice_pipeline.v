@@ -5,6 +5,7 @@
 module hmu_slice_pipeline (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   // issue
   input              clearing,
@@ -300,12 +301,21 @@ module hmu_slice_pipeline (
   // Quotas and occupancy
   // ==========================================================================
 
-  reg [43:0] quota;
+  reg  [43:0] quota;
+  wire        quota_enable = ~rst_n | quota_load;
+  wire        quota_clk;
 
-  always @(posedge clk) begin
+  hmu_clock_gate u_gate_quota (
+    .clk         (clk),
+    .enable      (quota_enable),
+    .test_enable (scan_en),
+    .gated_clk   (quota_clk)
+  );
+
+  always @(posedge quota_clk) begin
     if (!rst_n) begin
       quota <= {4{11'd256}};
-    end else if (quota_load) begin
+    end else begin
       quota <= quota_value;
     end
   end
@@ -414,10 +424,20 @@ module hmu_slice_pipeline (
     end
   endgenerate
 
-  always @(posedge clk) begin
+  wire demand_load = ~rst_n | epoch_turn;
+  wire demand_clk;
+
+  hmu_clock_gate u_gate_demand (
+    .clk         (clk),
+    .enable      (demand_load),
+    .test_enable (scan_en),
+    .gated_clk   (demand_clk)
+  );
+
+  always @(posedge demand_clk) begin
     if (!rst_n) begin
       epoch_demand <= 40'd0;
-    end else if (epoch_turn) begin
+    end else begin
       epoch_demand <= demand;
     end
   end

@@ -5,6 +5,7 @@
 module hmu_slice_registers (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             event_update,
   input             event_decay,
   input             event_noway,
@@ -20,21 +21,55 @@ module hmu_slice_registers (
   reg [31:0] drop_noway;
 
   // counters
-  always @(posedge clk) begin
+  wire updates_load    = ~rst_n | event_update;
+  wire drop_decay_load = ~rst_n | event_decay;
+  wire drop_noway_load = ~rst_n | event_noway;
+  wire updates_clk;
+  wire drop_decay_clk;
+  wire drop_noway_clk;
+
+  hmu_clock_gate u_gate_updates (
+    .clk         (clk),
+    .enable      (updates_load),
+    .test_enable (scan_en),
+    .gated_clk   (updates_clk)
+  );
+
+  hmu_clock_gate u_gate_drop_decay (
+    .clk         (clk),
+    .enable      (drop_decay_load),
+    .test_enable (scan_en),
+    .gated_clk   (drop_decay_clk)
+  );
+
+  hmu_clock_gate u_gate_drop_noway (
+    .clk         (clk),
+    .enable      (drop_noway_load),
+    .test_enable (scan_en),
+    .gated_clk   (drop_noway_clk)
+  );
+
+  always @(posedge updates_clk) begin
     if (!rst_n) begin
-      updates    <= 32'd0;
+      updates <= 32'd0;
+    end else begin
+      updates <= updates + 32'd1;
+    end
+  end
+
+  always @(posedge drop_decay_clk) begin
+    if (!rst_n) begin
       drop_decay <= 32'd0;
+    end else begin
+      drop_decay <= drop_decay + 32'd1;
+    end
+  end
+
+  always @(posedge drop_noway_clk) begin
+    if (!rst_n) begin
       drop_noway <= 32'd0;
     end else begin
-      if (event_update) begin
-        updates <= updates + 32'd1;
-      end
-      if (event_decay) begin
-        drop_decay <= drop_decay + 32'd1;
-      end
-      if (event_noway) begin
-        drop_noway <= drop_noway + 32'd1;
-      end
+      drop_noway <= drop_noway + 32'd1;
     end
   end
 

@@ -7,6 +7,7 @@ module hmu_slice_stream #(
 ) (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input      [15:0] offer_valid,
   input      [39:0] offer_key,
   input      [79:0] offer_tag,
@@ -112,11 +113,13 @@ module hmu_slice_stream #(
       hmu_slice_list #(.SLOTS(SLOTS)) u_list (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .insert_valid  (insert_valid[4*h +: 4]),
         .insert_key    (insert_key),
         .insert_ahead  (insert_ahead),
         .payload_tag   (payload_tag),
         .payload_set   (payload_set),
+        .coming_valid  (offer_valid[4*h +: 4]),
         .coming_key    (offer_key),
         .insert_before (insert_before),
         .pop           (pop[h]),
@@ -205,10 +208,17 @@ module hmu_slice_stream #(
     end
   end
 
-  always @(posedge clk) begin
-    if (send) begin
-      lst_data <= entries ? {1'b0, choice_host, word} : {1'b1, epoch_demand};
-    end
+  wire data_clk;
+
+  hmu_clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    lst_data <= entries ? {1'b0, choice_host, word} : {1'b1, epoch_demand};
   end
 
 endmodule
