@@ -91,14 +91,18 @@ The engine may hold ``mig_ready`` low for any number of cycles. A report is
 2.4 Scan
 --------
 
-In shift mode ``clk`` and ``ring_clk`` both run at 200 MHz (5,000 ps), and
-each chain shifts on the clock of its flops. ``scan_in`` is sampled and
-``scan_out`` changes as for the other inputs and outputs of that clock.
+In shift and capture the tester drives ``clk`` and ``ring_clk`` from one
+tester clock, in phase at their pins, both at 200 MHz (5,000 ps). Each chain
+shifts on the clock of its flops. ``scan_in`` is sampled and ``scan_out``
+changes as for the other inputs and outputs of that clock.
 ``scan_en`` stays constant while a chain is loaded and unloaded, and
 changes only between the last shift edge and the capture edge, and between
 the capture edge and the first shift edge of the next load. Its timing at
 the port is given in the following table, with times counted from the
-rising edge of ``clk`` at the ``clk`` pin that precedes the change.
+rising edge of ``clk`` at the ``clk`` pin that precedes the change. The
+rising edge of ``ring_clk`` at its pin falls at the same time, so the table
+holds for the scan flops of both clocks and for the test enables of the
+clock gates, which ``scan_en`` holds open.
 
 ==========================================  ============  ==========
 Parameter                                   Value         Unit
@@ -109,16 +113,18 @@ Shift and capture period                    5,000         ps
 Cycles from the change to the capture edge  1             cycle
 Cycles from the change to the next shift    1             cycle
 Distribution inside, slow corner, at most   1,000         ps
+Of it, the top's to a partition's pin       500           ps
+Of it, a partition's from its pin           500           ps
 ==========================================  ============  ==========
 
 The tester therefore gives ``scan_en`` one shift cycle to settle before
 capture and one before shifting again. A change made at 2,000 ps or later
-reaches no scan flop until long after the edge before it has been captured,
-because the clock reaches every flop within 600 ps, so ``scan_en`` has no
-hold requirement. The latest change, the 1,000 ps distribution inside the
-block, the 60 ps setup time of a scan flop at the slow corner and the 30 ps
-setup uncertainty leave 1,410 ps of the cycle for the chip's own
-``scan_en`` wiring.
+reaches no scan flop or clock gate until long after the edge before it has
+been captured, because either clock reaches every flop within 600 ps, so
+``scan_en`` has no hold requirement. The latest change, the 1,000 ps
+distribution inside the block, the 60 ps setup time of a scan flop at the
+slow corner and the 30 ps setup uncertainty leave 1,410 ps of the cycle for
+the chip's own ``scan_en`` wiring.
 
 3 Access record
 ===============

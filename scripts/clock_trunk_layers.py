@@ -15,37 +15,35 @@ import odb
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # ----------------------------------------------------------------------------
-# Trunk selection
+# Hand-built nets
 # ----------------------------------------------------------------------------
-# A trunk net is the net of a clock port, a net driven by a buffer named as
-# below for its clock and not a tree root, or a net driven by a repair
-# repeater whose input is on a trunk. The tree roots' nets are expanded by
-# the tree builder and end the trunk.
+# flow/murrelet_hmu/htree.tcl places every buffer from the clock pins to the
+# leaf buffers by hand, and so every net between them: the trunks, the
+# arms, the branches and delay chains ahead of the tree builder's roots, and
+# ring_top from the top's ring tap to its leaf buffers. The nets are found
+# by following each clock pin through those buffers and through repeaters
+# that repair put on them. The walk ends at the tree builder's buffers, the
+# leaf buffers, the SRAM branch of cts.tcl, partition pins and registers.
 PORTS = ("clk", "ring_clk")
-TRUNK_BUFFERS = {
-    "clk":      ("clk_htree_*",),
-    "ring_clk": ("ring_htree_*", "ring_clk_tap_*", "ring_clk_delay_*"),
-}
-TREE_ROOTS = ("clk_htree_top", "clk_htree_channel", "ring_htree_top", "ring_clk_top")
-REPEATERS = ("wire*", "load_slew*", "place*")
+HAND_BUILT = ("clk_htree_*", "clk_channel_delay_*", "ring_htree_*", "ring_top_delay_*")
+REPEATERS = ("wire*", "max_length*", "load_slew*", "split*", "rebuffer*", "place*")
 PARTITION_PINS = ("clk", "ring_clk")
 
 # ----------------------------------------------------------------------------
-# Allowance
+# Limits
 # ----------------------------------------------------------------------------
-# Trunks belong on M6 and M7. Below M6 a net may carry only the via stacks
-# at its pins, and a stack may step over by up to one cell row on each
-# layer it passes, from the pin's own layer to M5, to reach a free track.
-# A partition's clock pin stands on its edge and is driven by an arm buffer
-# in the channel, so its landing may also run across the halo and half the
-# channel (1.08 + 10.8 / 2 um, Murrelet-HMU Plan, section 6). The tree's
-# buffers stand up to 3 um off the trunk's line (the pin buffer below the
-# clk pin, the branch and delay buffers beside the root), and the router
-# reaches them by a vertical spur on M5 as readily as on M7, so each other
-# pin may add a 3 um spur.
-TRUNK_BOTTOM = "M6"
-PARTITION_LANDING = 1.08 + 10.8 / 2
-BUFFER_SPUR = 3.0
+# A net over 20 um must keep 80% of its wire on M6 and M7. Below 20 um a net
+# is mostly the via stacks at its pins (up to 1.35 um each from M1) and the
+# spurs to buffers that stand up to 3 um off the trunk's line, so its layers
+# say little about its delay. The 20% left below M6 gives a 20 um net one
+# stack and one spur, and grows with the net. The routed trunks of release
+# 1.0.1 keep 96% or more of their wire on M6 and M7 (run 021).
+# The legs from an arm buffer on the channel's centre line to the partitions'
+# clock pins on the channel's edges run below M6 by design, so a net that
+# drives partition pins only is listed as a landing while it is short.
+UPPER_LAYERS = ("M6", "M7")
+SHORT_NET = 20.0
+UPPER_SHARE = 0.80
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -68,70 +66,58 @@ if block is None:
     fail(f"{path} holds no block")
 
 dbu = block.getDefUnits()
-tech = db.getTech()
-routing = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers()
-           if layer.getType() == "ROUTING"}
+routing = {layer.getName() for layer in db.getTech().getLayers() if layer.getType() == "ROUTING"}
 missing = [name for name in LAYERS if name not in routing]
 if missing:
     fail(f"the technology has no layers {missing}")
-bottom = routing[TRUNK_BOTTOM]
 
-rows = block.getRows()
-if not rows:
-    fail("the block has no rows")
-landing = rows[0].getSite().getHeight() / dbu
 
 # ----------------------------------------------------------------------------
-# Trunk nets
+# Walk from the clock pins
 # ----------------------------------------------------------------------------
 def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
+def is_partition(inst):
+    master = inst.getMaster()
+    return master.isBlock() and master.getName().startswith("hmu_")
+
+
 def driver_of(net):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
-            return iterm
-    return None
-
-
-def input_net(inst):
-    for iterm in inst.getITerms():
-        if iterm.isInputSignal() and iterm.getNet() is not None:
-            return iterm.getNet()
+            return iterm.getInst().getName()
     return None
 
 
 trunks = {}
+problems = []
 for port in PORTS:
     bterm = block.findBTerm(port)
     if bterm is None or bterm.getNet() is None:
         fail(f"no net on port {port}")
-    trunks[bterm.getNet().getName()] = (port, f"port {port}")
-
-for net in block.getNets():
-    driver = driver_of(net)
-    if driver is None:
-        continue
-    name = driver.getInst().getName()
-    if matches(name, TREE_ROOTS):
-        continue
-    for clock, patterns in TRUNK_BUFFERS.items():
-        if matches(name, patterns):
-            trunks[net.getName()] = (clock, name)
-
-# Repeaters that repair put on a trunk carry it on
-growing = True
-while growing:
-    growing = False
-    for net in block.getNets():
-        driver = driver_of(net)
-        if net.getName() in trunks or driver is None or not matches(driver.getInst().getName(), REPEATERS):
+    pending = [bterm.getNet()]
+    while pending:
+        net = pending.pop()
+        if net.getName() in trunks:
             continue
-        upstream = input_net(driver.getInst())
-        if upstream is not None and upstream.getName() in trunks:
-            trunks[net.getName()] = (trunks[upstream.getName()][0], driver.getInst().getName())
-            growing = True
+        trunks[net.getName()] = (port, driver_of(net) or f"port {port}")
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or not matches(inst.getName(), HAND_BUILT + REPEATERS):
+                continue
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    pending.append(output.getNet())
+
+# A hand-built buffer off the walk has lost its place in the tree
+for inst in block.getInsts():
+    if matches(inst.getName(), HAND_BUILT):
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        if not any(net is not None and net.getName() in trunks for net in outputs):
+            problems.append(f"{inst.getName()} is not reached from a clock pin")
+
 
 # ----------------------------------------------------------------------------
 # Wire by layer
@@ -167,89 +153,67 @@ def layer_lengths(net):
     return lengths
 
 
-def pin_level(shapes):
-    levels = [shape.getTechLayer().getRoutingLevel() for shape in shapes
-              if shape.getTechLayer() is not None and shape.getTechLayer().getType() == "ROUTING"]
-    return max(levels) if levels else None
-
-
-def pins_of(net):
-    pins = []
-    for iterm in net.getITerms():
-        shapes = [box for mpin in iterm.getMTerm().getMPins() for box in mpin.getGeometry()]
-        pins.append((f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", pin_level(shapes)))
-    for bterm in net.getBTerms():
-        shapes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
-        pins.append((bterm.getName(), pin_level(shapes)))
-    return pins
-
-
 report = []
-problems = []
 for name, (clock, driver) in trunks.items():
     net = block.findNet(name)
-    pins = pins_of(net)
-    unknown = [pin for pin, level in pins if level is None]
-    if unknown:
-        problems.append(f"{name}: no routing layer for {unknown}")
-        continue
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     lengths = layer_lengths(net)
     if lengths is None or sum(lengths.values()) == 0:
         problems.append(f"{name}: not routed")
         continue
-    below = sum(length for layer, length in lengths.items() if routing[layer] < bottom)
-    allowance = sum(max(0, bottom - level) * landing for pin, level in pins)
-    partition_pins = sum(1 for iterm in net.getITerms()
-                         if iterm.getInst().getMaster().isBlock()
-                         and iterm.getInst().getMaster().getName().startswith("hmu_"))
-    allowance += PARTITION_LANDING * partition_pins + BUFFER_SPUR * (len(pins) - partition_pins)
-    report.append((clock, name, driver, len(pins), lengths, below, allowance))
+    total = sum(lengths.values())
+    share = sum(lengths[layer] for layer in UPPER_LAYERS) / total
+    landing = bool(loads) and all(is_partition(iterm.getInst()) for iterm in loads)
+    if total <= SHORT_NET:
+        verdict = "landing" if landing else "short"
+    else:
+        verdict = "PASS" if share >= UPPER_SHARE else "FAIL"
+    pins = len(net.getITerms()) + len(net.getBTerms())
+    report.append((clock, name, driver, pins, lengths, total, share, verdict))
 
-# Every partition clock pin hangs on a trunk
+# Every partition clock pin hangs on a hand-built net
 for inst in block.getInsts():
-    master = inst.getMaster()
-    if not (master.isBlock() and master.getName().startswith("hmu_")):
+    if not is_partition(inst):
         continue
     for port in PARTITION_PINS:
         iterm = inst.findITerm(port)
         if iterm is None or iterm.getNet() is None or iterm.getNet().getName() not in trunks:
-            problems.append(f"{inst.getName()}/{port} is on no trunk net")
+            problems.append(f"{inst.getName()}/{port} is on no hand-built clock net")
 
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-print(f"Clock trunk and arm nets of {path}, wire length by layer (um)")
+print(f"Hand-built clock nets of {path}, wire length by layer (um)")
 print()
-print(f"Allowance below {TRUNK_BOTTOM}: {landing:.2f} um (one cell row) at each pin for every layer from "
-      f"the pin's layer to M5,")
-print(f"so {5 * landing:.2f} um at a buffer pin on M1, {2 * landing:.2f} um at a partition pin on M4 and "
-      f"{landing:.2f} um at a partition or port pin on M5,")
-print(f"and a landing of {PARTITION_LANDING:.2f} um at each partition clock pin and a spur of {BUFFER_SPUR:.2f} um "
-      f"at each other pin.")
+print(f"A net over {SHORT_NET:.0f} um fails with less than {UPPER_SHARE:.0%} of its wire on "
+      f"{' and '.join(UPPER_LAYERS)}. Shorter nets are listed as short,")
+print("and those that drive partition clock pins only as landings.")
 print()
-header = f"{'clock':<9}{'net':<36}{'driver':<32}{'pins':>5}" + "".join(f"{layer:>8}" for layer in LAYERS)
-header += f"{'below ' + TRUNK_BOTTOM:>10}{'allowed':>9}  verdict"
+header = f"{'clock':<9}{'net':<28}{'driver':<22}{'pins':>5}" + "".join(f"{layer:>8}" for layer in LAYERS)
+header += f"{'total':>9}{'M6+M7':>8}  verdict"
 print(header)
 
 failed = []
-for clock, name, driver, pins, lengths, below, allowance in sorted(report, key=lambda row: (row[0], row[1])):
-    verdict = "PASS" if below <= allowance else "FAIL"
+for clock, name, driver, pins, lengths, total, share, verdict in sorted(report, key=lambda row: (row[0], row[1])):
     if verdict == "FAIL":
-        failed.append((below - allowance, name))
+        failed.append((share, name))
     columns = "".join(f"{lengths[layer]:8.1f}" if lengths[layer] else f"{'--':>8}" for layer in LAYERS)
-    print(f"{clock:<9}{name:<36}{driver:<32}{pins:>5}{columns}{below:10.2f}{allowance:9.2f}  {verdict}")
+    print(f"{clock:<9}{name:<28}{driver:<22}{pins:>5}{columns}{total:9.1f}{share:8.1%}  {verdict}")
 
 for problem in problems:
     print(f"problem: {problem}")
 
 print()
 for clock in PORTS:
-    if not any(row[0] == clock for row in report):
-        problems.append(f"no routed trunk net for {clock}")
+    if not any(row[0] == clock and row[7] in ("PASS", "FAIL") for row in report):
+        problems.append(f"no net of {clock} over {SHORT_NET:.0f} um")
+judged = sum(1 for row in report if row[7] in ("PASS", "FAIL"))
+landings = sum(1 for row in report if row[7] == "landing")
 verdict = "PASS" if report and not failed and not problems else "FAIL"
-summary = f"TRUNKS nets {len(report)} over {len(failed)} problems {len(problems)}"
+summary = (f"TRUNKS nets {len(report)} judged {judged} landings {landings} failed {len(failed)} "
+           f"problems {len(problems)}")
 if failed:
-    excess, name = max(failed)
-    summary += f" worst {name} {excess:.1f} um over"
+    share, name = min(failed)
+    summary += f" worst {name} {share:.1%} on M6+M7"
 print(f"{summary} {verdict}")
 sys.exit(0 if verdict == "PASS" else 1)

@@ -437,11 +437,13 @@ set floating 0
 set missing_drivers {}
 foreach line [split $text "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  # A port's net has the port's name; get_nets takes no port as its object.
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
     incr floating
   } else {
@@ -730,6 +732,48 @@ if {$corner eq "fast"} {
 }
 
 # ============================================================================
+# SRAM pins
+# ============================================================================
+# Worst setup and hold slack into the SRAMs' timed inputs, whose checks rest
+# on the derated typical view. The worst path of each is printed in full, so
+# that the derated library setup and hold times can be read.
+set sram_figures {}
+set sram_failed  {}
+foreach side {max min} {
+  set worst_slack ""
+  set worst_pin   ""
+  set count 0
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock] || ![checked $pin $side]} continue
+      incr count
+      set slack [get_property $pin slack_$side]
+      if {$worst_slack eq "" || $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_pin   [get_full_name $pin]
+      }
+    }
+  }
+  set check [dict get {max setup min hold} $side]
+  if {!$count} {
+    lappend sram_failed "no SRAM pin with a $check check"
+    lappend sram_figures "$check -- (0 pins)"
+    continue
+  }
+  puts ""
+  puts "Worst $check path into an SRAM pin, corner $corner, mode $mode"
+  report_checks -path_delay $side -to [get_pins $worst_pin] -format full_clock_expanded -fields {slew cap} -digits 1
+  if {$worst_slack < 0} {
+    lappend sram_failed "$check slack [format %.1f $worst_slack] ps at $worst_pin"
+  }
+  lappend sram_figures [format "%s %.1f at %s (%d pins)" $check $worst_slack $worst_pin $count]
+}
+set sram_verdict [expr {[llength $sram_failed] ? "FAIL" : "PASS"}]
+puts ""
+puts [format "SRAM %-5s %-5s %s %s%s" $corner $mode [join $sram_figures ", "] $sram_verdict \
+  [expr {[llength $sram_failed] ? ": [join $sram_failed {, }]" : ""}]]
+
+# ============================================================================
 # Summary
 # ============================================================================
 proc figure {args} {
@@ -745,7 +789,8 @@ set parasitics [expr {[file readable $spef($top)] ? "spef" : "none"}]
 set clocks     [expr {$::clock_tree_built ? "propagated" : "ideal"}]
 
 set verdict PASS
-if {$setup_wns < 0 || $hold_wns < 0 || [llength $open] || $boundary_verdict ne "PASS"} {
+if {$setup_wns < 0 || $hold_wns < 0 || [llength $open] || $boundary_verdict ne "PASS" ||
+    $sram_verdict ne "PASS"} {
   set verdict FAIL
 }
 puts [format "FLAT %-5s %-5s setup_wns %8s setup_tns %9s hold_wns %8s hold_tns %9s unconstrained %d parasitics %s clocks %s %s" \

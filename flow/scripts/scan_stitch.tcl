@@ -32,7 +32,7 @@ proc input_iterm {inst} {
   return NULL
 }
 
-# Port behind a net, through buffers and inverters
+# Port behind a net, through buffers, inverters and clock gates
 proc port_behind {net} {
   global port_of_net
   set key [$net getName]
@@ -45,7 +45,12 @@ proc port_behind {net} {
   }
   if {$source eq ""} {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [single_input [$driver getInst]]} {
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm CLK]
+      if {[$input getNet] ne "NULL"} {
+        set source [port_behind [$input getNet]]
+      }
+    } elseif {$driver ne "NULL" && [single_input [$driver getInst]]} {
       set input [input_iterm [$driver getInst]]
       if {$input ne "NULL" && [$input getNet] ne "NULL"} {
         set source [port_behind [$input getNet]]

@@ -3,12 +3,18 @@
 # ============================================================================
 
 # Units are ps and fF.
+# SDC_SCAN_FREE=1 (flow reports) leaves scan_en free and times it as the
+# tester drives it. Held at 1 by case analysis, it stops OpenSTA from passing
+# any rising clock edge through a clock gate, whose registers go untimed.
 # SDC_NO_DRIVER=1 drops the input drivers, as for the functional views.
+set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
 set no_driver [expr {[info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER)}]
 
 # ============================================================================
 # Clocks
 # ============================================================================
+# The tester drives clk and ring_clk from one clock, in phase (Murrelet-HMU
+# Interface, section 2.4), so the two are synchronous.
 create_clock -name clk      -period 5000 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
@@ -23,17 +29,23 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has a typical view only, read at every corner. Its delays are
-# scaled as the cells' are between corners, by the largest SS/TT ratio late
-# (1.48) and the smallest FF/TT ratio early (0.71), each with the 5% OCV.
-set_timing_derate -early -cell_delay 0.68 [get_lib_cells */fakeregfile_128x64]
+# The SRAM has a typical view only, read at every corner. Its delays and
+# its setup and hold times are scaled as the cells' delays are between
+# corners, by the largest SS/TT ratio late (1.48) and the smallest FF/TT
+# ratio early (0.71), each with the 5% OCV: 1.554 rounded up and 0.6745
+# rounded down. The early factor also shortens the hold time at both corners.
+set_timing_derate -early -cell_delay 0.67 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.56 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 0.67 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_check 1.56 [get_lib_cells */fakeregfile_128x64]
 
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift mode: scan_en is held high, so every scan flop takes scan_in data.
-set_case_analysis 1 [get_ports scan_en]
+if {!$scan_free} {
+  # Shift mode: scan_en is held high, so every scan flop takes scan_in data.
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # ============================================================================
 # Boundary
@@ -76,6 +88,15 @@ set_input_delay  {*}$outside -min -40  [get_ports {scan_in[0] scan_in[1] scan_in
 set_output_delay {*}$outside -max 3250 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 
+if {$scan_free} {
+  # Flow reports only. scan_en changes 2,000 to 2,500 ps after a rising edge
+  # of clk at the top's clk pin (Murrelet-HMU Interface, section 2.4), and the
+  # top's tree takes up to 500 ps of it. Every scan flop and clock gate of
+  # either clock takes it on the next edge.
+  set_input_delay -clock clk -max 3000 [get_ports scan_en]
+  set_input_delay -clock clk -min 2000 [get_ports scan_en]
+}
+
 # ============================================================================
 # ring_clk: register ring and slice index
 # ============================================================================
@@ -96,14 +117,17 @@ set_output_delay {*}$ring_outside -max 3250 [get_ports {scan_out[3]}]
 set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[3]}]
 
 # ============================================================================
-# Crossings between clk and ring_clk
+# Crossings between clk and ring_clk registers
 # ============================================================================
-# The clocks stay asynchronous in shift, and functional crossings through the
-# ring node's handshake remain timed, so each is bounded to 1000 ps.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Every path between the registers of the two clocks passes a ring node's
+# toggle handshake, whose synchronizer takes either value of an input that
+# changes at its edge. So each path keeps the functional bound of one clk
+# period and has no hold check, although the clocks are in phase. Ports are
+# left out, so that scan_en is timed against the edges of both clocks.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
 # Bounded like the opposite direction, for the same handshake.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# No hold check across asynchronous clocks: the capture edge has no fixed phase.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# No hold check across asynchronous clocks, as in the opposite direction.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+# No hold check: the synchronizer takes either value (handshake above).
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+# No hold check, as in the opposite direction.
+set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock clk]

@@ -3,12 +3,16 @@
 # ============================================================================
 
 # Units are ps and fF.
-# Port budgets are those of functional mode, which the 5000 ps period only
-# loosens.
+# SDC_SCAN_FREE=1 (flow reports) leaves scan_en free and times it as the
+# tester drives it. Held at 1 by case analysis, it stops OpenSTA from passing
+# any rising clock edge through a clock gate, whose registers go untimed.
+set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
 
 # ============================================================================
 # Clocks
 # ============================================================================
+# The tester drives clk and ring_clk from one clock, in phase (Murrelet-HMU
+# Interface, section 2.4), so the two are synchronous.
 create_clock -name clk      -period 5000 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
@@ -23,17 +27,23 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The report SRAM has a typical view only, read at every corner. Its delays are
-# scaled as the cells' are between corners, by the largest SS/TT ratio late
-# (1.48) and the smallest FF/TT ratio early (0.71), each with the 5% OCV.
-set_timing_derate -early -cell_delay 0.68 [get_lib_cells */fakeram_256x64]
+# The report SRAM has a typical view only, read at every corner. Its delays and
+# its setup and hold times are scaled as the cells' delays are between
+# corners, by the largest SS/TT ratio late (1.48) and the smallest FF/TT
+# ratio early (0.71), each with the 5% OCV: 1.554 rounded up and 0.6745
+# rounded down. The early factor also shortens the hold time at both corners.
+set_timing_derate -early -cell_delay 0.67 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_delay 1.56 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 0.67 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_check 1.56 [get_lib_cells */fakeram_256x64]
 
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift mode: scan_en is held high, so every scan flop takes scan_in data.
-set_case_analysis 1 [get_ports scan_en]
+if {!$scan_free} {
+  # Shift mode: scan_en is held high, so every scan flop takes scan_in data.
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # ============================================================================
 # Boundary
@@ -44,6 +54,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
+
+# Port budgets
+# The ports keep the outside delays of functional mode. The 5,000 ps period
+# widens the inside share of clk from 520 to 4,520 ps, but it is shorter than
+# ring_clk's 8,000 ps, so the inside share of ring_clk falls from 4,770 to
+# 1,770 ps.
 
 # ============================================================================
 # clk: head ports
@@ -80,6 +96,14 @@ set_input_delay  {*}$outside -max 450 $clk_scan_in
 set_input_delay  {*}$outside -min 0   $clk_scan_in
 set_output_delay {*}$outside -max 450 $clk_scan_out
 set_output_delay {*}$outside -min 0   $clk_scan_out
+
+if {$scan_free} {
+  # Flow reports only. scan_en changes 2,000 to 2,500 ps after a rising edge
+  # of clk at the clk pin (Murrelet-HMU Interface, section 2.4), and every
+  # scan flop and clock gate of either clock takes it on the next edge.
+  set_input_delay -clock clk -max 2500 [get_ports scan_en]
+  set_input_delay -clock clk -min 2000 [get_ports scan_en]
+}
 
 # ============================================================================
 # ring_clk: register ring
@@ -122,14 +146,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ============================================================================
-# Crossings between clk and ring_clk
+# Crossings between clk and ring_clk registers
 # ============================================================================
-# The clocks stay asynchronous in shift, and functional crossings through the
-# ring nodes' handshakes remain timed, so each is bounded to 1000 ps.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Every path between the registers of the two clocks passes a ring node's
+# toggle handshake, whose synchronizer takes either value of an input that
+# changes at its edge. So each path keeps the functional bound of one clk
+# period and has no hold check, although the clocks are in phase. Ports are
+# left out, so that scan_en is timed against the edges of both clocks.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
 # Bounded like the opposite direction, for the same handshake.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# No hold check across asynchronous clocks: the capture edge has no fixed phase.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# No hold check across asynchronous clocks, as in the opposite direction.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+# No hold check: the synchronizer takes either value (handshake above).
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+# No hold check, as in the opposite direction.
+set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock clk]

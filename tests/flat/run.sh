@@ -21,7 +21,7 @@ steps=(
   "timing fast shift"
   "tree slow func"
   "tree fast func"
-  "scan slow func"
+  "scan slow shift"
   "trunks - -"
 )
 
@@ -39,13 +39,15 @@ run_step() {
   local log
   log=$(log_of "$@")
   case $kind in
+    # Shift leaves scan_en free, timed as the tester drives it: held at 1 by
+    # case analysis, it stops every rising clock edge at a clock gate.
     timing)
-      FLAT_CORNER=$corner FLAT_MODE=$mode \
+      SDC_SCAN_FREE=$([ "$mode" = shift ] && echo 1 || echo 0) FLAT_CORNER=$corner FLAT_MODE=$mode \
         sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$log" 2>&1 ;;
     tree)
       FLAT_CORNER=$corner FLAT_MODE=$mode \
         sta -no_init -no_splash -threads 1 -exit scripts/clock_tree_report.tcl > "$log" 2>&1 ;;
-    # scan_en is left free in functional mode, so that its distribution is timed.
+    # scan_en is timed in shift against the edges of both clocks.
     scan)
       SDC_SCAN_FREE=1 FLAT_CORNER=$corner FLAT_MODE=$mode \
         sta -no_init -no_splash -threads 1 -exit scripts/scan_enable_report.tcl > "$log" 2>&1 ;;
@@ -95,6 +97,8 @@ for step in "${steps[@]}"; do
     timing)
       figures=$(grep -E '^FLAT ' "$log" | tail -n 1 | sed -E 's/^FLAT +[a-z]+ +[a-z]+ +//')
       row timing "$2" "$3" "$log" '^FLAT .* PASS$' "$figures"
+      figures=$(grep -E '^SRAM ' "$log" | sed -E 's/^SRAM +[a-z]+ +[a-z]+ +//')
+      row sram "$2" "$3" "$log" '^SRAM .* PASS$' "$figures"
       if [ "$2" = fast ]; then
         figures=$(grep -E '^BOUNDARY ' "$log" | sed -E 's/^BOUNDARY +[a-z]+ +[a-z]+ +//')
         row boundary "$2" "$3" "$log" '^BOUNDARY .* PASS$' "$figures"
