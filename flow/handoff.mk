@@ -128,7 +128,10 @@ $(HANDOFF_DIR)/MANIFEST: $(LEVELS:%=build/%/handoff.done) flow/handoff/manifest.
 # Check
 # ============================================================================
 # Each level's views timed in OpenSTA with the hand-off SDC alone, and again
-# with the flow's SDC, at the slow and fast corners of both modes.
+# with the flow's SDC, at every corner of both modes. The logs stay outside
+# the views, so that the MANIFEST does not cover them.
+HANDOFF_CHECK_DIR := build/handoff_check
+
 .PHONY: handoff-check
 handoff-check: handoff
-	tests/handoff/run.sh $(HANDOFF_DIR)
+	tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)

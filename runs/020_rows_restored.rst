@@ -74,3 +74,16 @@ cut. The first ir run read 0.68% because it found no partition reports
 and gave the partitions no power, without a note, so the partitions'
 reports of run 016 were put beside it. The top's flow here ran at 4 threads
 instead of the Makefile's 8.
+
+Correction
+==========
+
+The restored rows are part of release 1.0.1. The change (commit f55bb2d)
+lies before commit 77a99f2, from which run 021 built release 1.0.1 through
+every stage on its own flow and signed it off. The opening paragraph and
+the Unchecked section are therefore wrong where they say that release 1.0.1
+cuts the row, and the change has been built to the end on the flow of
+release 1.0.1 as well. The cut belonged to the release candidate of run 019
+only. The floorplan of the release's top holds 2,120 rows of 678,528 sites,
+as left by the macros' own row cut, with no row cut beside a slice or SRAM
+(run 021).

@@ -5,13 +5,17 @@
 # python3 tests/handoff/compare.py LOG_DIR LEVEL:MODE:CORNER...
 # Each LEVEL:MODE:CORNER has two logs of tests/handoff/timing.tcl in LOG_DIR,
 # LEVEL_MODE_CORNER_handoff.log and LEVEL_MODE_CORNER_flow.log, each with its
-# exit code in a .rc file beside it.
+# exit code in a .rc file beside it and the constraints that it wrote back.
 
+import collections
 import math
 import re
 import sys
 
 TOLERANCE_PS = 2.0
+
+# A port slack may move by a reference pin's shift alone, give or take this.
+SHIFT_TOLERANCE_PS = 1.0
 
 # scan_en in each mode (Murrelet-HMU Interface, section 2.1)
 SCAN_ENABLE = {"func": "0", "shift": "1"}
@@ -20,6 +24,13 @@ SCAN_ENABLE = {"func": "0", "shift": "1"}
 # below it under -verbose.
 SETUP_FINDING = re.compile(r"Warning: There (?:is|are) (\d+) (.+?)\.")
 UNCONSTRAINED = ("unconstrained endpoint", "unconstrained endpoints")
+
+# Port delays as write_sdc puts them, one port a line
+PORT_DELAY = re.compile(r"set_(input|output)_delay (\S+) (.*?) ?\[get_ports \{([^{}]+)\}\]")
+DELAY_CLOCK = re.compile(r"-clock \[get_clocks \{([^{}]+)\}\] ?")
+DELAY_REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^{}]+)\}\] ?")
+DELAY_FLAGS = {"-min", "-max", "-rise", "-fall", "-add_delay", "-clock_fall",
+               "-network_latency_included", "-source_latency_included"}
 
 
 class Session:
@@ -34,8 +45,13 @@ class Session:
         self.ports = {}
         self.findings = {}
         self.unconstrained = None
+        self.written = None
+        self.constraints = []
+        self.delays = {}
         self.ended = False
         self.read()
+        if self.written is not None:
+            self.read_constraints()
 
     def read(self):
         try:
@@ -94,6 +110,8 @@ class Session:
                     self.unconstrained = sum(count for name, count in self.findings.items() if name in UNCONSTRAINED)
                 elif kind == "worst":
                     self.worst[fields[0]] = slack(fields[1])
+                elif kind == "written_sdc":
+                    self.written = fields[0]
                 elif kind == "port":
                     self.ports[fields[0]] = (slack(fields[2]), slack(fields[3]))
                 elif kind == "end":
@@ -109,6 +127,50 @@ class Session:
         for side in ("setup", "hold"):
             if side not in self.worst:
                 self.problems.append(f"no worst {side} slack")
+        if self.ended and self.written is None:
+            self.problems.append("no constraints written back")
+
+    def read_constraints(self):
+        """The written SDC as whole commands, and each port's delays as
+        (input or output, clock, sides, reference pin)."""
+        try:
+            with open(self.written) as handle:
+                text = handle.read()
+        except OSError as error:
+            self.problems.append(f"no written constraints ({error.strerror})")
+            return
+        command = ""
+        for line in text.splitlines():
+            if line.lstrip().startswith("#") or not line.strip():
+                continue
+            command += line.strip()
+            if command.endswith("\\"):
+                command = command[:-1] + " "
+                continue
+            self.constraints.append(command)
+            if command.startswith(("set_input_delay", "set_output_delay")):
+                self.read_delay(command)
+            command = ""
+        if command:
+            self.problems.append(f"written constraints end inside '{command}'")
+        if not self.constraints:
+            self.problems.append("the written constraints are empty")
+
+    def read_delay(self, command):
+        match = PORT_DELAY.fullmatch(command)
+        if not match:
+            self.problems.append(f"cannot read written constraint '{command}'")
+            return
+        direction, _, options, port = match.groups()
+        clock = DELAY_CLOCK.search(options)
+        reference = DELAY_REFERENCE.search(options)
+        flags = DELAY_REFERENCE.sub("", DELAY_CLOCK.sub("", options)).split()
+        if not clock or any(flag not in DELAY_FLAGS for flag in flags):
+            self.problems.append(f"cannot read written constraint '{command}'")
+            return
+        sides = {side for flag, side in (("-max", "setup"), ("-min", "hold")) if flag in flags} or {"setup", "hold"}
+        self.delays.setdefault(port, []).append(
+            (direction, clock.group(1), sides, reference.group(1) if reference else None))
 
 
 def slack(text):
@@ -126,19 +188,19 @@ def ps(value):
 
 
 # ----------------------------------------------------------------------------
-# Listed reasons
+# Reference pins
 # ----------------------------------------------------------------------------
-# A reason returns the largest difference that it explains in a session pair
-# and its cause, or None where it does not apply.
+# The hand-off SDC of a corner names the register that OpenROAD finds nearest
+# the mean at that corner. The flow's SDC picks the one nearest the mean in
+# this session, and in OpenSTA alone it counts the macros' clock pins into
+# the mean, because it cannot tell macros there. A port whose delays count
+# from such a clock then moves by the shift between the two pins, late for
+# setup and early for hold, and no other figure may move.
 
-def reference_pins(flow):
-    """The hand-off SDC of a corner names the register that OpenROAD finds
-    nearest the mean at that corner. The flow's SDC picks the one nearest the
-    mean in this session, and in OpenSTA alone it counts the macros' clock
-    pins into the mean, because it cannot tell macros there. Port paths then
-    move by the distance between the two."""
-    bound = 0.0
-    causes = []
+def moved_references(flow):
+    """Early and late shift, hand-off pin less flow pin, of each clock whose
+    hand-off reference pin is another register than the flow's"""
+    moved = {}
     for clock, (flow_pin, flow_early, flow_late) in flow.references.get("flow", {}).items():
         handoff_pin, handoff_early, handoff_late = flow.references["handoff"][clock]
         if handoff_pin == flow_pin:
@@ -150,24 +212,40 @@ def reference_pins(flow):
         # A hand-off pin far from this corner's mean is an error, not a choice.
         if handoff_off > flow_off + TOLERANCE_PS:
             continue
-        apart = max(abs(handoff_early - flow_early), abs(handoff_late - flow_late))
-        bound = max(bound, apart)
-        causes.append(f"{clock} counts from {handoff_pin} in the hand-off SDC and from {flow_pin} "
-                      f"in the flow's, {apart:.2f} ps apart")
-    if not causes:
+        moved[clock] = {"hold": handoff_early - flow_early, "setup": handoff_late - flow_late}
+    return moved
+
+
+def expected_shift(port, side, handoff, moved):
+    """The clock and the hand-off less flow slack that a moved reference pin
+    gives one figure of a port, or None where the port counts from no single
+    moved pin"""
+    delays = [delay for delay in handoff.delays.get(port, []) if side in delay[2]]
+    clocks = {clock for _, clock, _, _ in delays}
+    directions = {direction for direction, _, _, _ in delays}
+    if len(clocks) != 1 or len(directions) != 1 or any(pin is None for _, _, _, pin in delays):
         return None
-    return bound + TOLERANCE_PS, "reference pins: " + "; ".join(causes)
+    clock, direction = clocks.pop(), directions.pop()
+    if clock not in moved:
+        return None
+
+    # A later reference pin delays an input's launch and an output's capture.
+    later_is_worse = (direction == "input") == (side == "setup")
+    return clock, -moved[clock][side] if later_is_worse else moved[clock][side]
 
 
-REASONS = [reference_pins]
-
-
-def explain(difference, flow):
-    for reason in REASONS:
-        found = reason(flow)
-        if found and difference <= found[0]:
-            return found[1]
-    return None
+def normalized(session, pins):
+    """The written constraints with each clock's reference pin in this
+    session replaced by the clock's name"""
+    names = {(clock, pin) for clock, (pin, _, _) in pins.items()}
+    lines = []
+    for command in session.constraints:
+        clock = DELAY_CLOCK.search(command)
+        reference = DELAY_REFERENCE.search(command)
+        if clock and reference and (clock.group(1), reference.group(1)) in names:
+            command = command.replace(reference.group(0), f"-reference_pin <{clock.group(1)} reference> ")
+        lines.append(command.rstrip())
+    return lines
 
 
 # ----------------------------------------------------------------------------
@@ -209,60 +287,91 @@ for name in sys.argv[2:]:
         if sorted(handoff.ports) != sorted(flow.ports):
             problems.append("the sessions time different ports")
 
+        # Constraints as each session holds them, the reference pins aside
+        handoff_lines = collections.Counter(normalized(handoff, flow.references.get("handoff", {})))
+        flow_lines = collections.Counter(normalized(flow, flow.references.get("flow", {})))
+        only_handoff = sorted((handoff_lines - flow_lines).elements())
+        only_flow = sorted((flow_lines - handoff_lines).elements())
+        constraint_count = len(only_handoff) + len(only_flow)
+        for role, lines in (("hand-off", only_handoff), ("flow", only_flow)):
+            for line in lines[:5]:
+                problems.append(f"constraint of the {role} session alone: {line}")
+            if len(lines) > 5:
+                problems.append(f"and {len(lines) - 5} more constraints of the {role} session alone")
+
         for clock, (flow_pin, flow_early, flow_late) in flow.references.get("flow", {}).items():
             handoff_pin, handoff_early, handoff_late = flow.references["handoff"][clock]
             mean = flow.means[clock]
             references.append((where, clock, mean, (handoff_early + handoff_late) / 2 - mean,
-                               (flow_early + flow_late) / 2 - mean, handoff_pin == flow_pin))
+                               (flow_early + flow_late) / 2 - mean, handoff_early - flow_early,
+                               handoff_late - flow_late, handoff_pin == flow_pin))
 
-        # Figures: worst setup and hold, then the worst slack through each port
-        figures = [(f"worst {side}", handoff.worst[side], flow.worst[side]) for side in ("setup", "hold")]
+        # Figures: the worst slack through each port, then worst setup and
+        # hold. A worst figure is explained only where both sessions find
+        # it at the same explained port figure.
+        moved = moved_references(flow)
+        explained = {"setup": [], "hold": []}
+        figures = []
         for port in sorted(set(handoff.ports) & set(flow.ports), key=natural):
             for index, side in enumerate(("setup", "hold")):
-                figures.append((f"{port} {side}", handoff.ports[port][index], flow.ports[port][index]))
+                figures.append((port, side, handoff.ports[port][index], flow.ports[port][index]))
+        figures += [(None, side, handoff.worst[side], flow.worst[side]) for side in ("setup", "hold")]
         count = 0
-        for label, mine, theirs in figures:
+        for port, side, mine, theirs in figures:
             if mine == theirs:
                 continue
-            difference = abs(mine - theirs) if math.isfinite(mine) and math.isfinite(theirs) else math.inf
-            if difference <= TOLERANCE_PS:
+            difference = mine - theirs if math.isfinite(mine) and math.isfinite(theirs) else math.inf
+            if abs(difference) <= TOLERANCE_PS:
                 continue
             count += 1
-            cause = explain(difference, flow)
+            cause = None
+            if port is not None:
+                shift = expected_shift(port, side, handoff, moved)
+                if shift and abs(difference - shift[1]) <= SHIFT_TOLERANCE_PS:
+                    cause = f"{shift[0]} reference pin, {shift[1]:+.2f} expected"
+                    explained[side].append((port, mine, theirs))
+            else:
+                for name, handoff_port, flow_port in explained[side]:
+                    if abs(mine - handoff_port) < 0.01 and abs(theirs - flow_port) < 0.01:
+                        cause = f"at {name}"
             if cause is None:
                 failed = True
                 cause = "unexplained"
-            differences.append(f"{where:26} {label:28} hand-off {ps(mine):>9}  flow {ps(theirs):>9}  {cause}")
-        rows.append(f"{level:14} {mode:6} {corner:7} {ps(handoff.worst['setup']):>9} {ps(flow.worst['setup']):>9} "
+            label = f"{port or 'worst'} {side}"
+            differences.append(f"{where:28} {label:26} hand-off {ps(mine):>9}  flow {ps(theirs):>9}  "
+                               f"{difference:+7.2f}  {cause}")
+        rows.append(f"{level:14} {mode:6} {corner:9} {ps(handoff.worst['setup']):>9} {ps(flow.worst['setup']):>9} "
                     f"{ps(handoff.worst['hold']):>9} {ps(flow.worst['hold']):>9} "
-                    f"{handoff.unconstrained:>6} {flow.unconstrained:>6} {len(handoff.ports):>6} {count:>6}")
+                    f"{handoff.unconstrained:>6} {flow.unconstrained:>6} {len(handoff.ports):>6} "
+                    f"{constraint_count:>6} {count:>6}")
     else:
-        rows.append(f"{level:14} {mode:6} {corner:7} {'no result':>9}")
+        rows.append(f"{level:14} {mode:6} {corner:9} {'no result':>9}")
 
     if problems:
         failed = True
         for problem in problems:
-            differences.append(f"{where:26} {problem}")
+            differences.append(f"{where:28} {problem}")
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 print()
-print(f"{'':30} {'setup (ps)':>19} {'hold (ps)':>19} {'unconstrained':>13} {'':>6}")
-print(f"{'level':14} {'mode':6} {'corner':7} {'hand-off':>9} {'flow':>9} {'hand-off':>9} {'flow':>9} "
-      f"{'hand':>6} {'flow':>6} {'ports':>6} {'diffs':>6}")
+print(f"{'':32} {'setup (ps)':>19} {'hold (ps)':>19} {'unconstrained':>13} {'differing':>13}")
+print(f"{'level':14} {'mode':6} {'corner':9} {'hand-off':>9} {'flow':>9} {'hand-off':>9} {'flow':>9} "
+      f"{'hand':>6} {'flow':>6} {'ports':>6} {'lines':>6} {'slacks':>6}")
 for row in rows:
     print(row)
 
 print()
-print("Reference pins, offset from the mean arrival at the corner (ps)")
-print(f"{'level mode corner':26} {'clock':9} {'mean':>8} {'hand-off':>9} {'flow':>9}")
-for where, clock, mean, handoff_off, flow_off, same in references:
-    print(f"{where:26} {clock:9} {mean:8.2f} {handoff_off:+9.2f} {flow_off:+9.2f}{'  same pin' if same else ''}")
+print("Reference pins, offset from the mean arrival and hand-off less flow arrival (ps)")
+print(f"{'level mode corner':28} {'clock':9} {'mean':>8} {'hand-off':>9} {'flow':>9} {'early':>8} {'late':>8}")
+for where, clock, mean, handoff_off, flow_off, early, late, same in references:
+    shifts = f"{'same pin':>17}" if same else f"{early:+8.2f} {late:+8.2f}"
+    print(f"{where:28} {clock:9} {mean:8.2f} {handoff_off:+9.2f} {flow_off:+9.2f} {shifts}")
 
 print()
 if differences:
-    print(f"Differences above {TOLERANCE_PS:.0f} ps and problems")
+    print(f"Slacks that differ by more than {TOLERANCE_PS:.0f} ps, hand-off less flow, and problems")
     for line in differences:
         print(line)
 else:

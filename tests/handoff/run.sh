@@ -3,20 +3,28 @@
 # run.sh : hand-off views timed alone and against the flow's SDC
 # ============================================================================
 
-# tests/handoff/run.sh [VIEWS]
-# VIEWS is the hand-off folder, build/handoff by default. Logs go to
-# build/handoff_check, outside it, so the MANIFEST does not cover them.
+# tests/handoff/run.sh [VIEWS [LOGS]]
+# VIEWS is the hand-off folder, build/handoff by default. LOGS is emptied
+# of earlier logs and written, build/handoff_check by default. It must lie
+# outside VIEWS, so that the MANIFEST does not cover it.
 
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-if ! views=$(cd "${1:-build/handoff}" 2> /dev/null && pwd); then
+if ! views=$(realpath -e "${1:-build/handoff}" 2> /dev/null) || [ ! -d "$views" ]; then
   echo "run.sh: no hand-off views in ${1:-build/handoff}"
   echo "HANDOFF CHECK FAIL"
   exit 1
 fi
-logs=$root/build/handoff_check
+logs=$(realpath -m "${2:-build/handoff_check}")
+case "$logs/" in
+  "$views"/*)
+    echo "run.sh: the logs in $logs would lie inside the views"
+    echo "HANDOFF CHECK FAIL"
+    exit 1
+    ;;
+esac
 mkdir -p "$logs"
 
 # One OpenSTA thread a session, THREADS sessions at a time. A session that
@@ -26,25 +34,26 @@ limit=1800
 
 levels=(hmu_slice hmu_ingress murrelet_hmu)
 modes=(func shift)
-corners=(slow fast)
+corners=(slow typical fast)
 
 # The hand-off sessions run with both flow switches set, so a constraint
 # that still reads them shows up as a difference. The flow's sessions run
 # without them, as sign-off does.
 run_session() {
   local level=$1 mode=$2 corner=$3 role=$4
-  local log=$logs/${level}_${mode}_${corner}_$role.log
+  local stem=$logs/${level}_${mode}_${corner}_$role
+  local log=$stem.log
   local switches=(SDC_SCAN_FREE=1 SDC_NO_DRIVER=1)
   if [ "$role" = flow ]; then
     switches=(-u SDC_SCAN_FREE -u SDC_NO_DRIVER)
   fi
-  env "${switches[@]}" LEVEL=$level MODE=$mode CORNER=$corner ROLE=$role VIEWS="$views" \
+  env "${switches[@]}" LEVEL=$level MODE=$mode CORNER=$corner ROLE=$role VIEWS="$views" WRITTEN_SDC="$stem.sdc" \
     FLOW_SDC="$root/flow/sdc/${level}_$mode.sdc" HANDOFF_SDC="$views/$level/${level}_${mode}_$corner.sdc" \
     timeout $limit sta -no_init -no_splash -threads 1 -exit tests/handoff/timing.tcl > "$log" 2>&1
   echo $? > "$log.rc"
 }
 
-rm -f "$logs"/*.log "$logs"/*.rc
+rm -f "$logs"/*.log "$logs"/*.rc "$logs"/*.sdc "$logs"/summary.txt
 sessions=()
 started=$(date +%s)
 for level in "${levels[@]}"; do

@@ -5,8 +5,8 @@
 # LEVEL, MODE and CORNER name the session and VIEWS the hand-off folder.
 # ROLE handoff reads the hand-off SDC and nothing else. ROLE flow reads the
 # flow's own SDC (FLOW_SDC) as sign-off does, and also measures the
-# reference pins that HANDOFF_SDC names. Lines for compare.py start with
-# RESULT.
+# reference pins that HANDOFF_SDC names. Each session writes its
+# constraints back to WRITTEN_SDC. Lines for compare.py start with RESULT.
 set level  $::env(LEVEL)
 set mode   $::env(MODE)
 set corner $::env(CORNER)
@@ -47,16 +47,17 @@ read_verilog $views/$level/$level.v
 link_design $level
 
 set spef [expr {$is_top ? "$views/$level/${level}_$corner.spef" : "$views/$level/$level.spef"}]
-read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The flow's SDC asks for arrivals while it is read, so the parasitics are
-# read again after it, as sign-off does. Both roles do the same.
+# The flow's SDC asks for arrivals while it is read, so its session reads
+# the parasitics before it and again after it, as sign-off does. The
+# hand-off SDC asks for none and is read before the only SPEF read.
 if {$role eq "flow"} {
   set ::clock_tree_built 1
   set sdc_file $::env(FLOW_SDC)
+  read_spef $spef
 } else {
   set sdc_file $views/$level/${level}_${mode}_$corner.sdc
 }
@@ -64,6 +65,11 @@ result sdc_begin $sdc_file
 read_sdc $sdc_file
 result sdc_end
 read_spef $spef
+
+# Constraints as OpenSTA holds them, one port a line, so that compare.py
+# sets the two sessions side by side and learns each port's clock
+write_sdc -no_timestamp $::env(WRITTEN_SDC)
+result written_sdc $::env(WRITTEN_SDC)
 
 foreach clock [all_clocks] {
   result clock [get_name $clock] [$clock is_propagated] [sta::time_sta_ui [$clock period]]
