@@ -59,7 +59,9 @@
       "+test=reset",
       "+test=ringreset",
       "+test=registers",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=idle",
+      "+test=carryreset"
     ],
     "files": [
       "rtl/murrelet_hmu.v",

@@ -56,7 +56,9 @@
       "+test=reset",
       "+test=ringreset",
       "+test=registers",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=idle",
+      "+test=carryreset"
     ],
     "files": [
       "tb/murrelet_hmu_tb.sv"

@@ -13,21 +13,38 @@ mkdir -p "$build"
 rtl=$(cd "${1:-$root/rtl}" && pwd)
 jobs=${ASSERTIONS_JOBS:-4}
 
-tests="workload random filter quota backtoback report reset ringreset registers mixed"
+tests="workload random filter quota backtoback report reset ringreset registers mixed idle carryreset"
 skew_seeds="1 2"
 
 # A bind whose target module is missing is dropped without a warning, so
 # every run must report each checker: two in each of the six ring nodes,
-# one in the ingress, one in each slice and one in the quota unit.
+# one in the ingress, one in each slice and one in the quota unit, and one
+# in each clock gate. Each gate checks at the end that a bank check covers
+# it, so the bank checks need no count of their own.
 bound_expected=18
 
-for tool in verilator timeout; do
+for tool in verilator timeout yosys python3; do
   if ! command -v $tool > /dev/null; then
     echo "assertions: $tool not found"
     echo "ASSERTIONS FAIL"
     exit 2
   fi
 done
+
+# kit clock gate, as for the four-state run
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+icg=$root/tests/four_state/kit_icg.v
+if [ -f "$kit" ] && grep -q '^module ICGx2_ASAP7_75t_L\b' "$kit"; then
+  icg=$kit
+fi
+
+# clock gates in the design
+if ! gates_expected=$(python3 "$root/tests/assertions/gate_count.py" murrelet_hmu "$rtl"/*.v "$rtl"/models/*.v "$icg"); then
+  echo "assertions: clock gates of $rtl not counted"
+  echo "ASSERTIONS FAIL"
+  exit 2
+fi
+echo "assertions: $gates_expected clock gates"
 
 # compile
 # The skewed bench takes the synchronizer model in place of rtl/hmu_sync.v.
@@ -40,7 +57,8 @@ compile() {
           -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
           --x-initial unique --x-assign unique -j "$jobs" \
           --Mdir "$build/$name" --top-module murrelet_hmu_tb -o bench \
-          tests/assertions/hmu_assertions.sv "$sync" $sources "$rtl"/models/*.v \
+          tests/assertions/hmu_assertions.sv tests/assertions/hmu_gate_assertions.sv \
+          "$sync" $sources "$rtl"/models/*.v "$icg" \
           tb/murrelet_hmu_tb.sv) > "$build/$name.compile.log" 2>&1; then
     tail -20 "$build/$name.compile.log"
     echo "assertions: $name bench did not compile for $rtl"
@@ -71,10 +89,12 @@ simulate() {
   (cd "$root" && timeout 120 "$build/$name/bench" +verilator+seed+"$seed" +verilator+rand+reset+2 \
      +deadline_slack=$slack +test="$test" +period_ns=1) > "$log" 2>&1 || status=$?
   runs=$((runs + 1))
-  bound=$(grep -c '^assertion bound: ' "$log" || true)
-  if [ "$bound" -ne $bound_expected ]; then
+  bound=$(grep '^assertion bound: ' "$log" | grep -cv '\.u_clock_gate_check$\|\.u_bank_[a-z_]*$' || true)
+  gates=$(grep -c '^assertion bound: .*\.u_clock_gate_check$' "$log" || true)
+  if [ "$bound" -ne $bound_expected ] || [ "$gates" -ne "$gates_expected" ]; then
     failures=$((failures + 1))
-    echo "assertions: $name seed $seed test=$test bound $bound checkers, not $bound_expected"
+    echo "assertions: $name seed $seed test=$test bound $bound checkers and $gates gate checkers," \
+         "not $bound_expected and $gates_expected"
   elif [ $status -ne 0 ] || ! grep -q '^BENCH PASS$' "$log" || grep -q 'BENCH FAIL\|%Error' "$log"; then
     failures=$((failures + 1))
     echo "assertions: $name seed $seed test=$test failed (exit $status)"
@@ -95,7 +115,7 @@ for seed in $skew_seeds; do
 done
 
 echo "assertions: $runs runs, $failures failed"
-if [ $failures -ne 0 ] || [ $runs -ne 30 ]; then
+if [ $failures -ne 0 ] || [ $runs -ne 36 ]; then
   echo "ASSERTIONS FAIL"
   exit 1
 fi

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 
 # another RTL tree, with its own models/, may be given as the argument
 rtl=$(cd "${1:-$root/rtl}" && pwd)
-build=$root/build/checks/four_state
+build=${FOUR_STATE_BUILD:-$root/build/checks/four_state}
 mkdir -p "$build"
 
 for tool in iverilog vvp; do
@@ -20,9 +20,18 @@ for tool in iverilog vvp; do
   fi
 done
 
+# kit clock gate
+# The platform's Verilog is taken when it holds the LVT gate, else the
+# project's model of it.
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+icg=$root/tests/four_state/kit_icg.v
+if [ -f "$kit" ] && grep -q '^module ICGx2_ASAP7_75t_L\b' "$kit"; then
+  icg=$kit
+fi
+
 # compile
 if ! iverilog -g2012 -s four_state_tb -o "$build/sim.vvp" \
-     "$root/tests/four_state/four_state_tb.sv" "$rtl"/*.v "$rtl"/models/*.v > "$build/compile.log" 2>&1; then
+     "$root/tests/four_state/four_state_tb.sv" "$rtl"/*.v "$rtl"/models/*.v "$icg" > "$build/compile.log" 2>&1; then
   cat "$build/compile.log"
   echo "four_state: compile failed for $rtl"
   echo "FOUR_STATE FAIL"

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/checks/latency
+build=${LATENCY_BUILD:-$root/build/checks/latency}
 mkdir -p "$build"
 
 # another RTL tree, with its own models/, may be given as the argument
@@ -24,9 +24,16 @@ for tool in iverilog vvp; do
   fi
 done
 
+# kit clock gate, as for the four-state run
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+icg=$root/tests/four_state/kit_icg.v
+if [ -f "$kit" ] && grep -q '^module ICGx2_ASAP7_75t_L\b' "$kit"; then
+  icg=$kit
+fi
+
 # compile
 if ! iverilog -g2012 -s latency_tb -o "$build/sim.vvp" \
-     "$root/tests/latency/latency_tb.sv" "$rtl"/*.v "$rtl"/models/*.v > "$build/compile.log" 2>&1; then
+     "$root/tests/latency/latency_tb.sv" "$rtl"/*.v "$rtl"/models/*.v "$icg" > "$build/compile.log" 2>&1; then
   cat "$build/compile.log"
   echo "latency: compile failed for $rtl"
   echo "LATENCY FAIL"

@@ -47,11 +47,49 @@ def expression(liberty):
     return text
 
 
+# Integrated clock gates, whose latch Liberty gives only as a statetable.
+# Precontrol gates latch the test pin with the enable, postcontrol gates
+# add it after the latch.
+def clock_gate_module(text, name, start, end, style):
+    pins = {}
+    for kind, argument, body, close in groups(text, start, end):
+        if kind != "pin":
+            continue
+        for role in ("clock_gate_clock_pin", "clock_gate_enable_pin", "clock_gate_test_pin", "clock_gate_out_pin"):
+            if attribute(text, body, close, role) == "true":
+                pins[role] = argument
+    clock = pins.get("clock_gate_clock_pin")
+    enable = pins.get("clock_gate_enable_pin")
+    test = pins.get("clock_gate_test_pin")
+    output = pins.get("clock_gate_out_pin")
+    if not (clock and enable and output) or not style.startswith("latch_posedge"):
+        return None
+    latched = enable
+    after = ""
+    if test and style.endswith("postcontrol"):
+        after = f" | {test}"
+    elif test:
+        latched = f"{enable} | {test}"
+    inputs = [pin for pin in (clock, enable, test) if pin]
+    lines = [f"module {name} ({', '.join(inputs + [output])});"]
+    lines += [f"  input {pin};" for pin in inputs]
+    lines += [f"  output {output};", "  reg enabled;"]
+    lines.append(f"  always @({' or '.join(inputs)})")
+    lines.append(f"    if (!{clock}) enabled = {latched};")
+    gate = f"(enabled{after})" if after else "enabled"
+    lines.append(f"  assign {output} = {clock} & {gate};")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
 def cell_module(text, name, start, end):
     inputs, outputs, functions = [], [], {}
     flop = None
-    # Latches and clock gates have no model here, so a netlist that holds
-    # one fails to elaborate.
+    style = attribute(text, start, end, "clock_gating_integrated_cell")
+    if style:
+        return clock_gate_module(text, name, start, end, style)
+    # Other latches have no model here, so a netlist that holds one fails
+    # to elaborate.
     for kind, argument, body, close in groups(text, start, end):
         if kind == "pin":
             direction = attribute(text, body, close, "direction")

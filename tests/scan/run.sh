@@ -6,7 +6,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/scan/flush
+build=${SCAN_FLUSH_BUILD:-$root/build/scan/flush}
+levels_build=${SCAN_LEVELS_BUILD:-$root/build}
 levels="hmu_ingress hmu_slice murrelet_hmu"
 mkdir -p "$build"
 
@@ -32,7 +33,7 @@ if [ -z "$netlists" ]; then
   netlists=$build/netlist
   mkdir -p "$netlists"
   for level in $levels; do
-    database=$root/build/$level/3_place.odb
+    database=$levels_build/$level/3_place.odb
     [ -f "$database" ] || fail "no $database"
     rm -f "$netlists/$level.v"
     echo "read_db $database; write_verilog $netlists/$level.v" > "$netlists/write.tcl"
@@ -54,7 +55,7 @@ done
 table=$build/chains.hex
 rm -f "$table"
 for level in $levels; do
-  chains=$root/build/$level/scan_chains.txt
+  chains=$levels_build/$level/scan_chains.txt
   [ -f "$chains" ] || fail "no $chains"
   listed=$(awk '$1 == "chain" { sum += $4 } END { print sum + 0 }' "$chains")
   flops=$(grep -cE '^ *SDFH' "$netlists/$level.v" || true)
@@ -69,7 +70,7 @@ for pin in $(seq 0 27); do
     level=hmu_slice;    chain=$(((pin - 12) % 4))
   fi
   awk -v chain=$chain '$1 == "chain" && $2 == chain { printf "%08x\n%08x\n", $4, $5; found = 1 }
-                       END { exit !found }' "$root/build/$level/scan_chains.txt" >> "$table" \
+                       END { exit !found }' "$levels_build/$level/scan_chains.txt" >> "$table" \
     || fail "$level has no chain $chain"
 done
 
@@ -77,7 +78,8 @@ done
 # Cell models
 # ----------------------------------------------------------------------------
 # Zero-delay models from the slow Liberty, rewritten when the script changes.
-# Taps have no function and get empty modules.
+# Clock gates are modelled from their Liberty roles. Taps have no function
+# and get empty modules.
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 if [ ! -s "$build/cells.v" ] || [ "$root/tests/scan/cell_models.py" -nt "$build/cells.v" ]; then
   python3 "$root/tests/scan/cell_models.py" "$build/cells.v" \
