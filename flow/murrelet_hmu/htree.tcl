@@ -107,9 +107,15 @@ puts [format "htree: root at (%.2f, %.2f), arms at x %.2f and %.2f, ingress pin 
 # ----------------------------------------------------------------------------
 # Top's own sinks
 # ----------------------------------------------------------------------------
-set top_sinks {}
+# The clock gates get a branch of their own (below), so that their banks
+# can be balanced apart from the free registers.
+set top_sinks  {}
+set gate_sinks {}
 foreach iterm [$clk_net getITerms] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend gate_sinks $iterm
+  } elseif {![$master isBlock]} {
     lappend top_sinks $iterm
   }
 }
@@ -163,6 +169,25 @@ set channel_branch [add_buffer clk_htree_channel $htree_buffer $arms $channel_si
   [expr {$sum_x / [llength $channel_sinks]}] [expr {$sum_y / [llength $channel_sinks]}]]
 [[$channel_branch findITerm Y] getNet] rename clk_channel
 puts [format "htree: %d of the top's %d clk sinks on the channel branch" [llength $channel_sinks] [llength $top_sinks]]
+
+# Gate branch. On the east column's tree the gates sat at its leaf level,
+# and their banks came 50 ps after the free registers (median 317.6 ps
+# against 267.1 ps at the slow corner), since each gate and the tree behind
+# it add a stage.
+set gate_branch ""
+if {[llength $gate_sinks]} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $gate_sinks {
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set gate_branch [add_buffer clk_htree_gates $htree_buffer $arms $gate_sinks \
+    [expr {$sum_x / [llength $gate_sinks]}] [expr {$sum_y / [llength $gate_sinks]}]]
+  [[$gate_branch findITerm Y] getNet] rename clk_gates
+}
+puts "htree: [llength $gate_sinks] clock gates on the gate branch"
 
 # ----------------------------------------------------------------------------
 # Trunk wiring rule
@@ -289,11 +314,14 @@ puts [format "htree: ring_clk root at (%.2f, %.2f), nodes at x %.2f and %.2f, %.
 # ----------------------------------------------------------------------------
 # Listing the nets keeps the tree builder off the H-tree. A net behind a
 # clock gate gets a tree only if it is listed too.
+# Their names carry escaped brackets, which the tree builder's lookup
+# misses (CTS-0056), so each is renamed after its gate's index.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     $gated setSigType CLOCK
+    $gated rename clk_gated_[llength $gated_nets]
     lappend gated_nets [$gated getName]
   }
 }
@@ -399,6 +427,24 @@ while {$channel_mean < $east_mean - 6.0 && $index < 16} {
 }
 puts [format "htree: channel registers at %.1f ps, east column's at %.1f ps after %d delay buffers" \
   $channel_mean $east_mean $index]
+
+# Gate branch to the same mean
+if {$gate_branch ne ""} {
+  set gate_flop_pins [flops_behind [[$gate_branch findITerm Y] getNet]]
+  set gate_mean [mean_arrival $gate_flop_pins]
+  set loads [list [$gate_branch findITerm A]]
+  lassign [iterm_xy [$gate_branch findITerm A]] x y
+  set index 0
+  while {$gate_mean < $east_mean - 6.0 && $index < 16} {
+    set buffer [add_buffer clk_gates_delay_$index $delay_buffer $arms $loads $x $y]
+    set loads [list [$buffer findITerm A]]
+    refresh
+    set gate_mean [mean_arrival $gate_flop_pins]
+    incr index
+  }
+  puts [format "htree: %d gated registers at %.1f ps, east column's at %.1f ps after %d delay buffers" \
+    [llength $gate_flop_pins] $gate_mean $east_mean $index]
+}
 
 # ----------------------------------------------------------------------------
 # ring_clk balance

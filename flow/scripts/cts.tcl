@@ -282,10 +282,20 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Flat timing reads hold inside a partition 4 to 6 ps worse than the
-# partition alone, and 15 ps are kept there, so hold is repaired to 25 ps.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 25
+
+# Hold: every endpoint to 10 ps, then the functional paths to 25 ps, with
+# the scan flops' SI checks disabled for that pass. Flat timing reads hold
+# inside a partition 4 to 6 ps worse than the partition alone, and 15 ps
+# are kept there. The chains' hops between banks behind different clock
+# gates put 5,689 SI pins of the ingress under 25 ps (293 functional
+# endpoints), and their repair ran out of buffers (RSZ-0060). SI's hold
+# check does not depend on SE in the cell's Liberty, so case analysis on
+# scan_en keeps it.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin 25 -max_buffer_percent 30
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 
 detailed_placement
 optimize_mirroring

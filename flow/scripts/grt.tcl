@@ -67,7 +67,11 @@ if {$is_top} {
 # ----------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 25
+# Hold margins as at the tree stage: 10 ps, and 25 ps off the SI pins
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin 25 -max_buffer_percent 30
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 
 global_route -start_incremental
 detailed_placement
