@@ -305,13 +305,31 @@ signoff/murrelet_hmu.power.toml: build/murrelet_hmu/finish.done
 	$(OPENROAD) -python -exit scripts/bump_sources.py build/murrelet_hmu/6_final.odb $@
 
 .PHONY: signoff own-checks $(LEVELS:%=signoff-%) $(LEVELS:%=floorplan-check-%)
-signoff: $(LEVELS:%=signoff-%) own-checks handoff handoff-check
+signoff: $(LEVELS:%=signoff-%) own-checks handoff handoff-check power-idle power-table
 
 $(PARTITIONS:%=signoff-%): signoff-%: gds-%
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 signoff-$(TOP): gds-$(TOP) signoff/murrelet_hmu.power.toml
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
+
+# Power of every level on the idle case, beside the sustained workload's
+POWER_IDLE_OUT := build/signoff-idle
+
+.PHONY: power-idle power-table $(LEVELS:%=power-idle-%)
+power-idle: $(LEVELS:%=power-idle-%)
+
+$(PARTITIONS:%=power-idle-%): power-idle-%: gds-%
+	signoff run signoff/idle/$*.toml --only power -j $(THREADS) --out $(POWER_IDLE_OUT)/$*
+
+power-idle-$(TOP): gds-$(TOP) signoff/murrelet_hmu.power.toml
+	signoff run signoff/idle/$(TOP).toml --only power -j $(THREADS) --out $(POWER_IDLE_OUT)/$(TOP)
+
+# Block power as placed against release 1.0.1, with the clock plus
+# sequential target, and the idle figures beside it
+power-table: $(LEVELS:%=signoff-%) power-idle
+	$(PYTHON) scripts/power/power_table.py --new $(SIGNOFF_OUT) --base runs/021_power.json | tee build/power_table.txt
+	$(PYTHON) scripts/power/power_table.py --new $(POWER_IDLE_OUT) --base runs/021_power_idle.json --target none | tee build/power_idle_table.txt
 
 $(LEVELS:%=floorplan-check-%): floorplan-check-%: finish-%
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $* build/$*/6_final.odb

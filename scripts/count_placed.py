@@ -55,6 +55,7 @@ REPAIR_NAMES = {
     "port_buffer": re.compile(r"^port_buffer_\d+$"), # eco stage, ports
     "slew_clone":  re.compile(r"^slew_clone_\d+$"),  # eco stage, slew
     "slew_repeater": re.compile(r"^slew_repeater_\d+$"),  # eco stage, slew at a partition pin
+    "port_repeater": re.compile(r"^port_repeater_\d+$"),  # place stage, far output ports of the top
 }
 
 failures = []

@@ -284,18 +284,28 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10
 
-# Hold: every endpoint to 10 ps, then the functional paths to 25 ps, with
-# the scan flops' SI checks disabled for that pass. Flat timing reads hold
-# inside a partition 4 to 6 ps worse than the partition alone, and 15 ps
-# are kept there. The chains' hops between banks behind different clock
-# gates put 5,689 SI pins of the ingress under 25 ps (293 functional
-# endpoints), and their repair ran out of buffers (RSZ-0060). SI's hold
-# check does not depend on SE in the cell's Liberty, so case analysis on
-# scan_en keeps it.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# Hold: every endpoint to 5 ps, then the paths inside the level to 25 ps,
+# with the scan flops' SI checks and the ports' paths set aside for that
+# pass, and the SDC read again after it. Flat timing reads hold inside a
+# partition 4 to 6 ps worse than the partition alone, and 15 ps are kept
+# there. The port budgets' -40 ps input hold already leaves the boundary
+# paths tens of ps in flat timing, while 25 ps on them left the ingress's
+# input paths 6.5 ps of setup after the tree.
+# The chains' hops between banks behind different clock gates put 5,689
+# SI pins of the ingress under 25 ps, and their repair ran out of buffers
+# (RSZ-0060). At 10 ps on every pin it took 3,863 buffers, where 5 ps
+# leaves 1,171 endpoints. The SI hold check does not depend on SE in the
+# cell's Liberty, so case analysis on scan_en keeps it.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin 25 -max_buffer_percent 30
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -to [all_outputs]
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 detailed_placement
 optimize_mirroring

@@ -8,8 +8,12 @@
 # buffer on the port's net. Hold repair after global routing leaves a few
 # endpoints short once the routed wires are extracted. This stage finds
 # both on the routed database, puts a buffer at each such port and in front
-# of each such endpoint, legalizes, and routes the changed nets again. A
-# level that needs nothing is written out unchanged.
+# of each such endpoint, legalizes, and routes the changed nets again. The
+# rerouted database is extracted and judged again, since the new wires can
+# take a net over the slew limit, and the stage repeats until a pass finds
+# nothing to do. It fails after max_passes passes that are not clean, or
+# on a fault it cannot repair. A level that needs nothing is written out
+# unchanged.
 
 set ::clock_tree_built 1
 set design_file 5_2_route.odb
@@ -19,7 +23,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set port_buffer BUFx2_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_R
-set touched_names {}
 
 # The top's clock nets that drive no register, the trunks and arms among
 # them, keep to M6 and M7 (Murrelet-HMU Plan, section 7).
@@ -39,150 +42,210 @@ proc is_buffer {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Ports that meet logic
+# Settings of every pass
 # ----------------------------------------------------------------------------
-set ports {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [$bterm getName] eq "scan_en"} {
-    continue
-  }
-  # A partition's or an SRAM's pin counts as logic: the top's ports reach
-  # the partitions through a buffer of the top's own.
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
-          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+# Endpoints under 5 ps of hold slack at the fast corner are buffered: flat
+# timing reads hold inside a partition a few ps worse than the partition
+# alone. Slew is held to 300 ps against the sign-off limit of 320 ps.
+set max_passes   3
+set hold_margin  5.0
+set slew_limit   300.0
+set slew_signoff 320.0
+set hold_list    $build_dir/eco_hold.txt
+set slew_list    $build_dir/eco_slew.txt
+set summary_file $build_dir/eco_summary.txt
+set judged_file  $build_dir/5_2_route.odb
+
+set port_index     0
+set hold_index     0
+set repeater_index 0
+set clone_index    0
+source [file join [file dirname [info script]] cluster.tcl]
+
+for {set pass 1} {1} {incr pass} {
+  # --------------------------------------------------------------------------
+  # Ports that meet logic
+  # --------------------------------------------------------------------------
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [$bterm getName] eq "scan_en"} {
+      continue
+    }
+    # A partition's or an SRAM's pin counts as logic: the top's ports reach
+    # the partitions through a buffer of the top's own.
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
+            ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+          set logic 1
+        }
+        continue
+      }
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![is_buffer $inst]} {
         set logic 1
       }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![is_buffer $inst]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      lappend ports $bterm
+    }
+  }
+  puts "eco: pass $pass, [llength $ports] ports meet logic: [lmap bterm $ports {$bterm getName}]"
+
+  # --------------------------------------------------------------------------
+  # Faults on extracted parasitics
+  # --------------------------------------------------------------------------
+  file delete -force $hold_list $slew_list $summary_file
+  exec -ignorestderr env HOLD_MARGIN=$hold_margin HOLD_LIST=$hold_list \
+    SLEW_LIMIT=$slew_limit SLEW_LIST=$slew_list SUMMARY_FILE=$summary_file \
+    ECO_DESIGN=[file tail $judged_file] \
+    [auto_execok openroad] -exit -no_splash -threads 4 -log $build_dir/eco_hold_$pass.log \
+    $root/flow/scripts/eco/hold_endpoints.tcl >@ stdout
+  if {![file exists $hold_list] || ![file exists $slew_list] || ![file exists $summary_file]} {
+    error "eco: the analysis of pass $pass wrote no $hold_list, $slew_list or $summary_file (see $build_dir/eco_hold_$pass.log)"
+  }
+  set channel [open $summary_file]
+  set summary [dict create]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {![regexp {^(\w+) (-?[\d.]+)$} $line -> name value]} {
+      error "eco: unread line in $summary_file: $line"
+    }
+    dict set summary $name $value
+  }
+  close $channel
+  foreach name {worst_slew worst_cap_ratio setup_wns hold_wns} {
+    if {![dict exists $summary $name]} {
+      error "eco: no $name in $summary_file"
+    }
+  }
+  set channel [open $hold_list]
+  set hold_pins {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+)\s+(.+)$} $line -> slack name]} {
+      error "eco: unread line in $hold_list: $line"
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      error "eco: hold endpoint $name not found"
+    }
+    lappend hold_pins [list $pin $slack]
+  }
+  close $channel
+  # Buffers and inverters driving a net over the slew limit take the next
+  # size up. A partition's pin is sized inside the partition, so at the top a
+  # net that it drives over the limit gets a repeater at that pin instead.
+  set upsize {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
+  }
+  set repeater_buffer BUFx4_ASAP7_75t_R
+  set channel [open $slew_list]
+  set slew_swaps {}
+  set slew_repeaters {}
+  set slew_kept {}
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name eq ""} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      error "eco: slew driver pin $name not found"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin of [$inst getName] for slew driver $name"
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        puts "eco: slew net [$net getName] of [$inst getName] is a [$net getSigType] net or do-not-touch and is left as it is"
+        dict set slew_kept $name 1
+        continue
+      }
+      lappend slew_repeaters [list $inst $iterm]
       continue
     }
-    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![is_buffer $inst]} {
-      set logic 1
-    }
-    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![is_buffer $inst]} {
-      set logic 1
-    }
-  }
-  if {$logic} {
-    lappend ports $bterm
-  }
-}
-puts "eco: [llength $ports] ports meet logic: [lmap bterm $ports {$bterm getName}]"
-
-# ----------------------------------------------------------------------------
-# Hold endpoints on extracted parasitics
-# ----------------------------------------------------------------------------
-# Endpoints under 5 ps of hold slack at the fast corner: flat timing reads
-# hold inside a partition a few ps worse than the partition alone.
-set hold_margin 5.0
-set hold_list   $build_dir/eco_hold.txt
-set slew_limit  300.0
-set slew_list   $build_dir/eco_slew.txt
-file delete -force $hold_list $slew_list
-exec -ignorestderr env HOLD_MARGIN=$hold_margin HOLD_LIST=$hold_list \
-  SLEW_LIMIT=$slew_limit SLEW_LIST=$slew_list \
-  [auto_execok openroad] -exit -no_splash -threads 4 -log $build_dir/eco_hold.log \
-  $root/flow/scripts/eco/hold_endpoints.tcl >@ stdout
-if {![file exists $hold_list] || ![file exists $slew_list]} {
-  error "eco: the hold analysis wrote no $hold_list (see $build_dir/eco_hold.log)"
-}
-set channel [open $hold_list]
-set hold_pins {}
-foreach line [split [string trim [read $channel]] "\n"] {
-  if {$line eq ""} continue
-  if {![regexp {^(\S+)\s+(.+)$} $line -> slack name]} {
-    error "eco: unread line in $hold_list: $line"
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} {
-    error "eco: hold endpoint $name not found"
-  }
-  lappend hold_pins [list $pin $slack]
-}
-close $channel
-# Buffers and inverters driving a net over the slew limit take the next
-# size up. A partition's pin is sized inside the partition, so at the top a
-# net that it drives over the limit gets a repeater at that pin instead.
-set upsize {
-  BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-  INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
-}
-set repeater_buffer BUFx4_ASAP7_75t_R
-set channel [open $slew_list]
-set slew_swaps {}
-set slew_repeaters {}
-foreach name [split [string trim [read $channel]] "\n"] {
-  if {$name eq ""} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} {
-    error "eco: slew driver pin $name not found"
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    if {$iterm eq "NULL"} {
-      error "eco: no pin of [$inst getName] for slew driver $name"
-    }
-    set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      puts "eco: slew net [$net getName] of [$inst getName] is a [$net getSigType] net or do-not-touch and is left as it is"
+    if {![regexp {^((BUF|INV)x[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size family flavour]} {
+      puts "eco: slew driver [$inst getName] is a $master and is left as it is"
+      dict set slew_kept $name 1
       continue
     }
-    lappend slew_repeaters [list $inst $iterm]
-    continue
+    set sizes [dict get $upsize $family]
+    set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+    if {$next eq "" || [lsearch $sizes $size] < 0} {
+      puts "eco: slew driver [$inst getName] is a $master with no larger size in the list"
+      dict set slew_kept $name 1
+      continue
+    }
+    lappend slew_swaps [list $inst ${next}_$flavour]
   }
-  if {![regexp {^((BUF|INV)x[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size family flavour]} {
-    puts "eco: slew driver [$inst getName] is a $master and is left as it is"
-    continue
-  }
-  set sizes [dict get $upsize $family]
-  set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-  if {$next eq "" || [lsearch $sizes $size] < 0} {
-    puts "eco: slew driver [$inst getName] is a $master with no larger size in the list"
-    continue
-  }
-  lappend slew_swaps [list $inst ${next}_$flavour]
-}
-close $channel
+  close $channel
 
-# A buffer that drives many loads is cloned as well, each copy taking the
-# loads on its side: on a wide net the wire sets the slew, and sizing a
-# BUFx10 with 98 loads up to BUFx12f took the top's worst slew only from
-# 334.8 to 322.1 ps.
-set clone_loads 48
-set slew_clones {}
-foreach item $slew_swaps {
-  set inst [lindex $item 0]
-  if {[regexp {^BUF} [[$inst getMaster] getName]]
-      && [llength [[[$inst findITerm Y] getNet] getITerms]] > $clone_loads + 1} {
-    lappend slew_clones $inst
+  # A buffer that drives many loads is cloned as well, each copy taking the
+  # loads on its side: on a wide net the wire sets the slew, and sizing a
+  # BUFx10 with 98 loads up to BUFx12f took the top's worst slew only from
+  # 334.8 to 322.1 ps.
+  set clone_loads 48
+  set slew_clones {}
+  foreach item $slew_swaps {
+    set inst [lindex $item 0]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]
+        && [llength [[[$inst findITerm Y] getNet] getITerms]] > $clone_loads + 1} {
+      lappend slew_clones $inst
+    }
   }
-}
-puts "eco: [llength $slew_clones] buffers to clone for slew"
-puts "eco: [llength $slew_swaps] buffers and inverters to size up for slew"
-puts "eco: [llength $slew_repeaters] partition pins to take a repeater for slew"
+  puts "eco: [llength $slew_clones] buffers to clone for slew"
+  puts "eco: [llength $slew_swaps] buffers and inverters to size up for slew"
+  puts "eco: [llength $slew_repeaters] partition pins to take a repeater for slew"
 
-puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
-foreach item $hold_pins {
-  puts [format "eco:   %-60s %6.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
-}
+  puts "eco: [llength $hold_pins] endpoints under $hold_margin ps of hold slack"
+  foreach item $hold_pins {
+    puts [format "eco:   %-60s %6.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
+  }
 
-# ----------------------------------------------------------------------------
-# Buffers and routing
-# ----------------------------------------------------------------------------
-if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llength $slew_repeaters]} {
+  # --------------------------------------------------------------------------
+  # Verdict of the pass
+  # --------------------------------------------------------------------------
+  set faults [expr {[llength $ports] + [llength $hold_pins] + [llength $slew_swaps] + [llength $slew_repeaters]}]
+  set clean [expr {$faults == 0 && [dict size $slew_kept] == 0
+                   && [dict get $summary worst_slew] <= $slew_signoff
+                   && [dict get $summary worst_cap_ratio] <= 1.0
+                   && [dict get $summary setup_wns] >= 0 && [dict get $summary hold_wns] >= 0}]
+  set pass_line [format "eco: pass %d: worst slew %.1f ps, worst cap ratio %.3f, setup WNS %+.2f ps, hold WNS %+.2f ps" \
+    $pass [dict get $summary worst_slew] [dict get $summary worst_cap_ratio] \
+    [dict get $summary setup_wns] [dict get $summary hold_wns]]
+  if {$clean} {
+    puts "$pass_line, 0 cells added, clean"
+    break
+  }
+  if {$pass == $max_passes} {
+    puts "$pass_line, 0 cells added, not clean"
+    error "eco: $max_passes passes not clean"
+  }
+  if {$faults == 0} {
+    puts "$pass_line, 0 cells added, not clean"
+    error "eco: pass $pass is not clean and finds nothing to repair"
+  }
+
+  # --------------------------------------------------------------------------
+  # Buffers and routing
+  # --------------------------------------------------------------------------
+  set touched_names {}
   global_route -start_incremental
 
   # Locations of every cell, to find those that legalization moves
+  array unset before
+  set cells_before [llength [$block getInsts]]
   foreach inst [$block getInsts] {
     set before($inst) [$inst getLocation]
   }
 
-  set index 0
   foreach bterm $ports {
     set net  [$bterm getNet]
     set box  [[lindex [$bterm getBPins] 0] getBBox]
@@ -192,7 +255,7 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llengt
     set core [$block getCoreArea]
     set x [expr {min(max($x, double([$core xMin]) / $dbu + 1.0), double([$core xMax]) / $dbu - 2.0)}]
     set y [expr {min(max($y, double([$core yMin]) / $dbu + 1.0), double([$core yMax]) / $dbu - 2.0)}]
-    set name port_buffer_$index
+    set name port_buffer_$port_index
     if {[$bterm getIoType] eq "INPUT"} {
       # The port drives the net: every load moves behind the buffer.
       set loads {}
@@ -207,24 +270,23 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llengt
         -location [list $x $y] -buffer_name $name -net_name ${name}_net
     }
     puts "eco: $name at [$bterm getName]"
-    incr index
+    incr port_index
   }
 
   # A delay buffer in front of each short endpoint, beside it
-  set index 0
   foreach item $hold_pins {
     set pin  [lindex $item 0]
     set pin_name [get_full_name $pin]
     set net  [get_nets -of_objects $pin]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
-    set name hold_eco_$index
+    set name hold_eco_$hold_index
     insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
     dict set touched_names [get_full_name $net] 1
     puts "eco: $name in front of $pin_name"
-    incr index
+    incr hold_index
   }
 
   foreach item $slew_swaps {
@@ -240,7 +302,6 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llengt
 
   # A repeater beside the partition's pin takes every load of its net. It is
   # inserted after the port buffers, so that it drives the port's buffer.
-  set index 0
   foreach item $slew_repeaters {
     lassign $item inst iterm
     set net  [$iterm getNet]
@@ -253,17 +314,15 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llengt
         lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
       }
     }
-    set name slew_repeater_$index
+    set name slew_repeater_$repeater_index
     insert_buffer -buffer_cell $repeater_buffer -net [$net getName] -load_pins $loads \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     dict set touched_names [$net getName] 1
     dict set touched_names ${name}_net 1
     puts "eco: $name after [$inst getName]/[[$iterm getMTerm] getName], [llength $loads] loads"
-    incr index
+    incr repeater_index
   }
 
-  source [file join [file dirname [info script]] cluster.tcl]
-  set index 0
   foreach inst $slew_clones {
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -276,8 +335,8 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llengt
       }
     }
     set half [lindex [split_points $points [expr {([llength $points] + 1) / 2}] 1e9] end]
-    set name slew_clone_$index
-    incr index
+    set name slew_clone_$clone_index
+    incr clone_index
     set clone [odb::dbInst_create $block [$inst getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
     [$clone findITerm A] connect $input
@@ -332,7 +391,21 @@ if {[llength $ports] || [llength $hold_pins] || [llength $slew_swaps] || [llengt
     -output_drc      $build_dir/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+
+  set added [expr {[llength [$block getInsts]] - $cells_before}]
+  puts "$pass_line, $added cells added, [llength $slew_swaps] sized, not clean"
+
+  # The next pass judges this database in a session of its own.
+  global_connect
+  set judged_file $build_dir/eco_pass_$pass.odb
+  write_db $judged_file
 }
 
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
 global_connect
 write_db $build_dir/5_3_eco.odb
+for {set i 1} {$i < $pass} {incr i} {
+  file delete -force $build_dir/eco_pass_$i.odb
+}

@@ -67,11 +67,17 @@ if {$is_top} {
 # ----------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-# Hold margins as at the tree stage: 10 ps, and 25 ps off the SI pins
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# Hold margins as at the tree stage: 5 ps, and 25 ps inside the level
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin 25 -max_buffer_percent 30
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -to [all_outputs]
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 global_route -start_incremental
 detailed_placement

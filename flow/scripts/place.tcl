@@ -31,6 +31,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] scan_enable.tcl]
 
+# ----------------------------------------------------------------------------
+# Repeaters to far ports, top only
+# ----------------------------------------------------------------------------
+# Put in ahead of repair and routing, so that both see them.
+if {$is_top} {
+  source [file join [file dirname [info script]] port_repeaters.tcl]
+}
+
 # Timing-driven placement adds buffers, whose supply pins the grid's rules
 # must join before the database is written. Joining them after the
 # parasitics estimate leaves the estimate inconsistent (EST-0104).
@@ -52,8 +60,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+# Repair may put a long-wire buffer over a partition, 30 um or more from
+# the nearest row (the top's scan_in[9] over u_slice0), beyond the
+# legalizer's default reach of 27 um.
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose
 global_connect

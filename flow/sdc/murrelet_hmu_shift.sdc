@@ -51,6 +51,12 @@ if {!$scan_free} {
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
+# The partitions' timing views carry no slew limit on their inputs, so the
+# cells' 320 ps is set on the whole design. Without it repair left about 50
+# partition input pins over 300 ps at the top (upd_data pins at 668 ps),
+# which no report showed.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]

@@ -78,7 +78,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="folder of this release's signoff reports")
     parser.add_argument("--base", required=True, help="JSON of the baseline release's level figures")
-    parser.add_argument("--target", type=float, default=30.0, help="least saving of clock plus sequential power, %")
+    parser.add_argument("--target", default="30", help="least saving of clock plus sequential power in %, or none")
     args = parser.parse_args()
 
     new = block_table(args.new)
@@ -110,8 +110,12 @@ def main():
     after  = block_sum(new, "clock_power_mw") + block_sum(new, "sequential_power_mw")
     saving = 100.0 * (before - after) / before
     print(f"{'clock plus sequential':38s} {before:10.3f} {after:10.3f}")
-    print(f"saving {saving:.1f}% (target at least {args.target:.1f}%)")
-    if saving < args.target:
+    if args.target == "none":
+        print(f"saving {saving:.1f}% (no target)")
+        return
+    target = float(args.target)
+    print(f"saving {saving:.1f}% (target at least {target:.1f}%)")
+    if saving < target:
         print("power_table: FAIL: clock plus sequential saving under target")
         sys.exit(1)
     print("power_table: PASS")

@@ -6,17 +6,20 @@
 # database: after it, incremental detailed routing in the same session left
 # thousands of nets broken. Writes HOLD_LIST: one endpoint a line, its worst
 # hold slack over both corners (ps) and its name, for every endpoint under
-# HOLD_MARGIN ps that is not a port; and SLEW_LIST: the driver pin of each
-# net that has a slew over SLEW_LIMIT ps at either corner, one a line.
+# HOLD_MARGIN ps that is not a port; SLEW_LIST: the driver pin of each net
+# that has a slew over SLEW_LIMIT ps or a load over its capacitance limit at
+# either corner, one a line; and SUMMARY_FILE: the worst figures of the
+# database, one name and value a line. ECO_DESIGN names the database.
 
 set ::clock_tree_built 1
-set design_file 5_2_route.odb
+set design_file $::env(ECO_DESIGN)
 source [file join [file dirname [info script]] .. load.tcl]
 
 set margin $::env(HOLD_MARGIN)
 set output $::env(HOLD_LIST)
 set slew_limit  $::env(SLEW_LIMIT)
 set slew_output $::env(SLEW_LIST)
+set summary_output $::env(SUMMARY_FILE)
 
 # Extracted as the finish stage does, and read back so that both corners
 # take the routed parasitics.
@@ -48,18 +51,45 @@ puts "hold: [llength $lines] endpoints under $margin ps written to $output"
 # ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
-# Limits tightened to SLEW_LIMIT, and the drivers of the pins over it
+# Limits tightened to SLEW_LIMIT, and the drivers of the pins over it or
+# over their capacitance limit
 set_max_transition $slew_limit [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
 set drivers {}
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set drivers [get_full_name $driver] 1
+set worst {}
+foreach check {max_slew max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types -$check
+  set text [sta::redirect_string_end]
+  if {![regexp {\n(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+\s+\((VIOLATED|MET)\)} $text -> name limit value]} {
+    error "hold_endpoints: no $check figure in the report"
+  }
+  dict set worst $check [list $value $limit]
+
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    # An output port over a limit is charged to the driver of its net.
+    # Cells' escaped names need their brackets escaped, and the bus pins of
+    # a partition need them as printed.
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $name]
+    }
+    if {$pin eq ""} {
+      set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$port eq ""} {
+        set port [get_ports -quiet $name]
+      }
+      if {$port eq "" || [get_property $port direction] ne "output"} {
+        error "hold_endpoints: $check violator $name is no pin or output port"
+      }
+      set pin $port
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] 1
+    }
   }
 }
 set channel [open $slew_output w]
@@ -67,4 +97,25 @@ foreach name [dict keys $drivers] {
   puts $channel $name
 }
 close $channel
-puts "slew: [dict size $drivers] drivers over $slew_limit ps written to $slew_output"
+puts "slew: [dict size $drivers] drivers over $slew_limit ps or their capacitance limit written to $slew_output"
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+# Worst setup and hold slack over both corners, every endpoint
+set channel [open $summary_output w]
+lassign [dict get $worst max_slew] slew
+lassign [dict get $worst max_capacitance] load limit
+puts $channel [format "worst_slew %.1f" $slew]
+puts $channel [format "worst_cap_ratio %.3f" [expr {$load / $limit}]]
+foreach {name delay} {setup_wns max hold_wns min} {
+  sta::redirect_string_begin
+  report_worst_slack -$delay -digits 2
+  set text [sta::redirect_string_end]
+  if {![regexp "worst slack $delay (\\S+)" $text -> slack]} {
+    error "hold_endpoints: no worst $delay slack in the report"
+  }
+  puts $channel "$name $slack"
+}
+close $channel
+puts "summary: written to $summary_output"
