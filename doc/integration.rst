@@ -17,10 +17,13 @@ slices ``hmu_slice`` and the top logic. The behaviour at the ports is
 specified in the Murrelet-HMU Interface and the construction in the
 Murrelet-HMU Plan.
 
-This datasheet belongs to release 1.0.1. Every level is signed off in the
-release run (run 021), which built every level from a clean checkout. The
-results of the sign-off of each level in that run are listed in the
-following table. Slack is the worst over both modes and the slow, typical
+This datasheet belongs to release 1.1, which adds clock gates to register
+banks at every level (Murrelet-HMU Plan, section 4.2) and takes in
+corrections to the clock trees, hold repair, the ECO stage and the
+checks. The measured figures are those of release 1.0.1, which was signed
+off at every level in its release run (run 021), built from a clean
+checkout. The results of the sign-off of each level in that run are listed
+in the following table. Slack is the worst over both modes and the slow, typical
 and fast corners, and the power of the top counts all levels. Power and
 drop are estimates (section 9).
 
@@ -34,8 +37,9 @@ Level             Verdict       Setup slack  Hold slack  Worst static  Power (mW
 ================  ============  ===========  ==========  ============  ==========
 
 Measured figures name the run of the Murrelet-HMU Runs table that produced
-them. They come from the release run unless they record an earlier state
-of the design.
+them. They come from the release run of release 1.0.1 unless they record an
+earlier state of the design, and describe the block before its clock
+gates.
 
 1 Outline and pins
 ==================
@@ -159,9 +163,9 @@ chip's flow must add a routing blockage on M8 and M9 over the outline.
 The block has one supply domain, ``VDD`` at 0.70 V at the typical corner and
 ``VSS``. The SRAMs are on the same rails. Setup is signed off at 0.63 V
 (slow corner). The grid of section 2 is fed only through its M9 straps. The
-figures of this section come from the sign-off of each level in run 021.
-They rest on estimated SRAM power (section 9), so the power, current and
-drop are estimates.
+figures of this section come from the sign-off of each level in release
+1.0.1 (run 021). They rest on estimated SRAM power (section 9), so the
+power, current and drop are estimates.
 
 The bump points are placed by ``scripts/bump_sources.py`` from the final
 database. Bumps stand on every fourth M9 strap pair, in twelve columns
@@ -240,8 +244,7 @@ centre of ``u_slice3`` (run 021).
 4.1 Clocks and constraints
 --------------------------
 
-The block has two clocks, which are asynchronous to each other. They are
-listed in the following table.
+The block has two clocks. They are listed in the following table.
 
 ============  =============  ==========================  ==========================
 Clock         Pin            Functional mode             Shift mode
@@ -250,12 +253,26 @@ Clock         Pin            Functional mode             Shift mode
 ``ring_clk``  south, M5      125 MHz (8,000 ps)          200 MHz (5,000 ps)
 ============  =============  ==========================  ==========================
 
+In functional mode the two clocks are asynchronous to each other. In shift
+and capture the tester drives both from one tester clock, in phase at their
+pins (Murrelet-HMU Interface, section 2.4), and the shift constraints make
+them synchronous.
+
 The constraints give both clocks 30 ps of setup and 10 ps of hold
 uncertainty, with 5% early and late derates on cells and nets, and the
-SRAM derates of section 9. Each path
-between the two clocks passes the toggle handshake of a ring node. It is
-bounded to 1,000 ps without clock latency and has no hold check
-(Murrelet-HMU Plan, section 4).
+SRAM derates of section 9. The top's constraints set a maximum transition
+of 320 ps on the whole design, because the partitions' timing views carry
+no slew limit on their inputs. Each path between the registers of the two
+clocks passes the toggle handshake of a ring node. It is bounded to
+1,000 ps without clock latency and has no hold check in either mode
+(Murrelet-HMU Plan, section 4.1). In shift these bounds leave the ports
+out, so that ``scan_en`` is timed against the edges of both clocks.
+
+Register banks at every level are clocked through clock gates, 255 in the
+block, each a kit ``ICGx2_ASAP7_75t_L`` whose test enable is ``scan_en``
+(Murrelet-HMU Plan, section 4.2). In functional mode a gate opens on its
+bank's load condition, and in shift every gate is open. No gate's enable
+comes from an input port.
 
 4.2 Trees
 ---------
@@ -267,23 +284,31 @@ horizontal channel each feed a north and a south slice at the middle of its
 pin edge. A fifth tap feeds the clock pin of the ingress partition and is
 sized to the mean arrival of the slice taps. The trunk and arm nets are
 routed at double width and spacing on M6 and M7, with every other clock
-net of the top that drives no register. Only the landings at the buffers'
-pins and at the partitions' clock pins, across the halo and half the
-channel, run below M6.
+net of the top that drives no register.
 
-Two more branches from the arms feed the top's own registers. The branch to
-the tree of the east column is delayed until the top's registers arrive with
-those of the partitions. Its delay buffers stand behind the branch buffer,
-so that the two report SRAMs, which hang on the branch buffer's net, keep
-their lead over the registers. The top's registers in the channels, which
-are the list, quota and epoch registers at the partitions' pins, have a
-branch of their own at their centroid and are delayed to the east column. A
-port register that still arrives 20 ps or more from the mean of the port
-registers is moved to the nearest leaf within 30 um whose registers arrive
-within 10 ps of that mean. In run 021 the channel branch carries 382 of the
-top's 1,814 ``clk`` registers. No port register was moved, because none
-arrived 20 ps or more from the mean (the farthest 10.8 ps after
-placement).
+Three more branches from the arms feed the top's own registers and clock
+gates. The branch to the tree of the east column is delayed until the top's
+registers arrive with those of the partitions. Its delay buffers stand
+behind the branch buffer, so that the two report SRAMs, which hang on the
+branch buffer's net, keep their lead over the registers. The top's registers
+in the channels, which are the list, quota and epoch registers at the
+partitions' pins, have a branch of their own at their centroid and are
+delayed to the east column. A port register that still arrives 20 ps or more
+from the mean of the port registers is moved to the nearest leaf within 30
+um whose registers arrive within 10 ps of that mean, unless it stands behind
+a clock gate, whose branch carries its enable. In run 021 the channel branch
+carries 382 of the top's 1,814 ``clk`` registers. No port register was
+moved, because none arrived 20 ps or more from the mean (the farthest 10.8
+ps after placement).
+
+The top's 15 clock gates hang on the third branch (``clk_htree_gates``), at
+their centroid, behind a delay chain that brings the registers behind them
+to the mean arrival of the east column's registers. Each gated net is
+given to the tree builder by name, renamed ``clk_gated_N``, because the
+builder's lookup misses the escaped names of the netlist. In each
+partition the tree builder finds the clock gates itself, puts them on a
+tree of their own and balances their subtrees against the free
+registers.
 
 ``ring_clk`` has a tree of its own from the same script and the same
 ``BUFx16f_ASAP7_75t_SL`` stages. A trunk from the south pin, buffered at
@@ -294,13 +319,26 @@ pin (west) or for the top's own ring registers (east). Each partition pin
 is therefore three equal stages from the root. The ingress tap is sized to
 the slices' mean arrival, and the top's ring registers hang on leaf
 buffers of the script's own behind the east tap (Murrelet-HMU Plan,
-section 7).
+section 7). The ring exit registers and the top node's output register
+are moved beside that tap at the tree stage, because in release 1.0.1 the
+placer put them far from it, where they set the ``ring_clk`` skew
+(section 4.3).
+
+The trunk-layer check judges every net that the flow builds by hand
+between a clock pin and the leaf buffers of either tree, ``ring_top``
+included. A net over 20 um must keep 80% of its wire on M6 and M7, and the
+short legs from an arm or tap to the partitions' clock pins, across the
+halo and half the channel, are landings (Murrelet-HMU Plan, section 7).
+Run on the final database of run 021, the check fails on ``ring_top``, with
+15.1% of its 105.7 um on M6 and M7 and 82.0 um on M5, and on ``net1495``,
+a tail of ``ring_top`` behind a repair repeater (76.3% on M6). Release
+1.0.1's check ended at ``ring_top`` and judged neither net.
 
 4.3 Measured trees
 ------------------
 
-The trees across all levels come from the flat clock tree report of the
-release build (run 021), which reads the final netlists and
+The trees across all levels come from the flat clock tree report of
+release 1.0.1's build (run 021), which reads the final netlists and
 parasitics of all levels. Arrivals are late arrivals with the 5% derate,
 counted from the clock pin of the block. The figures are listed in the
 following table, in ps.
@@ -323,7 +361,10 @@ The ``ring_clk`` taps lie within 1.0 ps, against 17.7 ps in run 016, and
 the ``ring_clk`` skew, 1.5 ps under its limit at the slow corner, is set by
 the top's own 114 ring registers, whose latest arrive 80 ps after the
 partitions' latest and whose earliest 11 ps before the partitions'
-earliest.
+earliest. The latest are the ring exit registers and the top node's output
+register, placed at the ingress partition and in the west channel, whose
+leaves sat up to 234 um of wire from the top's ring tap (run 022). Release
+1.1 moves them beside the tap at the tree stage (section 4.2).
 
 The SRAM clock pins come ahead of the flops by design, so that the SRAMs
 meet their input hold time. At the slow corner they lead the mean flop
@@ -398,12 +439,14 @@ The layout flow swaps all flops except the four of the top's reset
 synchronizers for a scan flop and stitches the scan flops of each level into
 chains by placement. Each chain holds the flops of one clock. The last chain
 of a level takes its ``ring_clk`` flops, and the others share its ``clk``
-flops evenly (Murrelet-HMU Plan, section 4). ``scan_en`` at 1 selects shift
-and must be 0 in functional mode. Shift runs at 200 MHz (5,000 ps) on both
-``clk`` and ``ring_clk``, each chain on the clock of its flops. The chains
-behind the top's scan pins are listed in the following table with their
-lengths in the scan chain reports of run 021, where s is the index of the
-slice (0 to 3).
+flops evenly (Murrelet-HMU Plan, section 4.4). A flop behind a clock gate
+belongs to the chains of the clock ahead of its gate. ``scan_en`` at 1
+selects shift, holds every clock gate open and must be 0 in functional
+mode. Shift and capture run at 200 MHz (5,000 ps) on both ``clk`` and
+``ring_clk``, driven in phase from one tester clock, each chain on the
+clock of its flops. The chains behind the top's scan pins are listed in
+the following table with their lengths in the scan chain reports of
+release 1.0.1 (run 021), where s is the index of the slice (0 to 3).
 
 ==================  ===========  ==========  ============  ====================
 Top scan pins       Level        Chains      Clock         Flops per chain
@@ -463,16 +506,20 @@ Resets                      ``rst_n``, ``ring_rst_n``                --         
 analysis, so it has no budget in the hand-off constraints. Its timing at
 the port is given in the Murrelet-HMU Interface, section 2.4. The layout
 flow builds its tree by placement against 1,000 ps from the port to every
-scan flop, 500 ps of it inside each partition. In run 021 it reaches all
-20,236 scan flops within 476.6 ps at the slow corner, through 1,255 buffers
-(174 at the top, 197 in each slice and 293 in the ingress) and at most 8
-cells in series. The resets are bounded by a maximum delay instead of a budget (section 5). In
-shift mode the same outside delays apply at the 5,000 ps period of both
-clocks.
+scan flop of either clock and every clock gate's test enable. Of it, the
+top's share, from the port to each partition's pin, and each partition's
+share, from its pin to its own loads, are at most 500 ps each. The
+``scan_en`` report fails on a share over its limit and on any load other
+than a scan flop or a gate's test enable. In release 1.0.1 (run 021) it
+reaches all 20,236 scan flops within 476.6 ps at the slow corner, through
+1,255 buffers (174 at the top, 197 in each slice and 293 in the ingress)
+and at most 8 cells in series. The resets are bounded by a maximum delay
+instead of a budget (section 5). In shift mode the same outside delays
+apply at the 5,000 ps period of both clocks.
 
 The mean clock arrivals at the port registers, which the outside delays
-count from, are listed in the following table as the sign-off of run 021
-measured them, in ps.
+count from, are listed in the following table as the sign-off of release
+1.0.1 (run 021) measured them, in ps.
 
 ============  ========  ========  ========  ==============
 Clock         Slow      Typical   Fast      Port registers
@@ -560,10 +607,16 @@ from a register 0.01 ps from it.
 ``make handoff-check``, which ``make signoff`` also runs, times the netlist,
 SPEF and hand-off SDCs of every level in OpenSTA alone, with the platform's
 and the SRAMs' Liberty and, at the top, the partitions' Liberty views, in
-both modes at the slow and fast corners. Each session is repeated with the
-flow's own SDC. The check fails when the worst setup or hold slack, or the
-worst slack through any port, differs by more than 2 ps without a listed
-cause, or when OpenSTA reports an unconstrained endpoint.
+both modes at the slow, typical and fast corners. Each session is repeated
+with the flow's own SDC, and each session writes back its constraints as
+OpenSTA holds them. The two sets of constraints must agree line for line,
+with each clock's reference pin set aside. The worst setup and hold slack
+and the worst slack through each port are then compared. A port's slack
+may differ only where the port is timed from a reference pin that the
+hand-off SDC moves to another register, and then by that pin's shift in
+arrival, within 1 ps, and a worst slack only where both sessions find it at
+such a port. Any other difference over 2 ps fails the check, as does an
+unconstrained endpoint.
 
 ``build/handoff/MANIFEST`` gives the commit that the views were built from,
 whether the checkout was clean, the name of the run (``HANDOFF_RUN``,
@@ -589,8 +642,9 @@ views, and are therefore estimates. They are listed in the following table.
      - The SRAMs ``fakeregfile_128x64`` (16, in the slices) and
        ``fakeram_256x64`` (2, at the top) have a typical Liberty view only,
        read at all corners
-     - The constraints derate the SRAMs' delays by 0.68 early and 1.56
-       late, against 0.95 and 1.05 for the cells (below)
+     - The constraints derate the SRAMs' delays and their setup and hold
+       checks by 0.67 early and 1.56 late, against 0.95 and 1.05 for the
+       cells' delays (below)
    * - Power, current per rail and per bump, static drop (section 3)
      - SRAM power: each instance's typical Liberty power plus an estimate
        of 3 mW for a ``fakeregfile_128x64`` and 4 mW for a
@@ -642,13 +696,18 @@ A derate of 10% therefore covers only a small part of the spread between
 corners. Because a constraint file cannot tell the corners apart, the
 SRAM derates apply at every corner. The late derate is 1.56, the largest
 SS/TT ratio of the table (1.48, the fall delay of ``DFFHQNx1`` RVT) times
-the 1.05 of the cells' OCV. The early derate is 0.68, the smallest FF/TT
-ratio (0.71, the rise delay of the same arc) times 0.95. The derates are
+the 1.05 of the cells' OCV (1.554), rounded up. The early derate is 0.67,
+the smallest FF/TT ratio (0.71, the rise delay of the same arc) times 0.95
+(0.6745), rounded down. Both apply to the SRAMs' delays and to their setup
+and hold checks, so the early derate also shortens the SRAMs' hold times at
+every corner. Release 1.0.1 derated the delays alone. The derates are
 pessimistic for hold at the slow corner and for setup at the fast corner,
-where the margins are large.
+where the margins are large. Flat timing reports the worst setup and hold
+slack into the SRAM pins.
 
-The sign-off of run 016 applied 0.90 and 1.10 to the SRAMs. Timed again on
-the final databases of run 016 with 0.68 and 1.54, the SRAM read paths
+The sign-off of run 016 applied 0.90 and 1.10 to the SRAMs. Timed again in
+run 018 on the final databases of run 016, with derates derived from the
+same ratios and applied to the delays alone, the SRAM read paths
 keep 167.8 ps of setup slack in the slice and 406 ps at the top at the slow
 corner, and the paths through the SRAMs keep at least 81 ps of hold slack
 at the slow corner and 111 ps at the fast corner. The worst paths of every
@@ -657,8 +716,8 @@ level in run 016 pass no SRAM, and their slack does not change.
 10 Open items
 =============
 
-The sign-off's pending list holds one item, which keeps no level from
-SIGNOFF PASS. It is listed in the following table.
+In release 1.0.1 the sign-off's pending list held one item, which kept no
+level from SIGNOFF PASS. It is listed in the following table.
 
 .. list-table::
    :header-rows: 1
