@@ -326,8 +326,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "htree: [llength $gated_nets] gated clock nets of the top's own"
+# The builder's double spacing on its root nets, with a root for each
+# gate, kept global routing in extra rounds for over 10 minutes, dropping
+# the rule net by net (GRT-0273); the H-tree keeps its own rule above.
 clock_tree_synthesis \
   -clk_nets [concat clk_top clk_channel $gated_nets] \
+  -apply_ndr none \
   -root_buf $clock_buffer \
   -buf_list [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $clock_buffer] \
   -sink_clustering_enable \
