@@ -53,7 +53,7 @@ set ring_outside [at_mean_arrival ring_clk]
 #   sender 350 + channel 270 + setup uncertainty 30 + receiver 350 = 1000 ps
 # Each side sees the other three as 650 ps of outside delay, and the ring
 # ports take the same 65% of 8000 ps. Inputs have a minimum of -40 ps, the
-# sender's 10 ps hold margin less about 45 ps of OCV on the uncommon clock
+# sender's 5 ps hold margin less about 45 ps of OCV on the uncommon clock
 # path between partitions, which the receiving partition repairs.
 
 # ============================================================================

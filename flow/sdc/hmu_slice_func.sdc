@@ -26,14 +26,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has a typical view only, read at every corner. Its delays and
-# its setup and hold times are scaled as the cells' delays are between
-# corners, by the largest SS/TT ratio late (1.48) and the smallest FF/TT
-# ratio early (0.71), each with the 5% OCV: 1.554 rounded up and 0.6745
-# rounded down. The early factor also shortens the hold time at both corners.
+# The SRAM has a typical view only, read at every corner. Its delays are
+# scaled as the cells' are between corners, by the largest SS/TT ratio late
+# (1.48) and the smallest FF/TT ratio early (0.71), each with the 5% OCV:
+# 1.554 rounded up and 0.6745 rounded down. Its setup time takes the late
+# factor. Its hold time keeps the typical value: an early check factor under
+# 1 would relax it at both corners, which sign-off refuses, and the typical
+# hold time is the larger one at the fast corner.
 set_timing_derate -early -cell_delay 0.67 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.56 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_check 0.67 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_check 1.56 [get_lib_cells */fakeregfile_128x64]
 
 # ============================================================================
@@ -63,7 +64,7 @@ set ring_outside [at_mean_arrival ring_clk]
 #   sender 350 + channel 270 + setup uncertainty 30 + receiver 350 = 1000 ps
 # Each side sees the other three as 650 ps of outside delay, and the ring
 # ports take the same 65% of 8000 ps. Inputs have a minimum of -40 ps, the
-# sender's 10 ps hold margin less about 45 ps of OCV on the uncommon clock
+# sender's 5 ps hold margin less about 45 ps of OCV on the uncommon clock
 # path between partitions, which the receiving partition repairs.
 
 # ============================================================================

@@ -14,5 +14,4 @@
 # corner, so it takes the slice's own derates.
 set_timing_derate -early -cell_delay 0.67 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.56 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_check 0.67 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_check 1.56 [get_lib_cells */fakeregfile_128x64]
