@@ -41,6 +41,47 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
+# The detailed router can stop with DRT-1231 on a pin beside the new cells
+# whose net was not touched (u_queue.g_entry[5].entry[30] of the slice).
+# The nets of such pins lose their wires too, and the route runs again,
+# at most three times. The pins are read from the stage's own log.
+proc route_changed_nets {} {
+  set log $::build_dir/eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    set start [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {detailed_route -output_drc $::build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set channel [open $log]
+    seek $channel $start
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "eco: detailed_route stopped with DRT-1231, and $log names no pin"
+    }
+    global_route -start_incremental
+    foreach {- pin} $pins {
+      set slash [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin of DRT-1231"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: route again around $pin (DRT-1231)"
+    }
+    global_route -end_incremental
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Settings of every pass
 # ----------------------------------------------------------------------------
@@ -387,10 +428,7 @@ for {set pass 1} {1} {incr pass} {
   puts "eco: [dict size $touched] nets routed again"
 
   global_route -end_incremental
-  detailed_route \
-    -output_drc      $build_dir/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  route_changed_nets
 
   set added [expr {[llength [$block getInsts]] - $cells_before}]
   puts "$pass_line, $added cells added, [llength $slew_swaps] sized, not clean"
