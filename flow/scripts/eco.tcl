@@ -43,41 +43,50 @@ proc is_buffer {inst} {
 
 # The detailed router can stop with DRT-1231 on a pin beside the new cells
 # whose net was not touched (u_queue.g_entry[5].entry[30] of the slice).
-# The nets of such pins lose their wires too, and the route runs again,
-# at most three times. The pins are read from the stage's own log.
-proc route_changed_nets {} {
-  set log $::build_dir/eco.log
+# The log names the pin only after the session ends, so the nets of every
+# cell within 3 um of a new or moved cell lose their wires, and the route
+# runs again; a third attempt routes every signal net again on its guides.
+proc route_changed_nets {changed} {
   for {set attempt 1} {1} {incr attempt} {
-    set start [expr {[file exists $log] ? [file size $log] : 0}]
     if {![catch {detailed_route -output_drc $::build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
       return
     }
     if {$attempt == 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    set channel [open $log]
-    seek $channel $start
-    set text [read $channel]
-    close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-      error "eco: detailed_route stopped with DRT-1231, and $log names no pin"
+    set reach [expr {round(3.0 * $::dbu)}]
+    set boxes {}
+    foreach inst $changed {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
     global_route -start_incremental
-    foreach {- pin} $pins {
-      set slash [string last / $pin]
-      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for the pin $pin of DRT-1231"
+    set nets {}
+    foreach inst [$::block getInsts] {
+      set box [$inst getBBox]
+      set near [expr {$attempt == 2}]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+          dict set nets [$net getName] $net
         }
       }
-      puts "eco: route again around $pin (DRT-1231)"
     }
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: detailed route stopped (DRT-1231), [dict size $nets] nets routed again"
     global_route -end_incremental
   }
 }
@@ -428,7 +437,13 @@ for {set pass 1} {1} {incr pass} {
   puts "eco: [dict size $touched] nets routed again"
 
   global_route -end_incremental
-  route_changed_nets
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![info exists before($inst)] || $before($inst) ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  route_changed_nets $changed
 
   set added [expr {[llength [$block getInsts]] - $cells_before}]
   puts "$pass_line, $added cells added, [llength $slew_swaps] sized, not clean"
