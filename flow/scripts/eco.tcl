@@ -262,8 +262,18 @@ for {set pass 1} {1} {incr pass} {
   # --------------------------------------------------------------------------
   # Verdict of the pass
   # --------------------------------------------------------------------------
+  # A pass repairs hold under the margin, but is clean with every hold slack
+  # met: each reroute moves a few endpoints by a ps or two, and the slice's
+  # third pass still found endpoints at +4.95 ps.
   set faults [expr {[llength $ports] + [llength $hold_pins] + [llength $slew_swaps] + [llength $slew_repeaters]}]
-  set clean [expr {$faults == 0 && [dict size $slew_kept] == 0
+  set hold_failing 0
+  foreach item $hold_pins {
+    if {[lindex $item 1] < 0} {
+      incr hold_failing
+    }
+  }
+  set must_repair [expr {[llength $ports] + $hold_failing + [llength $slew_swaps] + [llength $slew_repeaters]}]
+  set clean [expr {$must_repair == 0 && [dict size $slew_kept] == 0
                    && [dict get $summary worst_slew] <= $slew_signoff
                    && [dict get $summary worst_cap_ratio] <= 1.0
                    && [dict get $summary setup_wns] >= 0 && [dict get $summary hold_wns] >= 0}]
