@@ -276,7 +276,63 @@ source [file join $root flow scripts cluster.tcl]
 # They are moved beside the tap, since their paths run at 8 ns with
 # nanoseconds of slack; the legalizer below and the repair of the routing
 # stage take care of their long data nets.
+# A buffer chain that placement put beside a register's old place, between
+# it and a cell or port near the tap, moves with it. Left there, the ring
+# exit register's output ran 164 um to its placement buffer and back to the
+# ring_out port, 452.8 ps of slew after routing (first eco pass, run 024).
+proc is_repeater {inst} {
+  return [expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"}]
+}
+
+# Buffers from a pin to the first other cell or port, and that end's place
+proc buffer_chain {iterm} {
+  set chain {}
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list $chain ""]
+    }
+    if {[$iterm isOutputSignal]} {
+      # The next flop of a scan chain is no end: the chains keep to the
+      # registers' own order.
+      set others {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm && [[$other getMTerm] getName] ne "SI"} {
+          lappend others $other
+        }
+      }
+      if {[llength $others] != 1 || [llength [$net getBTerms]]} {
+        return [list $chain [concat $others [$net getBTerms]]]
+      }
+      set next [lindex $others 0]
+      if {![is_repeater [$next getInst]]} {
+        return [list $chain $next]
+      }
+      lappend chain [$next getInst]
+      set iterm [[$next getInst] findITerm Y]
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+        return [list $chain [$net getBTerms]]
+      }
+      if {![is_repeater [$driver getInst]]} {
+        return [list $chain $driver]
+      }
+      lappend chain [$driver getInst]
+      set iterm [[$driver getInst] findITerm A]
+    }
+  }
+  return [list $chain ""]
+}
+
+proc object_xy {object} {
+  set box [$object getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
+               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
+}
+
 set ring_moved 0
+set chains_moved 0
 foreach iterm $ring_top_sinks {
   set inst [$iterm getInst]
   if {[regexp {^(u_node\.out_data|ring_exit_)} [$inst getName]]} {
@@ -284,12 +340,29 @@ foreach iterm $ring_top_sinks {
     set y [expr {$ring_top_y - 2.0 - ($ring_moved / 4) * 0.54}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     incr ring_moved
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getName] ni {D QN Q}} {
+        continue
+      }
+      foreach {links ends} [buffer_chain $pin] {}
+      if {![llength $links] || [llength $ends] != 1} {
+        continue
+      }
+      lassign [object_xy [lindex $ends 0]] end_x end_y
+      if {abs($end_x - $x) + abs($end_y - $y) > 50.0} {
+        continue
+      }
+      foreach link $links {
+        $link setLocation [expr {round($x * $dbu)}] [expr {round(($y - 0.27) * $dbu)}]
+        incr chains_moved
+      }
+    }
   }
 }
 if {$ring_moved == 0} {
   error "htree: no ring exit registers found to move beside the ring tap"
 }
-puts "htree: $ring_moved ring registers moved beside the ring tap"
+puts "htree: $ring_moved ring registers and $chains_moved buffers of their chains moved beside the ring tap"
 
 set ring_top_tap [add_buffer ring_htree_top $htree_buffer $ring_east_net {} $ring_top_x $ring_top_y]
 set ring_top_net [[$ring_top_tap findITerm Y] getNet]
