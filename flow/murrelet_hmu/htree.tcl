@@ -276,8 +276,9 @@ source [file join $root flow scripts cluster.tcl]
 # They are moved beside the tap, since their paths run at 8 ns with
 # nanoseconds of slack; the legalizer below and the repair of the routing
 # stage take care of their long data nets.
-# A buffer chain that placement put beside a register's old place, between
-# it and a cell or port near the tap, moves with it. Left there, the ring
+# A buffer chain that placement put beside a register's old place, farther
+# from it than the cell or port at the chain's end, moves to halfway
+# between the two. Left there, the ring
 # exit register's output ran 164 um to its placement buffer and back to the
 # ring_out port, 452.8 ps of slew after routing (first eco pass, run 024).
 proc is_repeater {inst} {
@@ -349,11 +350,15 @@ foreach iterm $ring_top_sinks {
         continue
       }
       lassign [object_xy [lindex $ends 0]] end_x end_y
-      if {abs($end_x - $x) + abs($end_y - $y) > 50.0} {
+      lassign [object_xy [lindex $links 0]] link_x link_y
+      set direct [expr {abs($end_x - $x) + abs($end_y - $y)}]
+      if {abs($link_x - $x) + abs($link_y - $y) < $direct} {
         continue
       }
+      set mid_x [expr {($x + $end_x) / 2}]
+      set mid_y [expr {($y + $end_y) / 2}]
       foreach link $links {
-        $link setLocation [expr {round($x * $dbu)}] [expr {round(($y - 0.27) * $dbu)}]
+        $link setLocation [expr {round($mid_x * $dbu)}] [expr {round($mid_y * $dbu)}]
         incr chains_moved
       }
     }
