@@ -10,51 +10,72 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 ![Routed top level](doc/images/murrelet_hmu_final.png)
 
-Release 1.0.1 (commit c0a07cf, run 021 of `runs/`) is the current
-release. It was built from a clean checkout beside the locked limits with
-an empty `build/`, by one `make -k signoff` at commit 77a99f2. Commit
-c0a07cf changes only the hand-off SDC scripts and their check, which no
-layout stage and no sign-off check reads, so the hand-off views, their
-check and the top's `signoff run --release` were made again at c0a07cf
-and every other result stands for it. Every level is **signed off**
-in it: `signoff run` gives SIGNOFF PASS for `hmu_slice`, `hmu_ingress` and
-`murrelet_hmu` with the `lock` check judged, and all three pass
-`signoff run --release`. Every own check of the build passes, and
-`make handoff-check` passes on the hand-off views. Release 1.0 (commit
-c08d9c0, run 016) was the one before.
+Release 1.1 is being built as run 024 of `runs/`, from a clean checkout
+beside the locked limits with an empty `build/` (`runs/024_release.rst`).
+At the time of this commit both partitions are **signed off** in it:
+`hmu_slice` and `hmu_ingress` give SIGNOFF PASS with the `lock` check
+judged, and both pass `signoff run --release`. The top, `murrelet_hmu`, is
+still in its layout stages, so it is **not signed off** in release 1.1,
+and the block's power table against release 1.0.1 is not complete. Release
+1.0.1 (commit c0a07cf, run 021), with every level signed off, stays the
+current signed-off release and stays buildable from its commit.
 
-Release 1.0.1 changes the hand-off and the clock, scan and repair structure
-of release 1.0, with the RTL unchanged:
+## Changes since release 1.0.1
 
-- Hand-off SDCs that stand alone, one for each level, mode and corner,
-  written from the final databases with named reference pins, checked in
-  plain OpenSTA by `make handoff-check`, and `build/handoff/MANIFEST` with
-  the commit and a SHA-256 of each view.
-- A `scan_en` buffer tree built by placement against a 1,000 ps budget
-  (Murrelet-HMU Interface, section 2.4), where release 1.0 had a chain of
-  32 cells and 2,060 ps.
-- A `ring_clk` tree of equal stages and matched wires; trunks and arms of
-  both trees on M6 and M7.
-- The top's rows beside the partitions restored, with the M5 straps landed
-  on their rails (Murrelet-HMU Plan, section 8).
-- An eco stage that also clones a buffer with many loads for slew, and puts
-  a repeater after a partition's pin whose top net is over the slew limit.
-- SRAM derates of 0.68 and 1.56 from the cells' delay ratios between
-  corners, in place of 0.90 and 1.10.
-- Bench phases and bound assertions for the surviving mutants
-  (`make assertions`, run 017), which kill top mutants 25 and 97.
-- Flat report tables of hold across partition boundaries, `scan_en`
-  arrival and trunk wire by layer, and a count of the placed cells.
+Release 1.1 adds clock gates to recover clock and register power, and takes
+in the corrections of the review of release 1.0.1. The behaviour at the
+ports is unchanged in every cycle: the locked testbench, model and cases
+pass as they are.
 
-CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
-4a7620e (648 s), and on 77a99f2 (620 s), the commit that the release's
-layout was built from. The later commits change only the run records and
-this file.
+- Clock gates. `rtl/hmu_clock_gate.v` wraps the kit's `ICGx2_ASAP7_75t_L`,
+  whose test enable is `scan_en` at every level. There are 26 gates in each
+  slice, 136 in the ingress and 15 at the top, 255 in the block, with 12,765
+  of the block's flops behind them (Murrelet-HMU Plan, section 4.2). The
+  banks were chosen by flops x (1 - duty) on the sustained workload
+  (`runs/duty_table.txt`, made by `scripts/duty/duty_table.py`; the gated
+  RTL's table is `runs/duty_table_gated.txt`). Where a gate's enable is the
+  bank's load condition the feedback mux is gone.
+- Trees with gates. The partitions' tree builder balances the gates'
+  subtrees; the top's gates hang on a branch of their own, delayed to the
+  east column's registers. Hold is repaired to 5 ps everywhere and to 25 ps
+  on the paths inside a level.
+- `ring_clk` skew. The ring exit register and the top node's output
+  register, which stood up to 234 um from the top's ring tap (run 022), are
+  moved beside it.
+- Trunk layers. Every net that the flow builds by hand between a clock pin
+  and the leaf buffers is judged, `ring_top` included: a net over 20 um
+  needs 80% of its wire on M6 and M7.
+- Scan clocks. The tester drives `clk` and `ring_clk` in phase in shift and
+  capture (Murrelet-HMU Interface, section 2.4), the shift SDCs say so, and
+  the `scan_en` report judges the `ring_clk` scan flops and the gates' test
+  enables, and fails on other loads and on a share over 500 ps.
+- Hand-off check. A port's difference is excused only where the port is
+  timed from a moved reference pin, within 1 ps of that pin's shift; the
+  constraints are compared as OpenSTA holds them, at the typical corner
+  too.
+- SRAM derates. Delays 0.67 early (0.71 x 0.95 = 0.6745, rounded down) and
+  1.56 late; the setup check takes 1.56. The hold check keeps the typical
+  hold time, because `signoff` fails an early check derate under 1 ("the
+  derate helps, by 33%").
+- Eco stage. Each pass judges slew, capacitance, setup and hold on the
+  routed database, repairs, routes again and is judged again in a session of
+  its own, until a pass is clean; three passes that are not clean fail the
+  stage. The top's SDCs set the cells' 320 ps slew limit on the whole
+  design, since the partitions' views carry none on their inputs, and the
+  top's output ports that a partition drives from over 100 um away get
+  repeaters at placement.
+- Records. Run 020's record and the shift SDC's comment on the 5,000 ps
+  period are corrected.
 
 ## Targets and results
 
-The figures below come from the release build (run 021) unless the
-source names another run. Setup is at the slow corner and hold at the fast
+The figures below are release 1.0.1's (run 021) unless the source names
+another run; run 024's figures replace them as its levels are signed off.
+Release 1.1's partitions (run 024): slice SIGNOFF PASS (28 checks, setup
++14.0 ps, hold +2.8 ps, --release 29), ingress SIGNOFF PASS (27 checks,
+setup +35.7 ps, hold +2.5 ps, --release 28), hold buffers 3.36% and
+3.58%, SLVT 12.8% and 20.6%, clock plus sequential power 4.64 mW a slice
+(8.92 mW in release 1.0.1) and 5.55 mW for the ingress (14.67 mW). Setup is at the slow corner and hold at the fast
 corner. The SRAMs have a typical Liberty view only, which is read at every
 corner, so the figures that rest on it are marked as estimates: timing at
 the SRAM pins, the SRAM clock lead, power, current and drop (Murrelet-HMU
