@@ -80,15 +80,15 @@ within the locked die-area goals.
 Power of the partitions on the sustained workload, typical corner, from
 their sign-off power check, against release 1.0.1 (run 021):
 
-====================  ===========  ===========  ===========  ===========
-Figure (mW)           Slice 1.0.1  Slice 1.1    Ingress 1.0.1 Ingress 1.1
-====================  ===========  ===========  ===========  ===========
-Clock network         5.06         2.78         7.33         3.20
-Sequential            3.85         1.86         7.35         2.35
-Combinational         0.84         0.81         1.66         1.07
-SRAMs (estimate)      34.05        34.05        0.00         0.00
-Total                 43.81        39.50        16.34        6.62
-====================  ===========  ===========  ===========  ===========
+====================  ===========  ===========  =============  ===========
+Figure (mW)           Slice 1.0.1  Slice 1.1    Ingress 1.0.1  Ingress 1.1
+====================  ===========  ===========  =============  ===========
+Clock network         5.06         2.78         7.33           3.20
+Sequential            3.85         1.86         7.35           2.35
+Combinational         0.84         0.81         1.66           1.07
+SRAMs (estimate)      34.05        34.05        0.00           0.00
+Total                 43.81        39.50        16.34          6.62
+====================  ===========  ===========  =============  ===========
 
 On the idle case the slice reads 2.60 mW of clock network and 1.63 mW of
 sequential power, and the ingress 2.41 and 1.56 mW.
