@@ -27,7 +27,8 @@ Start                   Commit    Stages that ran, and why the run stopped
                                   passes with every hold slack met
 07:57                   8674648   partitions signed off; top eco left four
                                   registers' outputs at 452.8 ps of slew
-09:19                   d4e1fbd   top from its tree stage
+09:19                   d4e1fbd   top from its tree stage; top eco failed three
+                                  passes, and the build stopped there
 ======================  ========  ==============================================
 
 Faults on the way
@@ -93,10 +94,54 @@ Total                 43.81        39.50        16.34          6.62
 On the idle case the slice reads 2.60 mW of clock network and 1.63 mW of
 sequential power, and the ingress 2.41 and 1.56 mW.
 
-Not yet run
-===========
+Top
+===
 
-At the time of this record the top is in its layout stages: its sign-off,
-the own checks across all levels (flat timing, trees, trunk layers,
-``scan_en``, scan flush), the hand-off views and their check, and the
-block's power table are still to come.
+The top's tree stage gave taps within 0.8 ps for ``ring_clk`` and the
+slice and ingress ``clk`` taps at 119.5 and 120.2 ps. The top's 114 ring
+registers, with the 17 exit and node output registers and 40 of their
+chain buffers moved beside the ring tap, came to a mean of 220.7 ps against
+the partitions' 231.7 ps, and the 1,305 gated registers to 318.2 ps against
+the east column's 319.4 ps (slow corner, estimated parasitics, top alone).
+The first global route needed two extra iterations, against more than 40
+with the tree builder's double spacing on the gates' root nets (a trial
+before commit b0d2441).
+
+The top's eco stage failed. Its pass lines were:
+
+.. code-block:: text
+
+   eco: pass 1: worst slew 333.7 ps, worst cap ratio 0.620, setup WNS +88.88 ps, hold WNS -27.30 ps, 313 cells added, 0 sized, not clean
+   eco: pass 2: worst slew 333.8 ps, worst cap ratio 0.620, setup WNS +40.02 ps, hold WNS -16.72 ps, 6 cells added, 0 sized, not clean
+   eco: pass 3: worst slew 333.8 ps, worst cap ratio 0.620, setup WNS +39.40 ps, hold WNS -5.70 ps, 0 cells added, not clean
+   Error: eco.tcl, 455 eco: 3 passes not clean
+
+Two causes were read from the logs, and neither is fixed in this run:
+
+- Hold at the SI pins of ``u_list0``'s input registers. Global routing's
+  hold repair left them at -47.5 ps, and the eco stage puts one buffer in
+  front of an endpoint a pass, about 11 ps, so three passes came to
+  -5.7 ps. The tree stage moved several of these port registers between
+  leaves up to 28 ps apart, while their chain order stayed as stitched at
+  placement.
+- Slew of 333.8 ps at the output of ``u_list0.in_data[8]``, an
+  ``SDFHx1`` that drives a long chain hop; the stage sizes only buffers
+  and inverters, and keeps a flop as it is.
+
+The next run should size flops in the eco stage, let a hold repair cover
+an endpoint's whole slack in one pass, and find why global routing's hold
+repair left the ``u_list0`` chain hops short.
+
+Not run
+=======
+
+The top has no final database, so its sign-off, the own checks across all
+levels (flat timing with the 15 ps hold aim, trees through the gates and
+skew, trunk layers, ``scan_en``, boundary hold, placed cells, scan flush),
+the hand-off views and their check, and the block's power table did not
+run on release 1.1. The partitions' figures above stand. With release
+1.0.1's top figures in place of the top's own, an estimate and not a
+result, the block's clock plus sequential power would fall from 55.48 to
+29.24 mW (47%). ``doc/images/hmu_slice_final.png`` shows the slice of this
+run, and ``doc/images/murrelet_hmu_route_024.png`` the top after detailed
+routing, before its failed eco stage.

@@ -55,6 +55,9 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 021    c0a07cf   ``murrelet_hmu``  release      +28.4     0      +6.9    0         0      45,690
 022    34a4e20   ``murrelet_hmu``  tree trial   +38.3     0      +5.6    0         0      --
 023    4a7620e   ``murrelet_hmu``  eco trial    +32.3     0      +6.9    0         0      --
+024    d4e1fbd   ``hmu_slice``     sign-off     +14.0     0      +2.8    0         0      3,135
+024    d4e1fbd   ``hmu_ingress``   sign-off     +35.7     0      +2.5    0         0      4,176
+024    d4e1fbd   ``murrelet_hmu``  eco          +39.4     --     -5.7    0         --     --
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -74,7 +77,9 @@ run 020 restored the rows beside the partitions on the release 1.0 flow,
 run 021 is the clean build of release 1.0.1, signed off at every
 level, run 022 tried a second tap for the top's west ring registers
 (its slack is that of the flat report), and run 023 tried repeaters on
-partition pins to far ports.
+partition pins to far ports. Run 024 is the release 1.1 build with clock
+gates: both partitions signed off, and the top stopped in its eco stage
+(its slack and hold are those of the third eco pass).
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -10,15 +10,24 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 ![Routed top level](doc/images/murrelet_hmu_final.png)
 
-Release 1.1 is being built as run 024 of `runs/`, from a clean checkout
-beside the locked limits with an empty `build/` (`runs/024_release.rst`).
-At the time of this commit both partitions are **signed off** in it:
-`hmu_slice` and `hmu_ingress` give SIGNOFF PASS with the `lock` check
-judged, and both pass `signoff run --release`. The top, `murrelet_hmu`, is
-still in its layout stages, so it is **not signed off** in release 1.1,
-and the block's power table against release 1.0.1 is not complete. Release
-1.0.1 (commit c0a07cf, run 021), with every level signed off, stays the
-current signed-off release and stays buildable from its commit.
+Release 1.1 was built as run 024 of `runs/` from a clean checkout beside
+the locked limits with an empty `build/`, at commits bf2fdfc to d4e1fbd
+(`runs/024_release.rst`), and it is **not signed off**. Both partitions are
+signed off in it: `hmu_slice` and `hmu_ingress` give SIGNOFF PASS with the
+`lock` check judged, and both pass `signoff run --release`. The top,
+`murrelet_hmu`, has no final database: its eco stage failed after three
+passes (hold at the SI pins of `u_list0`'s input registers, -5.70 ps after
+the third, and 333.8 ps of slew at a flop's output that the stage does not
+size), so the top's sign-off, the own checks across all levels, the
+hand-off views and the block's power table did not run. Release 1.0.1
+(commit c0a07cf, run 021), with every level signed off, stays the current
+signed-off release and stays buildable from its commit; the figures of the
+table below are its own unless a row names run 024.
+
+CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
+933e851 (10 min), whose flow, RTL and tests are those of this
+commit; the later commits change only the run records, the pending list
+and this file.
 
 ## Changes since release 1.0.1
 
@@ -120,44 +129,46 @@ Integration, section 9).
 
 ## Closed and open
 
-Closed: the specification (Murrelet-HMU Interface and Murrelet-HMU Plan),
-the review table (Murrelet-HMU Design Review), the RTL (frozen at commit
-951a7e2, with one change of the scan ports at commit 71ba06f, Murrelet-HMU
-Plan, section 11), the testbench and mutants at every level, synthesis,
-floorplan, power grid, scan, placement, clock trees, routing, the eco
-stage, GDS, abstracts and hand-off views of every level, the sign-off of
-every level, and the project's own checks listed above.
+Closed in release 1.0.1: the specification (Murrelet-HMU Interface and
+Murrelet-HMU Plan), the review table (Murrelet-HMU Design Review), the
+testbench, synthesis, floorplan, power grid, scan, placement, clock trees,
+routing, the eco stage, GDS, abstracts and hand-off views of every level,
+the sign-off of every level, and the project's own checks listed above.
+Closed in release 1.1: the RTL with its 255 clock gates, whose bench,
+coverage and mutants checks pass at every level with the locked bench, and
+both partitions through sign-off with and without `--release` (run 024).
 
 Open:
 
-- Ten mutants survive the mutants check that no test at the ports can tell
-  apart from the design. Top 25 and 97 are killed by the bound assertions
-  of `tests/assertions/run.sh` (`make assertions`, passed in run 021),
-  which the sign-off's mutants check cannot see, because the bench may not
-  reach inside the design. Top 29 needs 65,536 dropped reports, and the
-  others are equivalent, unreachable from the top's ports or change only
-  what the specification leaves free (runs 014 and 017). `signoff/pending`
-  holds this row.
-- Thin margins at the slow corner: `ring_clk` flop skew 98.5 of 100 ps,
-  set by the top's own 114 ring registers (209.9 to 308.4 ps against 220.8
-  to 228.7 ps in the partitions), and flat hold +5.9 ps inside the slices
-  (run 021). The skew comes from 16 ring registers west of the tree's root
-  whose leaves hang up to 234 um of wire from the one top tap in the east
-  column. A second tap for them cut the skew to 27.9 ps, but the global
-  router then put a ring trunk net on M4 for 92.8 um, so the trunk-layer
-  check failed and the change was not kept (run 022).
-- The top's worst slew is 299.6 of 320 ps, at the port buffer of
-  `scan_out[17]` on the north edge, whose net comes from a pin on the south
-  edge of `u_slice1` (run 021). The eco stage judges slew before it routes
-  its own changes again, and in the trial of run 022 such a net to
-  `scan_out[19]` moved in that reroute and read 349.9 ps. The eco stage has
-  no slew check after its own routing. A `BUFx4` repeater at each such
-  partition pin raised the worst to 314.8 ps, because the wire sets the
-  slew, and was not kept (run 023).
-- The hand-off check explains 61 port differences of up to 7.7 ps in the
-  top's slow sessions by the reference pins: OpenSTA alone counts the
-  partitions' `ring_clk` pins into the mean and picks another register
-  than OpenROAD does (run 021).
+- Release 1.1's top is not signed off (run 024, above and
+  `signoff/pending`: `release_1_1_top`). The next run should size flops in
+  the eco stage, let one pass cover an endpoint's whole hold slack, and find
+  why global routing's hold repair left `u_list0`'s chain hops at -47.5 ps.
+- The 30% cut of the block's clock plus sequential power is not measured
+  (`clock_power_saving`). The partitions' part fell from 8.92 to 4.64 mW a
+  slice and from 14.67 to 5.55 mW at the ingress (run 024). With release
+  1.0.1's top figures in place of the top's own, an estimate and not a
+  result, the block would fall from 55.48 to 29.24 mW (47%).
+- The own checks and the hand-off check have not run on release 1.1
+  (`own_checks_1_1`), so the flat hold aim of 15 ps, the trees through the
+  gates, the trunk layers on the new rule and `scan_en` with the gates'
+  test enables are not measured there. The new trunk-layer rule fails
+  release 1.0.1's database on `ring_top` (15.1% of its wire on M6 and M7).
+- The SRAMs' hold check keeps the typical view's hold time at both corners:
+  `signoff`'s `sdc` check refuses an early check derate under 1.
+- Eight mutants of the release 1.1 RTL survive the mutants check that no
+  test at the ports can tell apart from the design (CI on commit bf2fdfc,
+  `signoff/pending`: `surviving_mutants`). The two that the gates first
+  left (the quota taken gate's test enable held high, and a counter high
+  half's reset term lost) are killed by the carry-reset case.
+- Release 1.0.1's thin margins, each with a change in release 1.1 that run
+  024 has not yet measured at the top: `ring_clk` skew 98.5 of 100 ps (the
+  exit and node output registers now move beside the ring tap), flat hold
+  +5.9 ps inside the slices (hold repaired to 25 ps inside each level), top
+  slew 299.6 of 320 ps on `scan_out` nets from `u_slice1` (repeaters on far
+  output ports, the eco stage judging its own reroute), and 61 hand-off
+  port differences of up to 7.7 ps (the check now excuses only a port
+  timed from a moved reference pin, within 1 ps of its shift).
 - Each partition's `ring_rst_n` must stay low for at least two `ring_clk`
   cycles, as the top's reset synchronizer ensures; a one-cycle partition
   ring reset is not verified (run 017).
@@ -182,6 +193,8 @@ Verilator, Icarus Verilog and Python 3.
 | `make placed-cells` | Placed cells of every level and the block, by class |
 | `make scan-flush-final` | Scan flush of all 28 chains through the final netlists |
 | `make four-state`, `make latency` | The project's own checks of reset and latency |
+| `make power-idle`, `make power-table` | Power of every level on the idle case, and the block's power against release 1.0.1 (`scripts/power/power_table.py`, failing under a 30% cut of clock plus sequential power) |
+| `python3 scripts/duty/duty_table.py --rtl rtl --out FILE` | Load duty of every register bank on the sustained workload, the table that chose the gated banks |
 
 Results go to `build/`, which may be a link to a cache folder. Make reruns a
 stage when the content of its inputs changes. Each level's final database
