@@ -8,7 +8,7 @@ page-migration engine. It is built in ASAP7 for 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), in three levels: the ingress partition `hmu_ingress`,
 four count slices `hmu_slice` and the top `murrelet_hmu`.
 
-![Routed top level](doc/images/murrelet_hmu_final.png)
+![Routed top level, release 1.0.1 (run 021)](doc/images/murrelet_hmu_final.png)
 
 Release 1.1 was built as run 024 of `runs/` from a clean checkout beside
 the locked limits with an empty `build/`, at commits bf2fdfc to d4e1fbd
