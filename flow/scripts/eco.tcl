@@ -187,12 +187,15 @@ for {set pass 1} {1} {incr pass} {
     lappend hold_pins [list $pin $slack]
   }
   close $channel
-  # Buffers and inverters driving a net over the slew limit take the next
-  # size up. A partition's pin is sized inside the partition, so at the top a
-  # net that it drives over the limit gets a repeater at that pin instead.
+  # Buffers, inverters and scan flops driving a net over the slew limit take
+  # the next size up. The top's first pass found an SDFHx1 at 333.8 ps and a
+  # BUFx4f of the scan_en tree that the lists of run 024 did not hold. A
+  # partition's pin is sized inside the partition, so at the top a net that
+  # it drives over the limit gets a repeater at that pin instead.
   set upsize {
-    BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-    INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
+    BUF  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    INV  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    SDFH {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
   }
   set repeater_buffer BUFx4_ASAP7_75t_R
   set channel [open $slew_list]
@@ -221,7 +224,7 @@ for {set pass 1} {1} {incr pass} {
       lappend slew_repeaters [list $inst $iterm]
       continue
     }
-    if {![regexp {^((BUF|INV)x[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size family flavour]} {
+    if {![regexp {^((BUF|INV|SDFH)x[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size family flavour]} {
       puts "eco: slew driver [$inst getName] is a $master and is left as it is"
       dict set slew_kept $name 1
       continue
@@ -333,20 +336,28 @@ for {set pass 1} {1} {incr pass} {
     incr port_index
   }
 
-  # A delay buffer in front of each short endpoint, beside it
+  # Delay buffers in front of each short endpoint, beside it, one for each
+  # hold_step ps short of the margin. One buffer a pass took the top's
+  # worst endpoint only from -27.30 to -16.72 and -5.70 ps in three passes
+  # (run 024). A BUFx2 with one load gave 12.6 to 16.6 ps at the fast
+  # corner there, so the step counts 12 ps.
+  set hold_step 12.0
   foreach item $hold_pins {
-    set pin  [lindex $item 0]
+    lassign $item pin slack
     set pin_name [get_full_name $pin]
-    set net  [get_nets -of_objects $pin]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
-    set name hold_eco_$hold_index
-    insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net
-    dict set touched_names [get_full_name $net] 1
-    puts "eco: $name in front of $pin_name"
-    incr hold_index
+    set count [expr {max(1, int(ceil(($hold_margin - $slack) / $hold_step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set net  [get_nets -of_objects $pin]
+      set name hold_eco_$hold_index
+      insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+      dict set touched_names [get_full_name $net] 1
+      puts "eco: $name in front of $pin_name"
+      incr hold_index
+    }
   }
 
   foreach item $slew_swaps {
