@@ -419,6 +419,91 @@ set_propagated_clock [all_clocks]
 refresh
 
 # ----------------------------------------------------------------------------
+# Far leaves
+# ----------------------------------------------------------------------------
+# The tree builder puts its buffers on the points of an H-tree over the
+# sinks' box, and legalization takes the points inside a partition to the
+# nearest channel: all 16 leaf buffers of the channel branch stood in the
+# vertical channel, up to 122 um from their registers east of the slices.
+# Those clock pins saw 273 ps of slew after global routing and came 90 ps
+# after their leaf buffer, 92 ps after the registers that feed their scan
+# inputs, and hold repair could not keep up (run 024: -47.5 ps at the SI
+# pins of u_list0's input registers). A leaf net with a register farther
+# than leaf_reach from its driver is split by place into clusters no wider
+# than leaf_span; the clusters within reach stay on the leaf buffer, and
+# each other cluster gets a copy of it at its centre, driven from the leaf
+# buffer's own input. A leaf with no cluster within reach moves to its
+# nearest cluster. The branch balance below measures the trees after this.
+set leaf_reach 30.0
+set leaf_span  20.0
+proc manhattan {x0 y0 x1 y1} {
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+proc cluster_reach {cluster x y} {
+  set reach 0.0
+  foreach point $cluster {
+    set reach [expr {max($reach, [manhattan [lindex $point 1] [lindex $point 2] $x $y])}]
+  }
+  return $reach
+}
+set split_index 0
+set leaves_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set points {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend points [concat [list $iterm] [iterm_xy $iterm]]
+    } else {
+      set other 1
+    }
+  }
+  if {$driver eq "" || $other || ![llength $points] || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
+  if {[cluster_reach $points $driver_x $driver_y] <= $leaf_reach} {
+    continue
+  }
+  set clusters [split_points $points [llength $points] $leaf_span]
+  set ranked [lsort -real -index 0 [lmap cluster $clusters {
+    list [cluster_reach $cluster $driver_x $driver_y] $cluster
+  }]]
+  if {[lindex $ranked 0 0] > $leaf_reach} {
+    lassign [centre [lindex $ranked 0 1]] x y
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $driver setPlacementStatus PLACED
+    set driver_x $x
+    set driver_y $y
+    incr leaves_moved
+  }
+  set input [[$driver findITerm A] getNet]
+  set copies 0
+  foreach item $ranked {
+    set cluster [lindex $item 1]
+    if {[cluster_reach $cluster $driver_x $driver_y] <= $leaf_reach} {
+      continue
+    }
+    lassign [centre $cluster] x y
+    add_buffer clkbuf_split_$split_index [[$driver getMaster] getName] $input \
+      [lmap point $cluster {lindex $point 0}] $x $y
+    incr split_index
+    incr copies
+  }
+  puts [format "htree: leaf %s of %d registers: %d clusters, %d copies of %s" \
+    [$net getName] [llength $points] [llength $clusters] $copies [$driver getName]]
+}
+refresh
+puts "htree: $split_index leaf buffer copies, $leaves_moved leaf buffers moved to their registers"
+
+# ----------------------------------------------------------------------------
 # Ingress tap size
 # ----------------------------------------------------------------------------
 proc tap_arrival {iterms} {

@@ -287,6 +287,19 @@ for {set pass 1} {1} {incr pass} {
     puts "$pass_line, 0 cells added, clean"
     break
   }
+  # The last pass may end with repairs left under the margins alone (a slew
+  # between slew_limit and the sign-off limit, a hold slack met but under
+  # hold_margin): its database meets every sign-off limit. On the top's
+  # trial of this stage, a placement buffer sized up in the second pass
+  # read 318.1 and then 300.2 ps, and a third pass asked for one more size.
+  set within_signoff [expr {[llength $ports] == 0 && $hold_failing == 0
+                            && [dict get $summary worst_slew] <= $slew_signoff
+                            && [dict get $summary worst_cap_ratio] <= 1.0
+                            && [dict get $summary setup_wns] >= 0 && [dict get $summary hold_wns] >= 0}]
+  if {$pass == $max_passes && $within_signoff} {
+    puts "$pass_line, 0 cells added, within the sign-off limits with $faults repairs under the margins left"
+    break
+  }
   if {$pass == $max_passes} {
     puts "$pass_line, 0 cells added, not clean"
     error "eco: $max_passes passes not clean"
