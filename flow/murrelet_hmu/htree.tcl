@@ -461,7 +461,12 @@ foreach net [$block getNets] {
       set driver $inst
     } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       lappend points [concat [list $iterm] [iterm_xy $iterm]]
-    } else {
+    } elseif {![string match clkload* [$inst getName]]} {
+      # The tree builder's dummy loads stay on the leaf buffer; any other
+      # load makes the net a branch, not a leaf. Skipping nets with dummy
+      # loads left eight far leaves of run 025's first top, and signoff's
+      # clocks check then read up to 100.95 ps of clock slew at the
+      # typical corner, against 60 ps, on 30 clock pins.
       set other 1
     }
   }

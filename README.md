@@ -66,10 +66,16 @@ pass as they are.
   1.56 late; the setup check takes 1.56. The hold check keeps the typical
   hold time, because `signoff` fails an early check derate under 1 ("the
   derate helps, by 33%").
+- Top's clock leaves. A leaf net of the top's own tree with a register
+  more than 30 um from its buffer is split by place, and each far cluster
+  gets a copy of the leaf buffer beside it: the tree builder had left the
+  channel branch's leaf buffers up to 122 um from their registers.
 - Eco stage. Each pass judges slew, capacitance, setup and hold on the
   routed database, repairs, routes again and is judged again in a session of
-  its own, until a pass is clean; three passes that are not clean fail the
-  stage. The top's SDCs set the cells' 320 ps slew limit on the whole
+  its own, until a pass is clean; a third pass that is not clean fails the
+  stage unless all that it finds lies under the margins (slew between 300
+  and 320 ps, hold met but under 5 ps). Hold buffers go in by slack, one
+  for each 12 ps short of the margin, and scan flops are sized for slew. The top's SDCs set the cells' 320 ps slew limit on the whole
   design, since the partitions' views carry none on their inputs, and the
   top's output ports that a partition drives from over 100 um away get
   repeaters at placement.
