@@ -58,6 +58,10 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 024    d4e1fbd   ``hmu_slice``     sign-off     +14.0     0      +2.8    0         0      3,135
 024    d4e1fbd   ``hmu_ingress``   sign-off     +35.7     0      +2.5    0         0      4,176
 024    d4e1fbd   ``murrelet_hmu``  eco          +39.4     --     -5.7    0         --     --
+025    54bba43   ``hmu_slice``     sign-off     +14.0     0      +2.8    0         0      3,135
+025    54bba43   ``hmu_ingress``   sign-off     +35.7     0      +2.5    0         0      4,176
+025    54bba43   ``murrelet_hmu``  eco          +31.8     --     +5.0    0         --     --
+025    b58ebd8   ``murrelet_hmu``  eco          +40.2     --     +4.9    0         --     --
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -79,7 +83,9 @@ level, run 022 tried a second tap for the top's west ring registers
 (its slack is that of the flat report), and run 023 tried repeaters on
 partition pins to far ports. Run 024 is the release 1.1 build with clock
 gates: both partitions signed off, and the top stopped in its eco stage
-(its slack and hold are those of the third eco pass).
+(its slack and hold are those of the third eco pass). Run 025 takes
+run 024's build forward with the top's far clock leaves split and the eco
+stage's hold buffers by slack (its top rows are those of the eco stage).
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -25,7 +25,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # that repair put on them. The walk ends at the tree builder's buffers, the
 # leaf buffers, the SRAM branch of cts.tcl, partition pins and registers.
 PORTS = ("clk", "ring_clk")
-HAND_BUILT = ("clk_htree_*", "clk_channel_delay_*", "ring_htree_*", "ring_top_delay_*")
+# The gate branch's delay chain (clk_gates_delay_*) stands between the arms
+# and clk_htree_gates; left out, the walk stopped at it and reported the
+# gate branch as not reached from a clock pin (run 025).
+HAND_BUILT = ("clk_htree_*", "clk_channel_delay_*", "clk_gates_delay_*", "ring_htree_*", "ring_top_delay_*")
 REPEATERS = ("wire*", "max_length*", "load_slew*", "split*", "rebuffer*", "place*")
 PARTITION_PINS = ("clk", "ring_clk")
 

@@ -12,22 +12,24 @@ four count slices `hmu_slice` and the top `murrelet_hmu`.
 
 Release 1.1 was built as run 024 of `runs/` from a clean checkout beside
 the locked limits with an empty `build/`, at commits bf2fdfc to d4e1fbd
-(`runs/024_release.rst`), and it is **not signed off**. Both partitions are
-signed off in it: `hmu_slice` and `hmu_ingress` give SIGNOFF PASS with the
-`lock` check judged, and both pass `signoff run --release`. The top,
-`murrelet_hmu`, has no final database: its eco stage failed after three
-passes (hold at the SI pins of `u_list0`'s input registers, -5.70 ps after
-the third, and 333.8 ps of slew at a flop's output that the stage does not
-size), so the top's sign-off, the own checks across all levels, the
-hand-off views and the block's power table did not run. Release 1.0.1
-(commit c0a07cf, run 021), with every level signed off, stays the current
-signed-off release and stays buildable from its commit; the figures of the
-table below are its own unless a row names run 024.
+(`runs/024_release.rst`), and taken forward in run 025
+(`runs/025_release.rst`) at commits 54bba43 and b58ebd8, with only the
+stages whose inputs changed run again. It is **not signed off**. Both
+partitions are signed off in it: `hmu_slice` and `hmu_ingress` give SIGNOFF
+PASS with the `lock` check judged, and both pass `signoff run --release`
+(runs 024 and 025). Run 025's first top passed its eco stage but failed
+`signoff`'s clocks check (100.95 ps of clock slew at the typical corner on
+30 clock pins, limit 60 ps); its second top, with the far leaves of the
+channel branch split, passed its eco stage, and its sign-off was running
+when this commit was made. Release 1.0.1 (commit c0a07cf, run 021), with
+every level signed off, stays the current signed-off release and stays
+buildable from its commit; the figures of the table below are its own
+unless a row names run 024 or 025.
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
-933e851 (10 min), whose flow, RTL and tests are those of this
-commit; the later commits change only the run records, the pending list
-and this file.
+54bba43 (13 min); the later commits change the top's tree script, the
+trunk-layer check's list of hand-built cells, the run records, the pending
+list and this file.
 
 ## Changes since release 1.0.1
 
@@ -146,20 +148,27 @@ both partitions through sign-off with and without `--release` (run 024).
 
 Open:
 
-- Release 1.1's top is not signed off (run 024, above and
-  `signoff/pending`: `release_1_1_top`). The next run should size flops in
-  the eco stage, let one pass cover an endpoint's whole hold slack, and find
-  why global routing's hold repair left `u_list0`'s chain hops at -47.5 ps.
+- Release 1.1's top is not signed off (`signoff/pending`:
+  `release_1_1_top`): run 025's first top failed `signoff`'s clocks check,
+  and its second top's sign-off had not ended at this commit.
 - The 30% cut of the block's clock plus sequential power is not measured
   (`clock_power_saving`). The partitions' part fell from 8.92 to 4.64 mW a
-  slice and from 14.67 to 5.55 mW at the ingress (run 024). With release
-  1.0.1's top figures in place of the top's own, an estimate and not a
-  result, the block would fall from 55.48 to 29.24 mW (47%).
-- The own checks and the hand-off check have not run on release 1.1
-  (`own_checks_1_1`), so the flat hold aim of 15 ps, the trees through the
-  gates, the trunk layers on the new rule and `scan_en` with the gates'
-  test enables are not measured there. The new trunk-layer rule fails
-  release 1.0.1's database on `ring_top` (15.1% of its wire on M6 and M7).
+  slice and from 14.67 to 5.55 mW at the ingress (runs 024 and 025). With
+  release 1.0.1's top figures in place of the top's own, an estimate and
+  not a result, the block would fall from 55.48 to 29.24 mW (47%).
+- The own checks and the hand-off check ran on run 025's first top only
+  (`own_checks_1_1`): flat setup +62.9 ps and hold +2.5 ps, boundary hold
+  +18.5 ps, `clk` skew 59.7 ps and `ring_clk` skew 29.4 ps (slow corner),
+  `scan_en` 573.9 ps, all within their limits.
+- The trunk-layer check fails (`trunk_layers_1_1`): six hand-built clock
+  nets keep under 80% of their wire on M6 and M7, `clk_htree_trunk` none
+  of its 97 um.
+- The hand-off check fails (`handoff_check_1_1`): OpenSTA leaves the
+  registers behind the clock gates unconstrained in every shift session,
+  and 508 of the top's port slacks differ by up to 2.18 ps beyond the
+  check's 1 ps excuse.
+- Flat hold inside the slices stays under the 15 ps aim
+  (`flat_hold_aim`): +2.8 ps in each slice's own sign-off.
 - The SRAMs' hold check keeps the typical view's hold time at both corners:
   `signoff`'s `sdc` check refuses an early check derate under 1.
 - Eight mutants of the release 1.1 RTL survive the mutants check that no
