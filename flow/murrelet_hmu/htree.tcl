@@ -470,7 +470,11 @@ foreach net [$block getNets] {
       set other 1
     }
   }
-  if {$driver eq "" || $other || ![llength $points] || ![string match clkbuf_* [$driver getName]]} {
+  # The tree builder's buffers, and the repeaters (wire*) that its clock net
+  # repair puts on a long leaf: wire2103 drove eight u_node.u_bridge
+  # registers 85 um away, at 77.0 ps of clock slew at the typical corner
+  # (run 025's second top).
+  if {$driver eq "" || $other || ![llength $points] || ![regexp {^(clkbuf_|wire)} [$driver getName]]} {
     continue
   }
   lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
