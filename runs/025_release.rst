@@ -161,5 +161,117 @@ The eco stage's pass lines were:
    eco: pass 1: worst slew 346.7 ps, worst cap ratio 0.562, setup WNS +79.63 ps, hold WNS -5.64 ps, 318 cells added, 1 sized, not clean
    eco: pass 2: worst slew 286.2 ps, worst cap ratio 0.562, setup WNS +40.17 ps, hold WNS +4.93 ps, 0 cells added, clean
 
-The top's sign-off, with and without ``--release``, was running when this
-record was written.
+``signoff run --release`` on this top failed one check, ``clocks``, as
+the plain run did (verdicts below): 77.0 ps of clock slew at the typical
+corner on ``u_node.u_bridge.reg_write$_DFFE_PP_/CLK`` against 60 ps, 8 of
+1,928 clock pins over, in both modes. All eight hang on one leaf that a
+repeater of the tree builder's clock-net repair, ``wire2103``, drives from
+(199.1, 104.2) um, 85 um from the registers at x = 241 to 244 um; the leaf
+split took only the tree builder's own ``clkbuf_`` buffers as leaf
+drivers. Commit 8d0550b takes ``wire*`` drivers in too; a trial of it is
+below.
+
+Own checks on this top (``make -k signoff``):
+
+====================================  ==============================  =======
+Check                                 Figure                          Verdict
+====================================  ==============================  =======
+Flat setup, slow, func / shift        +64.4 / +672.8 ps               PASS
+Flat hold, fast, func / shift         +1.0 / +1.0 ps                  PASS
+Flat hold, slow                       +16.7 ps                        PASS
+Hold across partition boundaries      +14.0 ps, 21 classes, 794       PASS
+                                      endpoints (19,350 in shift)
+SRAM pins, slow: setup / hold         +142.8 / +111.8 ps (estimate)   PASS
+SRAM pins, fast: setup / hold         +506.2 / +22.0 ps (estimate)    PASS
+``clk`` tree, slow: spread,           5.1, 342.0, 56.3 ps             PASS
+insertion, skew
+``clk`` tree, fast                    4.7, 241.2, 51.8 ps             PASS
+``ring_clk`` tree, slow               3.0, 239.1, 31.0 ps             PASS
+``ring_clk`` tree, fast               3.4, 175.6, 26.1 ps             PASS
+``scan_en``, slow, shift              627.4 ps of 1,000; share 222.6  PASS
+                                      of 500 ps; 20,495 of 20,495
+Trunk layers                          5 of 9 judged nets fail         FAIL
+Hold buffers, share of cell area      slice 3.36%, ingress 3.58%,     PASS
+                                      top 4.85%
+SLVT, share of cells                  slice 12.77%, ingress 20.63%,   PASS
+                                      top 8.87%
+Floorplan checks, every level                                         PASS
+Hand-off check                        see below                       FAIL
+====================================  ==============================  =======
+
+The tree figures count every flop and SRAM clock pin, gated or not. The
+``ring_clk`` skew of 31.0 ps is under the 50 ps aim (98.5 ps in release
+1.0.1). The trunk-layer check ran with the script of commit b58ebd8 in the
+build, which still stopped at the gate branch's delay chain; run by hand
+with the corrected script of commit 8021e0e on this database, it judges 9
+nets, and five fail: ``clk_htree_trunk`` 0.0% on M6 and M7 (93.2 of 97.4
+um on M5), ``ring_htree_trunk`` 0.2%, ``ring_top`` 61.4%,
+``ring_htree_east_node`` 64.8% and ``ring_htree_west_node`` 78.4%;
+``clk_gates`` passes at 80.8%.
+
+The hand-off check failed on the same causes as on the first top: every
+shift session finds the gated registers unconstrained (1,762, 4,576 and
+1,709 at the three levels), in the flow's constraints as in the hand-off
+views; at the top, 31 port slacks of the slow functional session and 405
+of the slow shift session differ beyond the check's excuse, and four
+constraint lines of the slow shift session differ.
+
+Verdicts of the second top
+--------------------------
+
+``signoff run --release`` of this top: SIGNOFF FAIL, 27 checks passed;
+failed ``clocks`` (above), ``levels`` and ``record``. ``levels`` failed
+because the run started while the partitions' own runs in this build were
+still running ("no run of its own has judged this GDS"), and ``record``
+because ``runs/signoff.csv`` still held release 1.0.1's top (die area
+57,622 against 55,279 um2, power 210.41 against 15.909 mW, excepted
+endpoints 284 against 1,846): the plain run with ``--record`` renews it,
+and a ``--release`` run has to follow it. The drc check passed on 118 of
+588 windows, and the mutants check passed with the two survivors listed
+in ``signoff/pending``. The plain run's verdict is given at the end of
+this record.
+
+Power
+-----
+
+Block power as placed on the sustained workload at the typical corner,
+from the sign-off power check of each level (the partitions' plain runs,
+and the second top's ``--release`` run, whose power check passed), by
+``scripts/power/power_table.py`` against release 1.0.1 (run 021):
+
+========================  ===========  ===========
+Figure (mW)               1.0.1        1.1
+========================  ===========  ===========
+Clock network             30.48        15.85
+Sequential                25.00        10.44
+Combinational             5.10         4.39
+SRAMs (estimate)          141.84       141.84
+Total                     202.41       172.52
+Clock plus sequential     55.48        26.28
+========================  ===========  ===========
+
+The clock plus sequential power falls by 52.6%, against the target of at
+least 30%. The top's own part fell from 2.90 to 1.52 mW of clock and
+from 2.24 to 0.67 mW of sequential power. On the idle case the block
+reads 14.33 mW of clock and 8.76 mW of sequential power, 23.09 mW in all
+against release 1.0.1's 55.18 mW (58.2% less, no target).
+
+Cells as placed
+---------------
+
+``make placed-cells`` on the second top's build, against release 1.0.1
+(run 021):
+
+================  =========  =========  ===========  ================
+Level             Logic      Clock      Hold and     Cells
+                             tree       repair
+================  =========  =========  ===========  ================
+Ingress           19,088     1,347      2,929        23,364 (29,406)
+Each slice        17,996     692        2,688        21,376 (21,638)
+Top's own         8,053      446        2,257        10,756 (10,654)
+Block             99,125     4,561      15,938       119,624 (126,612)
+================  =========  =========  ===========  ================
+
+The block's logic fell by 11,311 cells, from 110,436 to 99,125, with the
+feedback muxes that the gates replaced; the 255 gates count as logic.
+Scan flush of all chains through the final netlists passed.

@@ -14,22 +14,27 @@ Release 1.1 was built as run 024 of `runs/` from a clean checkout beside
 the locked limits with an empty `build/`, at commits bf2fdfc to d4e1fbd
 (`runs/024_release.rst`), and taken forward in run 025
 (`runs/025_release.rst`) at commits 54bba43 and b58ebd8, with only the
-stages whose inputs changed run again. It is **not signed off**. Both
-partitions are signed off in it: `hmu_slice` and `hmu_ingress` give SIGNOFF
-PASS with the `lock` check judged, and both pass `signoff run --release`
-(runs 024 and 025). Run 025's first top passed its eco stage but failed
-`signoff`'s clocks check (100.95 ps of clock slew at the typical corner on
-30 clock pins, limit 60 ps); its second top, with the far leaves of the
-channel branch split, passed its eco stage, and its sign-off was running
-when this commit was made. Release 1.0.1 (commit c0a07cf, run 021), with
-every level signed off, stays the current signed-off release and stays
-buildable from its commit; the figures of the table below are its own
-unless a row names run 024 or 025.
+stages whose inputs changed run again. It is **not signed off**:
+
+- `hmu_slice` and `hmu_ingress`: SIGNOFF PASS with the `lock` check judged
+  (28 and 27 checks), and `signoff run --release` PASS (29 and 28).
+- `murrelet_hmu`: SIGNOFF FAIL. Run 025's second top fails `signoff`'s
+  clocks check: 77.0 ps of clock slew at the typical corner against 60 ps
+  on eight clock pins, all behind one repeater of the tree builder's clock
+  repair that stands 85 um from them. Commit 8d0550b splits such leaves
+  as well; it has not been through sign-off.
+
+Release 1.0.1 (commit c0a07cf, run 021), with every level signed off,
+stays the current signed-off release and stays buildable from its commit.
+The table of targets below gives release 1.0.1's figures, and the table
+after it release 1.1's from run 025.
+
+![Routed top level, release 1.1 candidate (run 025, second top)](doc/images/murrelet_hmu_final_025.png)
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
 54bba43 (13 min); the later commits change the top's tree script, the
 trunk-layer check's list of hand-built cells, the run records, the pending
-list and this file.
+list, the pictures and this file.
 
 ## Changes since release 1.0.1
 
@@ -135,6 +140,35 @@ Integration, section 9).
 | Hand-off views alone in OpenSTA | within 2 ps of the flow's SDCs, nothing unconstrained | every level within 2 ps or the listed reference-pin cause (top's slow sessions: 61 ring and scan port slacks, pins 7.66 ps apart), no unconstrained endpoint | `make handoff-check` |
 | Coverage at RTL freeze | 90% of lines and branches | slice 99.5% / 98.7%, ingress 99.2% / 98.3%, top 99.3% / 98.9% | `signoff run`, coverage |
 
+### Release 1.1 candidate (run 025)
+
+Figures of run 025's second top (commit b58ebd8) and of the partitions,
+which are those of run 024. Power is at the typical corner on the
+sustained workload, from each level's sign-off power check.
+
+| Target | Limit | Measured | Verdict |
+|---|---|---|---|
+| Sign-off, `hmu_slice` / `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (28 / 27), `--release` PASS (29 / 28) | met |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF FAIL: clocks, 77.0 ps of clock slew at TT on 8 pins (limit 60) | open |
+| Clock plus sequential power, block | at least 30% under 1.0.1's 55.48 mW | 26.28 mW, 52.6% less; total 172.52 mW (202.41), SRAMs 141.84 mW (estimate) | met |
+| Idle case, clock plus sequential | reported | 23.09 mW (1.0.1: 55.18 mW) | -- |
+| Clock gates | -- | 255 (slice 26 each, ingress 136, top 15), 12,765 flops behind them | -- |
+| Flat setup / hold | no violation | +64.4 ps (slow) / +1.0 ps (fast) | met |
+| Flat hold inside the slices | aim 15 ps | +2.8 ps in each slice's own sign-off | open |
+| Hold across partition boundaries | no violation | +14.0 ps, 794 endpoints (19,350 in shift) | met |
+| Tap spread, clk / ring_clk | within 20 ps | 5.1 / 3.0 ps (slow), 4.7 / 3.4 ps (fast) | met |
+| Insertion, clk / ring_clk | at most 600 ps | 342.0 / 239.1 ps (slow), 241.2 / 175.6 ps (fast) | met |
+| Skew, clk / ring_clk, every flop and SRAM pin | at most 100 ps (ring_clk aim 50) | 56.3 / 31.0 ps (slow), 51.8 / 26.1 ps (fast) | met |
+| Trunk layers | 80% on M6 and M7 for nets over 20 um | 5 of 9 judged nets under, `clk_htree_trunk` 0.0% | open |
+| `scan_en` | at most 1,000 ps, 500 ps share | 627.4 ps, share 222.6 ps, 20,495 pins | met |
+| Hold buffers | under 10% | slice 3.36%, ingress 3.58%, top 4.85% | met |
+| SLVT | at most 28% | slice 12.77%, ingress 20.63%, top 8.87% | met |
+| SRAM pins, setup / hold | reported (estimate) | slow +142.8 / +111.8 ps, fast +506.2 / +22.0 ps | -- |
+| Cells as placed, block | about 110,000 | 119,624 (1.0.1: 126,612); logic 99,125 (110,436) | -- |
+| Scan flush, final netlists | every chain | passed | met |
+| Hand-off check | no difference, nothing unconstrained | fails: gated registers unconstrained in OpenSTA's shift sessions, top port slacks beyond the excuse | open |
+| Latency, throughput, four-state, coverage | as release 1.0.1 | 11 cycles, 3,750 and 3,172, none unknown, bench and coverage in sign-off | met |
+
 ## Closed and open
 
 Closed in release 1.0.1: the specification (Murrelet-HMU Interface and
@@ -143,31 +177,30 @@ testbench, synthesis, floorplan, power grid, scan, placement, clock trees,
 routing, the eco stage, GDS, abstracts and hand-off views of every level,
 the sign-off of every level, and the project's own checks listed above.
 Closed in release 1.1: the RTL with its 255 clock gates, whose bench,
-coverage and mutants checks pass at every level with the locked bench, and
-both partitions through sign-off with and without `--release` (run 024).
+coverage and mutants checks pass at every level with the locked bench;
+both partitions through sign-off with and without `--release` (runs 024
+and 025); the 30% cut of clock plus sequential power (52.6%, run 025);
+corrections 1 (the check; five nets fail it, below), 2 (`ring_clk` skew
+31.0 ps), 3, 4, 5, 6 and 8 of the review of
+release 1.0.1, each with its check seen to fail once.
 
 Open:
 
 - Release 1.1's top is not signed off (`signoff/pending`:
-  `release_1_1_top`): run 025's first top failed `signoff`'s clocks check,
-  and its second top's sign-off had not ended at this commit.
-- The 30% cut of the block's clock plus sequential power is not measured
-  (`clock_power_saving`). The partitions' part fell from 8.92 to 4.64 mW a
-  slice and from 14.67 to 5.55 mW at the ingress (runs 024 and 025). With
-  release 1.0.1's top figures in place of the top's own, an estimate and
-  not a result, the block would fall from 55.48 to 29.24 mW (47%).
-- The own checks and the hand-off check ran on run 025's first top only
-  (`own_checks_1_1`): flat setup +62.9 ps and hold +2.5 ps, boundary hold
-  +18.5 ps, `clk` skew 59.7 ps and `ring_clk` skew 29.4 ps (slow corner),
-  `scan_en` 573.9 ps, all within their limits.
-- The trunk-layer check fails (`trunk_layers_1_1`): six hand-built clock
+  `release_1_1_top`): run 025's second top fails `signoff`'s clocks check
+  on eight clock pins (77.0 ps against 60 ps at the typical corner). The
+  fix of commit 8d0550b has not been through sign-off.
+- The own checks ran on run 025's second top, not on a signed-off top
+  (`own_checks_1_1`).
+- The trunk-layer check fails (`trunk_layers_1_1`): five hand-built clock
   nets keep under 80% of their wire on M6 and M7, `clk_htree_trunk` none
-  of its 97 um.
+  of its 97 um; detailed routing leaves them on M5.
 - The hand-off check fails (`handoff_check_1_1`): OpenSTA leaves the
   registers behind the clock gates unconstrained in every shift session,
-  and 508 of the top's port slacks differ by up to 2.18 ps beyond the
-  check's 1 ps excuse.
-- Flat hold inside the slices stays under the 15 ps aim
+  in the flow's constraints as in the hand-off views, and some of the top's
+  port slacks differ beyond the check's 1 ps excuse (31 in the slow
+  functional session, 405 in the slow shift session).
+- Flat hold inside the slices stays under the 15 ps aim of correction 7
   (`flat_hold_aim`): +2.8 ps in each slice's own sign-off.
 - The SRAMs' hold check keeps the typical view's hold time at both corners:
   `signoff`'s `sdc` check refuses an early check derate under 1.
@@ -176,14 +209,9 @@ Open:
   `signoff/pending`: `surviving_mutants`). The two that the gates first
   left (the quota taken gate's test enable held high, and a counter high
   half's reset term lost) are killed by the carry-reset case.
-- Release 1.0.1's thin margins, each with a change in release 1.1 that run
-  024 has not yet measured at the top: `ring_clk` skew 98.5 of 100 ps (the
-  exit and node output registers now move beside the ring tap), flat hold
-  +5.9 ps inside the slices (hold repaired to 25 ps inside each level), top
-  slew 299.6 of 320 ps on `scan_out` nets from `u_slice1` (repeaters on far
-  output ports, the eco stage judging its own reroute), and 61 hand-off
-  port differences of up to 7.7 ps (the check now excuses only a port
-  timed from a moved reference pin, within 1 ps of its shift).
+- Of release 1.0.1's thin margins, run 025's second top measured
+  `ring_clk` skew at 31.0 ps (98.5 in 1.0.1) and flat hold at +1.0 ps
+  (+5.9 inside the slices in 1.0.1).
 - Each partition's `ring_rst_n` must stay low for at least two `ring_clk`
   cycles, as the top's reset synchronizer ensures; a one-cycle partition
   ring reset is not verified (run 017).
