@@ -310,7 +310,10 @@ signoff: $(LEVELS:%=signoff-%) own-checks handoff handoff-check power-idle power
 $(PARTITIONS:%=signoff-%): signoff-%: gds-%
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
-signoff-$(TOP): gds-$(TOP) signoff/murrelet_hmu.power.toml
+# The top's levels check reads each partition's own run as it stands when
+# the top's run starts: in run 025 the top started beside them under -j3
+# and found no run that had judged the partitions' GDS.
+signoff-$(TOP): gds-$(TOP) signoff/murrelet_hmu.power.toml $(PARTITIONS:%=signoff-%)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 # Power of every level on the idle case, beside the sustained workload's

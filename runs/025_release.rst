@@ -219,17 +219,19 @@ constraint lines of the slow shift session differ.
 Verdicts of the second top
 --------------------------
 
-``signoff run --release`` of this top: SIGNOFF FAIL, 27 checks passed;
-failed ``clocks`` (above), ``levels`` and ``record``. ``levels`` failed
-because the run started while the partitions' own runs in this build were
-still running ("no run of its own has judged this GDS"), and ``record``
+``signoff run`` of this top (``make -j3 -k signoff``): SIGNOFF FAIL, 27
+checks passed; failed ``clocks`` (above) and ``levels``. ``signoff run
+--release``: SIGNOFF FAIL, 27 checks passed; failed ``clocks``, ``levels``
+and ``record``. ``levels`` failed in both because each top run started
+while the partitions' own runs in this build were still running ("no run
+of its own has judged this GDS"): the Makefile let the top's sign-off
+start beside them, and now makes it wait for them. ``record`` failed
 because ``runs/signoff.csv`` still held release 1.0.1's top (die area
 57,622 against 55,279 um2, power 210.41 against 15.909 mW, excepted
 endpoints 284 against 1,846): the plain run with ``--record`` renews it,
-and a ``--release`` run has to follow it. The drc check passed on 118 of
+and a ``--release`` run has to follow it. In both runs the drc check passed on 118 of
 588 windows, and the mutants check passed with the two survivors listed
-in ``signoff/pending``. The plain run's verdict is given at the end of
-this record.
+in ``signoff/pending``.
 
 Power
 -----
@@ -275,3 +277,20 @@ Block             99,125     4,561      15,938       119,624 (126,612)
 The block's logic fell by 11,311 cells, from 110,436 to 99,125, with the
 feedback muxes that the gates replaced; the 255 gates count as logic.
 Scan flush of all chains through the final netlists passed.
+
+Trial of commit 8d0550b
+=======================
+
+The top was built again from its tree stage at commit 8d0550b in a copy of
+the second top's build. The tree stage made eight leaf copies and moved 14
+leaf buffers. The eco stage's pass lines were:
+
+.. code-block:: text
+
+   eco: pass 1: worst slew 278.4 ps, worst cap ratio 0.571, setup WNS +72.77 ps, hold WNS -13.30 ps, 328 cells added, 0 sized, not clean
+   eco: pass 2: worst slew 315.9 ps, worst cap ratio 0.571, setup WNS +21.34 ps, hold WNS +5.02 ps, 0 cells added, 1 sized, not clean
+   eco: pass 3: worst slew 298.6 ps, worst cap ratio 0.571, setup WNS +21.34 ps, hold WNS +5.02 ps, 0 cells added, clean
+
+``signoff run signoff/murrelet_hmu.toml --only clocks`` on it: PASS, 16 of
+16 items. A whole sign-off of this top is not part of this record unless
+it is given below.
