@@ -292,5 +292,26 @@ leaf buffers. The eco stage's pass lines were:
    eco: pass 3: worst slew 298.6 ps, worst cap ratio 0.571, setup WNS +21.34 ps, hold WNS +5.02 ps, 0 cells added, clean
 
 ``signoff run signoff/murrelet_hmu.toml --only clocks`` on it: PASS, 16 of
-16 items. A whole sign-off of this top is not part of this record unless
-it is given below.
+16 items. ``make flat`` on it (``tests/flat/run.sh``):
+
+====================================  ==============================  =======
+Check                                 Figure                          Verdict
+====================================  ==============================  =======
+Flat setup, slow, func / shift        +55.0 / +674.3 ps               PASS
+Flat hold, fast, func / shift         +2.5 / +2.5 ps                  PASS
+Flat hold, slow                       +18.4 ps                        PASS
+Hold across partition boundaries      +8.5 ps, 21 classes, 794        PASS
+                                      endpoints (19,350 in shift)
+SRAM pins, slow: setup / hold         +142.8 / +102.5 ps (estimate)   PASS
+SRAM pins, fast: setup / hold         +506.2 / +22.0 ps (estimate)    PASS
+``clk`` tree, slow / fast: spread,    3.3, 348.2, 65.0 ps /           PASS
+insertion, skew                       3.2, 250.9, 63.1 ps
+``ring_clk`` tree, slow / fast        3.9, 238.7, 29.5 ps /           PASS
+                                      4.1, 174.1, 24.3 ps
+``scan_en``, slow, shift              591.7 ps; share 222.2 of 500    PASS
+Trunk layers                          6 of 9 judged nets fail         FAIL
+====================================  ==============================  =======
+
+The six trunk nets that fail: ``clk_htree_trunk`` 0.0%, ``ring_htree_trunk``
+0.2%, ``clk_gates`` 48.2%, ``ring_top`` 61.6%, ``ring_htree_east_node``
+64.9% and ``ring_htree_west_node`` 78.4% on M6 and M7.
