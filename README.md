@@ -32,9 +32,8 @@ after it release 1.1's from run 025.
 ![Routed top level, release 1.1 candidate (run 025, second top)](doc/images/murrelet_hmu_final_025.png)
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
-54bba43 (13 min); the later commits change the top's tree script, the
-trunk-layer check's list of hand-built cells, the run records, the pending
-list, the pictures and this file.
+9342351 (11 min); the later commits change only the run records, the
+pending list and this file.
 
 ## Changes since release 1.0.1
 
