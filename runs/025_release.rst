@@ -315,3 +315,15 @@ Trunk layers                          6 of 9 judged nets fail         FAIL
 The six trunk nets that fail: ``clk_htree_trunk`` 0.0%, ``ring_htree_trunk``
 0.2%, ``clk_gates`` 48.2%, ``ring_top`` 61.6%, ``ring_htree_east_node``
 64.9% and ``ring_htree_west_node`` 78.4% on M6 and M7.
+
+``signoff run signoff/murrelet_hmu.toml -j 4 --record`` on this top, with
+the partitions' runs of the second top's build (the same GDS and RTL)
+copied beside it: **SIGNOFF PASS**, 29 checks passed (``lock`` judged,
+``levels`` passed; not applicable: frozen, antenna, rebuilt, faults,
+record), setup +54.9 ps, hold +4.2 ps, drc on its windows passed, mutants
+passed with the two survivors of ``signoff/pending``. ``runs/signoff.csv``
+carries this run's top figures. ``signoff run --release`` did not run on
+this top, nor did the hand-off views, the hand-off check or the power runs:
+the session ended first. This top is therefore signed off by the plain run
+only, and release 1.1 as a whole is not: the ``--release`` run, the
+trunk-layer and hand-off checks remain.

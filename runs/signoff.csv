@@ -31,16 +31,16 @@ hmu_slice,timed_endpoints,13680
 hmu_slice,wire_length_um,150001
 murrelet_hmu,bench_random_records_per_kcycle,3172
 murrelet_hmu,bench_records_per_kcycle,3750
-murrelet_hmu,cell_area_um2,1594.95
-murrelet_hmu,core_area_um2,55533.7
-murrelet_hmu,die_area_um2,57622
-murrelet_hmu,excepted_endpoints,284
+murrelet_hmu,cell_area_um2,1608.71
+murrelet_hmu,core_area_um2,53241
+murrelet_hmu,die_area_um2,55279
+murrelet_hmu,excepted_endpoints,1846
 murrelet_hmu,exceptions,18
-murrelet_hmu,hold_slack_ns,0.006868
+murrelet_hmu,hold_slack_ns,0.004182
 murrelet_hmu,max_delays_ns,1
 murrelet_hmu,period_ns,1
-murrelet_hmu,power_mw,210.412
-murrelet_hmu,setup_slack_ns,0.028374
-murrelet_hmu,synth_cells,9767
-murrelet_hmu,timed_endpoints,9324
-murrelet_hmu,wire_length_um,152888
+murrelet_hmu,power_mw,180.575
+murrelet_hmu,setup_slack_ns,0.054851
+murrelet_hmu,synth_cells,8691
+murrelet_hmu,timed_endpoints,9354
+murrelet_hmu,wire_length_um,148597

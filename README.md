@@ -18,11 +18,13 @@ stages whose inputs changed run again. It is **not signed off**:
 
 - `hmu_slice` and `hmu_ingress`: SIGNOFF PASS with the `lock` check judged
   (28 and 27 checks), and `signoff run --release` PASS (29 and 28).
-- `murrelet_hmu`: SIGNOFF FAIL. Run 025's second top fails `signoff`'s
-  clocks check: 77.0 ps of clock slew at the typical corner against 60 ps
-  on eight clock pins, all behind one repeater of the tree builder's clock
+- `murrelet_hmu`: run 025's second top (b58ebd8) fails `signoff`'s clocks
+  check: 77.0 ps of clock slew at the typical corner against 60 ps on
+  eight clock pins, all behind one repeater of the tree builder's clock
   repair that stands 85 um from them. Commit 8d0550b splits such leaves
-  as well; it has not been through sign-off.
+  as well, and its top gives **SIGNOFF PASS** (29 checks, `lock` judged,
+  setup +54.9 ps, hold +4.2 ps); `signoff run --release`, the hand-off
+  check and the idle power run have not run on that top.
 
 Release 1.0.1 (commit c0a07cf, run 021), with every level signed off,
 stays the current signed-off release and stays buildable from its commit.
@@ -148,7 +150,7 @@ sustained workload, from each level's sign-off power check.
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
 | Sign-off, `hmu_slice` / `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (28 / 27), `--release` PASS (29 / 28) | met |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF FAIL: clocks, 77.0 ps of clock slew at TT on 8 pins (limit 60) | open |
+| Sign-off, `murrelet_hmu` | SIGNOFF PASS, and `--release` | second top: SIGNOFF FAIL (clocks, 77.0 ps at TT on 8 pins, limit 60); top of 8d0550b: SIGNOFF PASS (29), `--release` not run | open |
 | Clock plus sequential power, block | at least 30% under 1.0.1's 55.48 mW | 26.28 mW, 52.6% less; total 172.52 mW (202.41), SRAMs 141.84 mW (estimate) | met |
 | Idle case, clock plus sequential | reported | 23.09 mW (1.0.1: 55.18 mW) | -- |
 | Clock gates | -- | 255 (slice 26 each, ingress 136, top 15), 12,765 flops behind them | -- |
@@ -185,10 +187,10 @@ release 1.0.1, each with its check seen to fail once.
 
 Open:
 
-- Release 1.1's top is not signed off (`signoff/pending`:
-  `release_1_1_top`): run 025's second top fails `signoff`'s clocks check
-  on eight clock pins (77.0 ps against 60 ps at the typical corner). The
-  fix of commit 8d0550b has not been through sign-off.
+- Release 1.1's top is signed off by the plain run only
+  (`signoff/pending`: `release_1_1_top`): the top of commit 8d0550b gives
+  SIGNOFF PASS, and its `--release` run, hand-off check and idle power run
+  have not run; run 025's second top failed the clocks check.
 - The own checks ran on run 025's second top, not on a signed-off top
   (`own_checks_1_1`).
 - The trunk-layer check fails (`trunk_layers_1_1`): five hand-built clock
