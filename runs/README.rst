@@ -62,6 +62,7 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 025    54bba43   ``hmu_ingress``   sign-off     +35.7     0      +2.5    0         0      4,176
 025    54bba43   ``murrelet_hmu``  eco          +31.8     --     +5.0    0         --     --
 025    b58ebd8   ``murrelet_hmu``  eco          +40.2     --     +4.9    0         --     --
+025    8d0550b   ``murrelet_hmu``  sign-off     +54.9     0      +4.2    0         0      1,609
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
