@@ -155,13 +155,11 @@ stage_command = $(if $(filter abstract,$2),\
   done,\
   LEVEL=$1 $(OPENROAD) -exit -threads $(call level_threads,$1) -log build/$1/$2.log flow/scripts/$2.tcl)
 
-# The ingress takes its height from the slice's outline, the ingress and
-# the top balance their trees to the slice's, the eco stage runs its
-# hold analysis from flow/scripts/eco/, and place, cts, grt and finish
-# take their timing reports from flow/scripts/report/.
-stage_extra = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/floorplan.done)) \
-              $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/cts.done))
-stage_extra_files = $(if $(filter floorplan,$2),$(if $(filter hmu_ingress,$1),build/hmu_slice/2_floorplan.odb) $(wildcard flow/$1/pdn.tcl)) \
+# The ingress and the top balance their trees to the slice's, the eco
+# stage runs its hold analysis from flow/scripts/eco/, and place, cts, grt
+# and finish take their timing reports from flow/scripts/report/.
+stage_extra = $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/cts.done))
+stage_extra_files = $(if $(filter floorplan,$2),$(wildcard flow/$1/pdn.tcl)) \
                     $(if $(filter cts,$2),$(if $(filter hmu_slice,$1),,build/hmu_slice/clock_arrival.txt) $(wildcard flow/$1/htree.tcl)) \
                     $(if $(filter eco,$2),$(wildcard flow/scripts/eco/*.tcl)) \
                     $(if $(filter place cts grt finish,$2),flow/scripts/report/timing.tcl)

@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=mixed",
       "+test=idle",
-      "+test=carryreset"
+      "+test=carryreset",
+      "+test=idwrite"
     ],
     "files": [
       "rtl/murrelet_hmu.v",

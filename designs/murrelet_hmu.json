@@ -58,7 +58,8 @@
       "+test=registers",
       "+test=mixed",
       "+test=idle",
-      "+test=carryreset"
+      "+test=carryreset",
+      "+test=idwrite"
     ],
     "files": [
       "tb/murrelet_hmu_tb.sv"

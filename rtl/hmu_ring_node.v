@@ -184,7 +184,7 @@ module hmu_ring_node (
   always @(posedge ring_clk) begin
     if ((state == ST_RECEIVE) && (count != 3'd1)) begin
       frame_data <= {ring_in_data, frame_data[31:8]};
-    end else if ((state == ST_DECODE) && !frame_write && is_id) begin
+    end else if ((state == ST_DECODE) && is_id) begin
       frame_data <= {24'h484D55, 5'b00000, node_id};
     end else if ((state == ST_DECODE) && !frame_write && is_scratch) begin
       frame_data <= scratch;

@@ -14,7 +14,14 @@ import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PARTITIONS = ("hmu_slice", "hmu_ingress")
-UTILIZATION_TOLERANCE = 1.0     # points
+# Frozen outlines, Murrelet-HMU Integration, section 1.1: die and core as
+# (x0, y0, x1, y1) in um
+OUTLINES = {
+    "hmu_slice":    ((0, 0, 89.424, 92.880), (1.08, 2.16, 88.344, 90.720)),
+    "hmu_ingress":  ((0, 0, 48.168, 196.560), (1.08, 2.16, 47.088, 194.400)),
+    "murrelet_hmu": ((0, 0, 286.848, 200.880), (2.16, 2.16, 284.688, 198.720)),
+}
+OUTLINE_TOLERANCE = 0.0005      # um
 FLUSH_TOLERANCE = 0.001         # um
 CHANNEL_MAX = 12.0              # um
 CHAIN_MAX = 1000                # flops in the longest chain
@@ -125,9 +132,6 @@ max_level = block.getMaxRoutingLayer()
 max_layer = tech.findRoutingLayer(max_level).getName() if max_level > 0 else "unset"
 check(max_layer == top_layer, f"max routing layer {max_layer}, limits say {top_layer}")
 
-with open(os.path.join(ROOT, "flow", level, "floorplan.tcl")) as handle:
-    target = re.search(r"^set\s+utilization\s+([0-9.]+)", handle.read(), re.M)
-
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -140,8 +144,24 @@ no_halo = [m.getName() for m in macros
 check(not no_halo, f"every SRAM has a halo ({len(no_halo)} without)")
 
 # ----------------------------------------------------------------------------
-# Utilization at the floorplan
+# Outline and utilization
 # ----------------------------------------------------------------------------
+# The outline is frozen, so the utilization is what the present netlist gives
+# in it: reported, not judged.
+def box_um(box):
+    return (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+
+
+def same(a, b):
+    return all(abs(x - y) <= OUTLINE_TOLERANCE for x, y in zip(a, b))
+
+
+frozen_die, frozen_core = OUTLINES[level]
+check(same(box_um(die), frozen_die),
+      "die %.3f x %.3f um, frozen %.3f x %.3f um" % (um(die.dx()), um(die.dy()), frozen_die[2], frozen_die[3]))
+check(same(box_um(core), frozen_core),
+      "core (%.3f %.3f %.3f %.3f) um, frozen (%.3f %.3f %.3f %.3f) um" % (box_um(core) + frozen_core))
+
 # Standard cells and macros over the core; taps and endcaps are left out.
 floorplan = read_block(floorplan_path)
 area = 0
@@ -152,12 +172,7 @@ for inst in floorplan.getInsts():
     area += master.getWidth() * master.getHeight()
 fp_core = floorplan.getCoreArea()
 utilization = 100.0 * area / (fp_core.dx() * fp_core.dy())
-if target:
-    goal = 100.0 * float(target.group(1))
-    check(abs(utilization - goal) <= UTILIZATION_TOLERANCE,
-          f"utilization at floorplan {utilization:.1f}%, target {goal:.0f}%")
-else:
-    print(f"info  utilization at floorplan {utilization:.1f}%, no target")
+print(f"info  utilization at floorplan {utilization:.1f}% of the frozen core")
 
 # ----------------------------------------------------------------------------
 # Level plans

@@ -38,4 +38,5 @@ uncertainty_ns = [0.010, 0.030]
 
 [[goal]]
 figure = "die_area_um2"
+min    = 9467
 max    = 9468

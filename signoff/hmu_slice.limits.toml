@@ -43,4 +43,5 @@ macro_mw.fakeregfile_128x64 = 3.0
 
 [[goal]]
 figure = "die_area_um2"
+min    = 8305
 max    = 8306

@@ -81,4 +81,5 @@ min    = 3675
 
 [[goal]]
 figure = "die_area_um2"
+min    = 57622
 max    = 57623

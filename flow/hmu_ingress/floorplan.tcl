@@ -5,27 +5,15 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Full height of the slice array: two slice rows and the horizontal channel
-# between them. The width follows from 52% of the cells over the core.
-set utilization 0.52
-set channel     10.8
+# The outline is frozen (Murrelet-HMU Integration, section 1.1): 48.168 by
+# 196.560 um, the full height of the slice array (two slice rows and the
+# horizontal channel between them). It is a constant, not a figure of the
+# netlist, so the pins stay where chip integration has them.
+set die_width   48.168
+set die_height  196.560
 set margin_x    1.08
 set margin_y    2.16
 set macro_halo  1.08
-
-set slice_floorplan $root/build/hmu_slice/2_floorplan.odb
-if {![file exists $slice_floorplan]} {
-  error "hmu_ingress floorplan needs the slice outline from $slice_floorplan"
-}
-set slice_db [odb::dbDatabase_create]
-odb::read_db $slice_db $slice_floorplan
-set slice_height [expr {double([[[[$slice_db getChip] getBlock] getDieArea] dy]) / $dbu}]
-odb::dbDatabase_destroy $slice_db
-
-set die_height  [expr {2 * $slice_height + $channel}]
-set core_height [expr {$die_height - 2 * $margin_y}]
-set core_width  [expr {round([cell_area_um2] / $utilization / $core_height / 0.216) * 0.216}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -5,25 +5,19 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Square core at 54% of cells and SRAMs. The core's corners sit on a 2.16 um
-# grid in y (rows of 0.27 and M4 tracks of 0.048), so the SRAM pins land on
-# tracks wherever a stack meets a core edge.
-set utilization 0.54
+# The outline is frozen (Murrelet-HMU Integration, section 1.1): 89.424 by
+# 92.880 um, sized at RTL freeze for 54% of cells and SRAMs. It is a constant,
+# not a figure of the netlist, so the pins stay where chip integration has
+# them. The core's corners sit on a 2.16 um grid in y (rows of 0.27 and M4
+# tracks of 0.048), so the SRAM pins land on tracks wherever a stack meets a
+# core edge.
+set die_width   89.424
+set die_height  92.880
 set margin_x    1.08
 set margin_y    2.16
 set macro_halo  1.08
 
 set srams [insts_of fakeregfile_128x64]
-set sram_area 0.0
-foreach sram $srams {
-  set master [$sram getMaster]
-  set sram_area [expr {$sram_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set core_area   [expr {([cell_area_um2] + $sram_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area) / 2.16) * 2.16}]
-set core_width  [expr {round($core_area / $core_height / 0.216) * 0.216}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -6,14 +6,17 @@
 # Outline
 # ----------------------------------------------------------------------------
 # Three columns west to east: the ingress at full height, the 2 x 2 slice
-# array, and the top's own logic with the report SRAMs. The core is as tall
-# as the ingress; the east column takes the top's cells at 50% beside the
-# SRAMs. Partition corners sit on a 0.432 um grid (sites of 0.054, M5
-# tracks of 0.048), which puts every partition pin on a top track.
+# array, and the top's own logic with the report SRAMs. The outline is frozen
+# (Murrelet-HMU Integration, section 1.1): 286.848 by 200.880 um, a constant,
+# not a figure of the netlist, so the migration pins and the bumps stay where
+# chip integration has them. The core is as tall as the ingress. Partition
+# corners sit on a 0.432 um grid (sites of 0.054, M5 tracks of 0.048), which
+# puts every partition pin on a top track.
+set die_width   286.848
+set die_height  200.880
 set channel     10.8
 set margin      2.16
 set macro_halo  1.08
-set east_fill   0.50
 set grid        0.432
 
 set ingress [lindex [insts_of hmu_ingress] 0]
@@ -33,15 +36,17 @@ lassign [size_um $ingress]          ingress_width ingress_height
 lassign [size_um [lindex $slices 0]] slice_width  slice_height
 lassign [size_um [lindex $banks 0]]  bank_width   bank_height
 
-set bank_area   [expr {[llength $banks] * $bank_width * $bank_height}]
-set core_height $ingress_height
-set east_width  [expr {max(($bank_area + [cell_area_um2] / $east_fill) / $core_height, $bank_width + 6.0)}]
-
+# The partitions' own outlines are frozen too; a partition of another size
+# would not fit the columns.
+if {abs($ingress_height + 2 * $margin - $die_height) > 0.001} {
+  error "ingress height $ingress_height does not fit the frozen top outline"
+}
 set west_slice_x [on_grid [expr {$margin + $ingress_width + $channel}]]
 set east_slice_x [on_grid [expr {$west_slice_x + $slice_width + $channel}]]
 set east_x       [expr {$east_slice_x + $slice_width + $channel}]
-set die_width    [on_grid [expr {$east_x + $east_width + $margin}]]
-set die_height   [expr {$core_height + 2 * $margin}]
+if {$east_x + $bank_width + $margin > $die_width} {
+  error "the east column is narrower than a report SRAM"
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
