@@ -417,10 +417,12 @@ Event                           Behaviour at the ports                          
                                 first word after it is a header. Epoch 0 starts in
                                 the first cycle after reset, and the first epoch
                                 end follows ``EPOCH_CYCLES`` (4,096) cycles later.
-``ring_rst_n`` falls            ``ring_out_valid`` is 0 while the ``ring_clk``       8.3
-                                domain is in reset. Counting and reports go on. A
-                                frame in flight is lost, and a write already passed
-                                to the ``clk`` domain may or may not take effect.
+``ring_rst_n`` falls            ``ring_out_valid`` is 0 from the first ``ring_clk``  8.3
+                                edge after ``ring_rst_n`` falls until the
+                                ``ring_clk`` domain leaves reset. Counting and
+                                reports go on. A frame in flight is lost, and a
+                                write already passed to the ``clk`` domain may or
+                                may not take effect.
 ``ring_rst_n`` rises            Each node ignores ring bytes until it has seen an    8.3
                                 idle cycle. A frame whose first byte arrives 8 or
                                 more ``ring_clk`` cycles after the rise, with the

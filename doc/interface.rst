@@ -69,7 +69,9 @@ A head sends a record by asserting ``headN_valid`` with ``headN_rec`` for one
 cycle. Each record uses one credit. The sender keeps a credit counter that
 starts at zero, adds one for each cycle in which ``headN_credit`` is 1, and
 subtracts one for each record sent. A record may be sent only while the
-counter is above zero and ``headN_active`` is 1.
+counter is above zero and ``headN_active`` is 1. A credit counts from the
+cycle in which ``headN_credit`` shows it, so a record may use it in that
+cycle.
 
 ``headN_active`` is 0 while the ``clk`` domain is in reset. While it is 0 the
 sender must clear its credit counter, and records offered are not accepted.
@@ -238,6 +240,8 @@ counts. The demand counters restart at zero for the new epoch.
 After ``rst_n`` every way of every slice is empty and every occupancy is
 zero. A slice clears its tables in 128 cycles before the ingress may send it
 an update; updates that arrive at the heads meanwhile wait in the ingress.
+Each slice grants the ingress 8 update credits once its clear has ended,
+and one more for each update that it takes.
 
 5 Recent-page filter
 ====================
@@ -319,7 +323,8 @@ is all zeros.
 
 The top holds two report banks. A report is written to a bank that is not
 being read, then sent on the migration port as soon as no other report is
-being sent. Reports are sent in epoch order. The merge never waits for the
+being sent. A report is complete in its bank, and due, within 600 cycles
+after its epoch end. Reports are sent in epoch order. The merge never waits for the
 reader: if a report is due while one report is being read and another is
 complete but not yet sent, the new report is written over the unsent one,
 the dropped count rises by one, and the new report is sent next. The header
@@ -363,9 +368,12 @@ registers the ring at its input before its node, so a byte takes 11
 ``ring_clk`` cycles from ``ring_in_data`` to ``ring_out_data``. The
 addressed node removes the request and later sends its response, with the
 same node and address, from its own position. A response carries the read
-value, or for a write the value that the register then holds. Status codes are 0 (done), 1 (the
-``clk`` domain is in reset) and 2 (no such register, or a write to a
-read-only one). A request for a node that does not exist leaves the ring
+value, or for a write the value that the register then holds. A status-2
+response to an address with no register carries 0. The data of a status-1
+response is free. The first byte of a response leaves ``ring_out_data``
+within 24 ``ring_clk`` cycles after the first byte of its request enters
+``ring_in_data``. Status codes are 0 (done), 1 (the ``clk`` domain is in
+reset) and 2 (no such register, or a write to a read-only one). A request for a node that does not exist leaves the ring
 unchanged.
 
 7.2 Registers
@@ -375,7 +383,10 @@ Registers are 32 bits wide. Registers of the ``clk`` domain exist once, in
 that domain. A ring access to one of them waits for a handshake with the
 ``clk`` domain; while the ``clk`` domain is in reset it completes at once
 with status 1 and has no effect. ``SCRATCH`` lives in the ``ring_clk``
-domain of each node. Counters wrap at 2^32 unless stated. Bits that a
+domain of each node. The ring node answers ``ID`` and ``SCRATCH`` itself,
+also while the ``clk`` domain is in reset. While the ``clk`` domain is in
+reset every other address answers status 1, whether or not it holds a
+register. Counters wrap at 2^32 unless stated. Bits that a
 register does not hold read 0. ``EPOCH_CYCLES`` takes bits 19:0 of the
 written value and then raises a value below 1024 to 1024.
 
@@ -486,8 +497,9 @@ already been passed to the ``clk`` domain may or may not take effect. After
 reset each node ignores ring bytes until it has seen an idle cycle, so a
 frame cut by the reset is never decoded from its middle. A frame whose first
 byte arrives 8 or more ``ring_clk`` cycles after ``ring_rst_n`` rises, with
-the ring idle in between, is served. An earlier one may be lost. While the
-``ring_clk`` domain is in reset ``ring_out_valid`` is 0.
+the ring idle in between, is served. An earlier one may be lost.
+``ring_out_valid`` is 0 from the first ``ring_clk`` edge after ``ring_rst_n``
+falls until the ``ring_clk`` domain leaves reset.
 
 9 Partition ports
 =================
@@ -537,4 +549,5 @@ epoch. A list word ``lst_data`` holds its kind in bit 40. Kind 0 is an
 entry, with host in 39:38, tag in 37:18, set in 17:10 and key in 9:0.
 Kind 1 ends the stream and holds the epoch's demand of host h in bits
 10h+9:10h. Each slice streams its list entries in the order of section 4.4
-and then one kind 1 word, every epoch.
+and then one kind 1 word, every epoch. The top grants each slice 4 list
+credits after reset, and one more for each list word that it takes.

@@ -199,7 +199,9 @@ Floorplan checks, every level                                         PASS
 Hand-off check                        see below                       FAIL
 ====================================  ==============================  =======
 
-The tree figures count every flop and SRAM clock pin, gated or not. The
+The skew figures count the flop clock pins, gated or not; the SRAM clock
+pins lead them by design (the SRAM clock lead) and count toward insertion
+only. The
 ``ring_clk`` skew of 31.0 ps is under the 50 ps aim (98.5 ps in release
 1.0.1). The trunk-layer check ran with the script of commit b58ebd8 in the
 build, which still stopped at the gate branch's delay chain; run by hand

@@ -159,7 +159,7 @@ sustained workload, from each level's sign-off power check.
 | Hold across partition boundaries | no violation | +14.0 ps, 794 endpoints (19,350 in shift) | met |
 | Tap spread, clk / ring_clk | within 20 ps | 5.1 / 3.0 ps (slow), 4.7 / 3.4 ps (fast) | met |
 | Insertion, clk / ring_clk | at most 600 ps | 342.0 / 239.1 ps (slow), 241.2 / 175.6 ps (fast) | met |
-| Skew, clk / ring_clk, every flop and SRAM pin | at most 100 ps (ring_clk aim 50) | 56.3 / 31.0 ps (slow), 51.8 / 26.1 ps (fast) | met |
+| Skew, clk / ring_clk, over the flop clock pins (the SRAM clock pins lead them by design: SRAM clock lead row) | at most 100 ps (ring_clk aim 50) | 56.3 / 31.0 ps (slow), 51.8 / 26.1 ps (fast) | met |
 | Trunk layers | 80% on M6 and M7 for nets over 20 um | 5 of 9 judged nets under, `clk_htree_trunk` 0.0% | open |
 | `scan_en` | at most 1,000 ps, 500 ps share | 627.4 ps, share 222.6 ps, 20,495 pins | met |
 | Hold buffers | under 10% | slice 3.36%, ingress 3.58%, top 4.85% | met |
