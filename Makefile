@@ -341,6 +341,13 @@ cells: $(LEVELS:%=cells-%)
 $(LEVELS:%=cells-%): cells-%: finish-%
 	$(OPENROAD) -python -exit scripts/check_cells.py $* build/$*/6_final.odb | tee build/$*/cells.txt
 
+# The cell-share and floorplan checks run on spoiled copies of the slice's
+# databases, each of which they must fail.
+.PHONY: check-tests
+check-tests: cts-hmu_slice
+	tests/cells/run.sh
+	tests/floorplan/run.sh build/hmu_slice/3_place.odb
+
 # Placed cells of every level and the block, by class
 .PHONY: placed-cells
 placed-cells: $(LEVELS:%=finish-%)

@@ -342,18 +342,23 @@ in two stacks of two, the west stack mirrored (MY) against the west core
 edge and the east stack in R0 against the east core edge, so every SRAM pin
 edge faces the update logic between them.
 
-The outlines come from the synthesized area at the planned utilization:
-54% in a slice and 52% in the ingress partition, counting standard cells and
-macros over the core. They are fixed at RTL freeze (section 11) as listed in
-the following table, with the utilization that ``scripts/check_floorplan.py``
-measures on the floorplan of run 021.
+The outlines were sized at RTL freeze (section 11) from the synthesized
+area at the planned utilization: 54% in a slice and 52% in the ingress
+partition, counting standard cells and macros over the core. Since then
+they are constants of each level's floorplan, not figures of the netlist,
+so the pins and bumps that chip integration plans on stay where they are,
+and ``scripts/check_floorplan.py`` fails a floorplan whose die or core
+differs from them. The utilization is what the present netlist gives in the
+frozen core: the check reports it and does not judge it. The following
+table lists the outlines, with the utilization of release 1.1's netlists,
+which fill them less than the planned figures (floorplans of run 026).
 
 ================  ==================  ==================  ==============
 Level             Die (um)            Core (um)           Utilization
 ================  ==================  ==================  ==============
-``hmu_slice``     89.424 x 92.880     87.264 x 88.560     54.0%
-``hmu_ingress``   48.168 x 196.560    46.008 x 192.240    52.1%
-``murrelet_hmu``  286.848 x 200.880   282.528 x 196.560   no target
+``hmu_slice``     89.424 x 92.880     87.264 x 88.560     UTIL_SLICE
+``hmu_ingress``   48.168 x 196.560    46.008 x 192.240    UTIL_INGRESS
+``murrelet_hmu``  286.848 x 200.880   282.528 x 196.560   UTIL_TOP
 ================  ==================  ==================  ==============
 
 The ingress column is 48 um wide, not the 28 um of the first estimate,
@@ -634,4 +639,7 @@ Release 1.1 changes the RTL again, on the duty table of release 1.0.1
 (``runs/duty_table.txt``). It adds the clock gate wrapper and the gates of
 section 4.2 to the three levels, and removes the feedback multiplexers that
 the exact gates make redundant. The ports and the outlines stay as they
-were, and the unchanged testbench passes on the gated RTL.
+were (section 6), and the unchanged testbench passes on the gated RTL.
+Release 1.1 also answers a write to ``ID`` with the ID and status 2
+(Murrelet-HMU Interface, section 7.1); a case of the project's own,
+``tests/cases/gen_idwrite.py``, tests it at nodes 0, 1 and each slice.

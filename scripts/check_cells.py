@@ -19,8 +19,12 @@ MACROS = ("fakeregfile_128x64", "fakeram_256x64", "hmu_slice", "hmu_ingress")
 HOLD_SHARE_LIMIT = 10.0     # % of standard-cell area, exclusive
 SLVT_SHARE_LIMIT = 28.0     # % of standard-cell instances, inclusive
 
-# repair_timing -hold names each new buffer "hold" and a serial number.
+# repair_timing -hold names each new buffer "hold" and a serial number, and
+# the eco stage names its own "hold_eco_" and a serial number.
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+ECO_HOLD_NAME = re.compile(r"(^|/)hold_eco_\d+$")
+ECO_HOLD_LINE = re.compile(r"^eco: (hold_eco_\d+) in front of ", re.M)
+AFTER_ECO = ("5_3_eco.odb", "6_final.odb")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
@@ -88,6 +92,7 @@ macro_area = 0.0
 slvt = 0
 slvt_area = 0.0
 hold = 0
+eco_hold = 0
 hold_area = 0.0
 hold_masters = collections.Counter()
 physical = 0
@@ -118,10 +123,12 @@ for inst in block.getInsts():
         slvt += 1
         slvt_area += area
     instance = inst.getName()
-    if HOLD_NAME.search(instance):
+    if HOLD_NAME.search(instance) or ECO_HOLD_NAME.search(instance):
         hold += 1
         hold_area += area
         hold_masters[name] += 1
+        if ECO_HOLD_NAME.search(instance):
+            eco_hold += 1
     if any(iterm.isOutputSignal() and iterm.getNet() is not None
            and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms()):
         clock_tree[CLOCK_GROUP.match(instance.split("/")[-1]).group(0)] += 1
@@ -154,7 +161,7 @@ print(f"info  left out        {physical:8d}  fillers, decaps and tap cells")
 # Hold buffers
 # ----------------------------------------------------------------------------
 hold_share = 100.0 * hold_area / cell_area
-print(f"info  hold buffers    {hold:8d}  {hold_area:10.2f} um2" +
+print(f"info  hold buffers    {hold:8d}  {hold_area:10.2f} um2  ({hold - eco_hold} of hold repair, {eco_hold} of the eco stage)" +
       (f"  {', '.join(f'{m} {n}' for m, n in hold_masters.most_common(4))}" if hold else ""))
 check(hold_share < HOLD_SHARE_LIMIT,
       f"hold buffers {hold_share:.2f}% of standard-cell area, limit under {HOLD_SHARE_LIMIT:.0f}%")
@@ -174,7 +181,21 @@ if not clock_tree:
 elif logged is None:
     print("info  no cts.log or grt.log beside the database, hold names not compared")
 else:
-    check(hold > 0 or logged == 0, f"hold buffers found by name ({hold}), stage logs report {logged} inserted")
+    check(hold - eco_hold > 0 or logged == 0,
+          f"hold buffers found by name ({hold - eco_hold}), stage logs report {logged} inserted")
+
+# The eco stage's buffers are held to the ones its log names. A database
+# written by the eco stage or after it must have that log beside it.
+eco_log = os.path.join(os.path.dirname(path), "eco.log")
+if os.path.isfile(eco_log):
+    with open(eco_log, errors="replace") as handle:
+        eco_logged = len(set(ECO_HOLD_LINE.findall(handle.read())))
+    check(eco_hold == eco_logged,
+          f"eco hold buffers found by name ({eco_hold}), eco log reports {eco_logged} inserted")
+elif os.path.basename(path) in AFTER_ECO:
+    check(False, f"eco.log beside {os.path.basename(path)} to compare the eco stage's hold buffers with")
+else:
+    print("info  no eco.log beside the database, eco hold names not compared")
 
 # ----------------------------------------------------------------------------
 # SLVT

@@ -92,6 +92,24 @@ SOURCE_ODB=$clocked RENAMED_ODB=$build/renamed/4_cts.odb \
   "$openroad" -exit "$root/tests/cells/rename_hold.tcl" 2>&1 | grep '^renamed'
 expect fail renamed "$build/renamed/4_cts.odb" "hold buffers found by name"
 
+# ----------------------------------------------------------------------------
+# Hold buffers of the eco stage
+# ----------------------------------------------------------------------------
+# The repair's buffers renamed as the eco stage names its own, with the eco
+# log that reports them beside the database: the share is over the limit
+# only when the eco stage's buffers are counted.
+mkdir -p "$build/eco"
+FROM=hold TO=hold_eco_ ECO_LOG=$build/eco/eco.log SOURCE_ODB=$build/hold/hold.odb RENAMED_ODB=$build/eco/hold.odb \
+  "$openroad" -exit "$root/tests/cells/rename_hold.tcl" 2>&1 | grep '^renamed'
+expect fail eco "$build/eco/hold.odb" "hold buffers [0-9.]*% of standard-cell area"
+
+# The eco stage's buffers under another name, with its log beside them
+mkdir -p "$build/eco_renamed"
+cp "$build/eco/eco.log" "$build/eco_renamed/eco.log"
+FROM=hold_eco_ TO=buffer_ SOURCE_ODB=$build/eco/hold.odb RENAMED_ODB=$build/eco_renamed/hold.odb \
+  "$openroad" -exit "$root/tests/cells/rename_hold.tcl" 2>&1 | grep '^renamed'
+expect fail eco_renamed "$build/eco_renamed/hold.odb" "eco hold buffers found by name"
+
 if [ $errors -ne 0 ]; then
   echo "CELLS FAIL, $errors case(s) wrong"
   exit 1
