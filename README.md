@@ -87,6 +87,21 @@ pass as they are.
   design, since the partitions' views carry none on their inputs, and the
   top's output ports that a partition drives from over 100 um away get
   repeaters at placement.
+- Write to `ID`. A write to `ID` answers status 2 with the ID, at every
+  node (Murrelet-HMU Interface, section 7.1); it answered with the data
+  written. The case `idwrite` (`tests/cases/gen_idwrite.py`, beside the
+  locked generator, whose model leaves a refused write's data unchecked)
+  writes `ID` at nodes 0, 1 and each slice.
+- Frozen outlines. Each level's floorplan takes its die and core as the
+  frozen constants of Murrelet-HMU Integration, section 1.1 (slice 89.424
+  x 92.880 um, ingress 48.168 x 196.560 um, top 286.848 x 200.880 um),
+  not as a figure of the netlist, and `scripts/check_floorplan.py` fails
+  any other outline and reports the utilization in it
+  (`tests/floorplan/run.sh` spoils one to see it fail).
+- Hold-buffer share. `scripts/check_cells.py` counts the eco stage's hold
+  buffers (`hold_eco_N`) beside hold repair's and holds their number to
+  the eco stage's log (`tests/cells/run.sh` spoils a database to see both
+  fail).
 - Records. Run 020's record and the shift SDC's comment on the 5,000 ps
   period are corrected.
 
