@@ -61,8 +61,7 @@
       "+test=registers",
       "+test=mixed",
       "+test=idle",
-      "+test=carryreset",
-      "+test=idwrite"
+      "+test=carryreset"
     ],
     "files": [
       "rtl/murrelet_hmu.v",

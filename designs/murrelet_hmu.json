@@ -58,8 +58,7 @@
       "+test=registers",
       "+test=mixed",
       "+test=idle",
-      "+test=carryreset",
-      "+test=idwrite"
+      "+test=carryreset"
     ],
     "files": [
       "tb/murrelet_hmu_tb.sv"

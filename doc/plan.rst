@@ -641,5 +641,6 @@ section 4.2 to the three levels, and removes the feedback multiplexers that
 the exact gates make redundant. The ports and the outlines stay as they
 were (section 6), and the unchanged testbench passes on the gated RTL.
 Release 1.1 also answers a write to ``ID`` with the ID and status 2
-(Murrelet-HMU Interface, section 7.1); a case of the project's own,
-``tests/cases/gen_idwrite.py``, tests it at nodes 0, 1 and each slice.
+(Murrelet-HMU Interface, section 7.1); the project's own case
+``carryreset`` opens with writes to ``ID`` at nodes 0, 1 and each slice
+(``tests/cases/gen_idwrite.py``).

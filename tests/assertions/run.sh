@@ -13,7 +13,7 @@ mkdir -p "$build"
 rtl=$(cd "${1:-$root/rtl}" && pwd)
 jobs=${ASSERTIONS_JOBS:-4}
 
-tests="workload random filter quota backtoback report reset ringreset registers mixed idle carryreset idwrite"
+tests="workload random filter quota backtoback report reset ringreset registers mixed idle carryreset"
 skew_seeds="1 2"
 
 # A bind whose target module is missing is dropped without a warning, so
@@ -115,7 +115,7 @@ for seed in $skew_seeds; do
 done
 
 echo "assertions: $runs runs, $failures failed"
-if [ $failures -ne 0 ] || [ $runs -ne 39 ]; then
+if [ $failures -ne 0 ] || [ $runs -ne 36 ]; then
   echo "ASSERTIONS FAIL"
   exit 1
 fi

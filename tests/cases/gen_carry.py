@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gen_carry.py : rst_n after a counter carry, then a late quota write
+# gen_carry.py : writes to ID, rst_n after a counter carry, then a late
+#                quota write
 # ============================================================================
 
 import os
@@ -11,6 +12,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases as gc  # noqa: E402
+import gen_idwrite  # noqa: E402
 from gen_cases import hm  # noqa: E402
 
 # Records a head, past the carry of the low counter half
@@ -26,6 +28,9 @@ READY_LOW = 1
 # report check, and the reset then drops the reports held.
 def build_carry(c):
     c.config(WATCHDOG)
+    c.window(first=True)
+    c.phase(0)
+    gen_idwrite.id_writes(c)
     c.ready(READY_LOW)
     c.phase(1)
     c.emit(gc.OP_BUDGET, **{"head%d" % h: ((24 * h, 24), BUDGET) for h in range(hm.HEADS)})

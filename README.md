@@ -89,9 +89,11 @@ pass as they are.
   repeaters at placement.
 - Write to `ID`. A write to `ID` answers status 2 with the ID, at every
   node (Murrelet-HMU Interface, section 7.1); it answered with the data
-  written. The case `idwrite` (`tests/cases/gen_idwrite.py`, beside the
-  locked generator, whose model leaves a refused write's data unchecked)
-  writes `ID` at nodes 0, 1 and each slice.
+  written. The project's own case `carryreset` opens with writes to `ID`
+  at nodes 0, 1 and each slice (`tests/cases/gen_idwrite.py`, beside the
+  locked generator, whose model leaves a refused write's data unchecked);
+  `signoff`'s bench takes at most 12 runs, so they have no run of their
+  own.
 - Frozen outlines. Each level's floorplan takes its die and core as the
   frozen constants of Murrelet-HMU Integration, section 1.1 (slice 89.424
   x 92.880 um, ingress 48.168 x 196.560 um, top 286.848 x 200.880 um),
