@@ -351,14 +351,15 @@ and ``scripts/check_floorplan.py`` fails a floorplan whose die or core
 differs from them. The utilization is what the present netlist gives in the
 frozen core: the check reports it and does not judge it. The following
 table lists the outlines, with the utilization of release 1.1's netlists,
-which fill them less than the planned figures (floorplans of run 026).
+which fill the partitions less than the planned figures (floorplans of run
+026; at the top the partitions count as macros).
 
 ================  ==================  ==================  ==============
 Level             Die (um)            Core (um)           Utilization
 ================  ==================  ==================  ==============
-``hmu_slice``     89.424 x 92.880     87.264 x 88.560     UTIL_SLICE
-``hmu_ingress``   48.168 x 196.560    46.008 x 192.240    UTIL_INGRESS
-``murrelet_hmu``  286.848 x 200.880   282.528 x 196.560   UTIL_TOP
+``hmu_slice``     89.424 x 92.880     87.264 x 88.560     53.1%
+``hmu_ingress``   48.168 x 196.560    46.008 x 192.240    43.1%
+``murrelet_hmu``  286.848 x 200.880   282.528 x 196.560   81.9%
 ================  ==================  ==================  ==============
 
 The ingress column is 48 um wide, not the 28 um of the first estimate,
