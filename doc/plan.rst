@@ -586,11 +586,12 @@ short.
 The ECO stage runs in passes. Each pass judges the routed database on
 extracted parasitics in a session of its own, for slew, load, setup and
 hold at both corners, then puts in port buffers, hold buffers on endpoints
-under 5 ps, and larger, cloned or repeated drivers for slew, and routes
-the changed nets again. The next pass judges the result. A pass is clean
-when the worst slew is within 320 ps, no load is over its limit and setup
-and hold are met, and the stage fails after three passes that are not
-clean.
+under 5 ps, larger, cloned or repeated drivers for slew, and the next size
+of each buffer and inverter (hold buffers aside) on a path that fails
+setup, and routes the changed nets again. The next pass judges the result.
+A pass is clean when the worst slew is within 320 ps, no load is over its
+limit and setup and hold are met, and the stage fails after four passes
+that are not clean.
 
 Flat timing (``scripts/flat_timing.tcl``) reads every level's final
 netlist and extracted parasitics, each partition's SPEF under the path of

@@ -97,7 +97,7 @@ proc route_changed_nets {changed} {
 # Endpoints under 5 ps of hold slack at the fast corner are buffered: flat
 # timing reads hold inside a partition a few ps worse than the partition
 # alone. Slew is held to 300 ps against the sign-off limit of 320 ps.
-set max_passes   3
+set max_passes   4
 set hold_margin  5.0
 set slew_limit   300.0
 set slew_signoff 320.0

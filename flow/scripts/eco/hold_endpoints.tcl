@@ -8,7 +8,8 @@
 # hold slack over both corners (ps) and its name, for every endpoint under
 # HOLD_MARGIN ps that is not a port; SLEW_LIST: the driver pin of each net
 # that has a slew over SLEW_LIMIT ps or a load over its capacitance limit at
-# either corner, one a line; and SUMMARY_FILE: the worst figures of the
+# either corner, and of each buffer or inverter on a path that fails setup,
+# one a line; and SUMMARY_FILE: the worst figures of the
 # database, one name and value a line. ECO_DESIGN names the database.
 
 set ::clock_tree_built 1
@@ -92,6 +93,38 @@ foreach check {max_slew max_capacitance} {
     }
   }
 }
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# The buffers and inverters on the worst path to each endpoint under 0 ps
+# of setup slack take the next size up as well, hold buffers aside, since
+# their delay is what hold needs. Run 026's top read +33.9 ps before its
+# first pass and -0.91 ps after it, at u_reader.mig_data[51]: the port
+# buffer that the pass put at mig_ready added 43 ps in front of a BUFx5
+# with 64 loads at 129 ps of slew, and no later pass repaired setup.
+set setup_drivers 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]
+        || [regexp {(^|/)hold(_eco_)?[0-9]+$} [get_full_name $cell]]} {
+      continue
+    }
+    if {![dict exists $drivers [get_full_name $pin]]} {
+      dict set drivers [get_full_name $pin] 1
+      incr setup_drivers
+      puts [format "setup: %s on the path to %s (%.2f ps)" [get_full_name $pin] \
+              [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+}
+puts "setup: $setup_drivers buffers and inverters on paths under 0 ps of setup slack"
+
 set channel [open $slew_output w]
 foreach name [dict keys $drivers] {
   puts $channel $name

@@ -80,10 +80,12 @@ pass as they are.
   channel branch's leaf buffers up to 122 um from their registers.
 - Eco stage. Each pass judges slew, capacitance, setup and hold on the
   routed database, repairs, routes again and is judged again in a session of
-  its own, until a pass is clean; a third pass that is not clean fails the
-  stage unless all that it finds lies under the margins (slew between 300
-  and 320 ps, hold met but under 5 ps). Hold buffers go in by slack, one
-  for each 12 ps short of the margin, and scan flops are sized for slew. The top's SDCs set the cells' 320 ps slew limit on the whole
+  its own, until a pass is clean; a fourth pass that is not clean fails
+  the stage unless all that it finds lies under the margins (slew between
+  300 and 320 ps, hold met but under 5 ps). Hold buffers go in by slack,
+  one for each 12 ps short of the margin, scan flops are sized for slew,
+  and the buffers and inverters on a path that fails setup, hold buffers
+  aside, take the next size. The top's SDCs set the cells' 320 ps slew limit on the whole
   design, since the partitions' views carry none on their inputs, and the
   top's output ports that a partition drives from over 100 um away get
   repeaters at placement.
