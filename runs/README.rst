@@ -63,6 +63,9 @@ Run    Commit    Level             Stage        WNS       TNS    Hold    Overflo
 025    54bba43   ``murrelet_hmu``  eco          +31.8     --     +5.0    0         --     --
 025    b58ebd8   ``murrelet_hmu``  eco          +40.2     --     +4.9    0         --     --
 025    8d0550b   ``murrelet_hmu``  sign-off     +54.9     0      +4.2    0         0      1,609
+026    1c4a156   ``hmu_slice``     release      +28.2     0      +4.5    0         0      3,161
+026    1c4a156   ``hmu_ingress``   release      +41.5     0      +4.5    0         0      4,167
+026    1c4a156   ``murrelet_hmu``  release      +43.8     0      +2.5    0         0      1,601
 =====  ========  ================  ===========  ========  =====  ======  ========  =====  ==========
 
 From run 007 on, the slack is that of the full sign-off run (worst over
@@ -86,7 +89,9 @@ partition pins to far ports. Run 024 is the release 1.1 build with clock
 gates: both partitions signed off, and the top stopped in its eco stage
 (its slack and hold are those of the third eco pass). Run 025 takes
 run 024's build forward with the top's far clock leaves split and the eco
-stage's hold buffers by slack (its top rows are those of the eco stage).
+stage's hold buffers by slack (its top rows are those of the eco stage). Run
+026 is the clean build of release 1.1 in the frozen outlines, signed off
+at every level.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run
