@@ -8,34 +8,29 @@ page-migration engine. It is built in ASAP7 for 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), in three levels: the ingress partition `hmu_ingress`,
 four count slices `hmu_slice` and the top `murrelet_hmu`.
 
-![Routed top level, release 1.0.1 (run 021)](doc/images/murrelet_hmu_final.png)
+![Routed top level, release 1.1 (run 026)](doc/images/murrelet_hmu_final_026.png)
 
-Release 1.1 was built as run 024 of `runs/` from a clean checkout beside
-the locked limits with an empty `build/`, at commits bf2fdfc to d4e1fbd
-(`runs/024_release.rst`), and taken forward in run 025
-(`runs/025_release.rst`) at commits 54bba43 and b58ebd8, with only the
-stages whose inputs changed run again. It is **not signed off**:
+Release 1.1 was built as run 026 of `runs/` from a fresh clone with an
+empty `build/` and the locked limits in place (`runs/026_release.rst`), at
+commits 88f353b to 51928e9, whose later commits changed the bench case
+and the eco stage's analysis. Its release commit is 1c4a156, which holds
+every level's rows of that build in `runs/signoff.csv`:
 
-- `hmu_slice` and `hmu_ingress`: SIGNOFF PASS with the `lock` check judged
-  (28 and 27 checks), and `signoff run --release` PASS (29 and 28).
-- `murrelet_hmu`: run 025's second top (b58ebd8) fails `signoff`'s clocks
-  check: 77.0 ps of clock slew at the typical corner against 60 ps on
-  eight clock pins, all behind one repeater of the tree builder's clock
-  repair that stands 85 um from them. Commit 8d0550b splits such leaves
-  as well, and its top gives **SIGNOFF PASS** (29 checks, `lock` judged,
-  setup +54.9 ps, hold +4.2 ps); `signoff run --release`, the hand-off
-  check and the idle power run have not run on that top.
+- `hmu_slice`, `hmu_ingress` and `murrelet_hmu`: SIGNOFF PASS with the
+  `lock` check judged (28, 27 and 29 checks), and `signoff run --release`
+  from the committed checkout, with the record check judging: SIGNOFF
+  PASS at every level (29, 28 and 30 checks).
 
-Release 1.0.1 (commit c0a07cf, run 021), with every level signed off,
-stays the current signed-off release and stays buildable from its commit.
-The table of targets below gives release 1.0.1's figures, and the table
-after it release 1.1's from run 025.
+Release 1.1 is signed off. The project's own trunk-layer and hand-off
+checks fail and stay open in `signoff/pending` with their figures
+(below). Release 1.0.1 (commit
+c0a07cf, run 021) stays buildable from its commit. The table of targets
+below gives release 1.0.1's figures, and the table after it release 1.1's
+from run 026.
 
-![Routed top level, release 1.1 candidate (run 025, second top)](doc/images/murrelet_hmu_final_025.png)
-
-CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on commit
-9342351 (11 min); the later commits change only the run records, the
-pending list and this file.
+CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on the
+release commit 1c4a156 (10 min); the later commits change only the run
+records, the pending list and this file.
 
 ## Changes since release 1.0.1
 
@@ -112,12 +107,7 @@ pass as they are.
 ## Targets and results
 
 The figures below are release 1.0.1's (run 021) unless the source names
-another run; run 024's figures replace them as its levels are signed off.
-Release 1.1's partitions (run 024): slice SIGNOFF PASS (28 checks, setup
-+14.0 ps, hold +2.8 ps, --release 29), ingress SIGNOFF PASS (27 checks,
-setup +35.7 ps, hold +2.5 ps, --release 28), hold buffers 3.36% and
-3.58%, SLVT 12.8% and 20.6%, clock plus sequential power 4.64 mW a slice
-(8.92 mW in release 1.0.1) and 5.55 mW for the ingress (14.67 mW). Setup is at the slow corner and hold at the fast
+another run. Setup is at the slow corner and hold at the fast
 corner. The SRAMs have a typical Liberty view only, which is read at every
 corner, so the figures that rest on it are marked as estimates: timing at
 the SRAM pins, the SRAM clock lead, power, current and drop (Murrelet-HMU
@@ -128,7 +118,7 @@ Integration, section 9).
 | Sign-off, `hmu_slice` | SIGNOFF PASS | SIGNOFF PASS (28 checks, lock judged), and with `--release` (29) | `signoff run` |
 | Sign-off, `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (27 checks), and with `--release` (28) | `signoff run` |
 | Sign-off, `murrelet_hmu` | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock judged), and with `--release` (30) | `signoff run` |
-| Outline, slice / ingress / top | at most 8,306 / 9,468 / 57,623 um2 | 8,305.7 / 9,467.9 / 57,622.0 um2 | `signoff run`, goals |
+| Outline, slice / ingress / top | 8,305 to 8,306 / 9,467 to 9,468 / 57,622 to 57,623 um2 | 8,305.7 / 9,467.9 / 57,622.0 um2 | `signoff run`, goals |
 | Throughput, sustained workload | at least 3,675 records per 1,000 cycles | 3,750 | bench `test=workload` |
 | Throughput, random pages | reported, no goal | 3,172 | bench `test=random` |
 | Pass-through latency, head pin to count write | at most 12 cycles | 11 (all 16 head-slice pairs) | `make latency` |
@@ -160,34 +150,35 @@ Integration, section 9).
 | Hand-off views alone in OpenSTA | within 2 ps of the flow's SDCs, nothing unconstrained | every level within 2 ps or the listed reference-pin cause (top's slow sessions: 61 ring and scan port slacks, pins 7.66 ps apart), no unconstrained endpoint | `make handoff-check` |
 | Coverage at RTL freeze | 90% of lines and branches | slice 99.5% / 98.7%, ingress 99.2% / 98.3%, top 99.3% / 98.9% | `signoff run`, coverage |
 
-### Release 1.1 candidate (run 025)
+### Release 1.1 (run 026)
 
-Figures of run 025's second top (commit b58ebd8) and of the partitions,
-which are those of run 024. Power is at the typical corner on the
+Figures of run 026's build. Power is at the typical corner on the
 sustained workload, from each level's sign-off power check.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Sign-off, `hmu_slice` / `hmu_ingress` | SIGNOFF PASS | SIGNOFF PASS (28 / 27), `--release` PASS (29 / 28) | met |
-| Sign-off, `murrelet_hmu` | SIGNOFF PASS, and `--release` | second top: SIGNOFF FAIL (clocks, 77.0 ps at TT on 8 pins, limit 60); top of 8d0550b: SIGNOFF PASS (29), `--release` not run | open |
-| Clock plus sequential power, block | at least 30% under 1.0.1's 55.48 mW | 26.28 mW, 52.6% less; total 172.52 mW (202.41), SRAMs 141.84 mW (estimate) | met |
-| Idle case, clock plus sequential | reported | 23.09 mW (1.0.1: 55.18 mW) | -- |
-| Clock gates | -- | 255 (slice 26 each, ingress 136, top 15), 12,765 flops behind them | -- |
-| Flat setup / hold | no violation | +64.4 ps (slow) / +1.0 ps (fast) | met |
-| Flat hold inside the slices | aim 15 ps | +2.8 ps in each slice's own sign-off | open |
-| Hold across partition boundaries | no violation | +14.0 ps, 794 endpoints (19,350 in shift) | met |
-| Tap spread, clk / ring_clk | within 20 ps | 5.1 / 3.0 ps (slow), 4.7 / 3.4 ps (fast) | met |
-| Insertion, clk / ring_clk | at most 600 ps | 342.0 / 239.1 ps (slow), 241.2 / 175.6 ps (fast) | met |
-| Skew, clk / ring_clk, over the flop clock pins (the SRAM clock pins lead them by design: SRAM clock lead row) | at most 100 ps (ring_clk aim 50) | 56.3 / 31.0 ps (slow), 51.8 / 26.1 ps (fast) | met |
-| Trunk layers | 80% on M6 and M7 for nets over 20 um | 5 of 9 judged nets under, `clk_htree_trunk` 0.0% | open |
-| `scan_en` | at most 1,000 ps, 500 ps share | 627.4 ps, share 222.6 ps, 20,495 pins | met |
-| Hold buffers | under 10% | slice 3.36%, ingress 3.58%, top 4.85% | met |
-| SLVT | at most 28% | slice 12.77%, ingress 20.63%, top 8.87% | met |
-| SRAM pins, setup / hold | reported (estimate) | slow +142.8 / +111.8 ps, fast +506.2 / +22.0 ps | -- |
-| Cells as placed, block | about 110,000 | 119,624 (1.0.1: 126,612); logic 99,125 (110,436) | -- |
-| Scan flush, final netlists | every chain | passed | met |
+| Sign-off, every level | SIGNOFF PASS, and `--release` | slice 28, ingress 27, top 29 checks; `--release` 29, 28 and 30, record judged | met |
+| Outlines, die / core | frozen (Integration, section 1.1) | slice 89.424 x 92.880 / 87.264 x 88.560 um, ingress 48.168 x 196.560 / 46.008 x 192.240 um, top 286.848 x 200.880 / 282.528 x 196.560 um | met |
+| Utilization at floorplan | reported in the frozen core | slice 53.1%, ingress 43.1%, top 81.9% (partitions as macros) | -- |
+| Setup / hold, each level's sign-off | no violation | slice +28.2 / +4.5 ps, ingress +41.5 / +4.5 ps, top +43.8 / +2.5 ps | met |
+| Clock plus sequential power, block | at least 30% under 1.0.1's 55.48 mW | 26.06 mW, 53.0% less; total 172.16 mW (202.41), SRAMs 141.84 mW (estimate) | met |
+| Idle case, clock plus sequential | reported | 22.83 mW (1.0.1: 55.18 mW) | -- |
+| Clock gates | -- | 255 (slice 26 each, ingress 136, top 15) | -- |
+| Flat setup / hold | no violation | +44.5 ps (slow) / +2.5 ps (fast) | met |
+| Flat hold inside the slices | aim 15 ps | +4.5 ps in each slice's own sign-off | open |
+| Hold across partition boundaries | no violation | +22.5 ps, 794 endpoints (19,350 in shift) | met |
+| Tap spread, clk / ring_clk | within 20 ps | 3.6 / 3.1 ps (slow), 3.9 / 3.8 ps (fast) | met |
+| Insertion, clk / ring_clk | at most 600 ps | 330.3 / 227.1 ps (slow), 226.6 / 165.4 ps (fast) | met |
+| Skew, clk / ring_clk, over the flop clock pins (the SRAM clock pins lead them by design and count toward insertion only) | at most 100 ps (ring_clk aim 50) | 44.8 / 27.5 ps (slow), 40.0 / 24.6 ps (fast) | met |
+| Trunk layers | 80% on M6 and M7 for nets over 20 um | 2 of 9 judged nets under: `clk_gates` 31.8%, `ring_top` 9.3% | open |
+| `scan_en` | at most 1,000 ps, 500 ps share | 557.6 ps, share 229.7 ps, 20,495 pins | met |
+| Hold buffers, eco stage's counted | under 10% | slice 3.47%, ingress 3.58%, top 5.57% | met |
+| SLVT | at most 28% | slice 12.20%, ingress 16.59%, top 9.23% | met |
+| SRAM pins, setup / hold | reported (estimate) | slow +133.0 / +94.7 ps, fast +487.8 / +23.1 ps | -- |
+| Cells as placed, block | about 110,000 | 120,519 (1.0.1: 126,612); logic 99,971 (110,436) | -- |
+| Scan flush, final netlists | every chain | 28 passed | met |
 | Hand-off check | no difference, nothing unconstrained | fails: gated registers unconstrained in OpenSTA's shift sessions, top port slacks beyond the excuse | open |
-| Latency, throughput, four-state, coverage | as release 1.0.1 | 11 cycles, 3,750 and 3,172, none unknown, bench and coverage in sign-off | met |
+| Latency, throughput, four-state, assertions | as release 1.0.1 | 11 cycles, 3,750 and 3,172, none unknown, 36 assertion runs passed | met |
 
 ## Closed and open
 
@@ -198,40 +189,32 @@ routing, the eco stage, GDS, abstracts and hand-off views of every level,
 the sign-off of every level, and the project's own checks listed above.
 Closed in release 1.1: the RTL with its 255 clock gates, whose bench,
 coverage and mutants checks pass at every level with the locked bench;
-both partitions through sign-off with and without `--release` (runs 024
-and 025); the 30% cut of clock plus sequential power (52.6%, run 025);
-corrections 1 (the check; five nets fail it, below), 2 (`ring_clk` skew
-31.0 ps), 3, 4, 5, 6 and 8 of the review of
-release 1.0.1, each with its check seen to fail once.
+the write to `ID` answering the ID; every level built from a clean
+checkout in the frozen outlines and signed off with and without
+`--release` (run 026); the 30% cut of clock plus sequential power (53.0%,
+run 026); the hold-buffer share with the eco stage's buffers counted;
+corrections 1 (the check; two nets fail it, below), 2 (`ring_clk` skew
+27.5 ps), 3, 4, 5, 6 and 8 of the review of release 1.0.1, each with its
+check seen to fail once.
 
-Open:
+Open (`signoff/pending`):
 
-- Release 1.1's top is signed off by the plain run only
-  (`signoff/pending`: `release_1_1_top`): the top of commit 8d0550b gives
-  SIGNOFF PASS, and its `--release` run, hand-off check and idle power run
-  have not run; run 025's second top failed the clocks check.
-- The own checks ran on run 025's second top, not on a signed-off top
-  (`own_checks_1_1`).
-- The trunk-layer check fails (`trunk_layers_1_1`): five hand-built clock
-  nets keep under 80% of their wire on M6 and M7, `clk_htree_trunk` none
-  of its 97 um; detailed routing leaves them on M5.
+- The trunk-layer check fails (`trunk_layers_1_1`): `clk_gates` keeps
+  31.8% and `ring_top` 9.3% of their wire on M6 and M7, most of the rest on
+  M5; detailed routing leaves them there.
 - The hand-off check fails (`handoff_check_1_1`): OpenSTA leaves the
   registers behind the clock gates unconstrained in every shift session,
   in the flow's constraints as in the hand-off views, and some of the top's
-  port slacks differ beyond the check's 1 ps excuse (31 in the slow
-  functional session, 405 in the slow shift session).
+  port slacks differ beyond the check's 1 ps excuse (31 to 508 a session).
 - Flat hold inside the slices stays under the 15 ps aim of correction 7
-  (`flat_hold_aim`): +2.8 ps in each slice's own sign-off.
-- The SRAMs' hold check keeps the typical view's hold time at both corners:
-  `signoff`'s `sdc` check refuses an early check derate under 1.
+  (`flat_hold_aim`): +4.5 ps in each slice's own sign-off.
 - Eight mutants of the release 1.1 RTL survive the mutants check that no
   test at the ports can tell apart from the design (CI on commit bf2fdfc,
-  `signoff/pending`: `surviving_mutants`). The two that the gates first
-  left (the quota taken gate's test enable held high, and a counter high
-  half's reset term lost) are killed by the carry-reset case.
-- Of release 1.0.1's thin margins, run 025's second top measured
-  `ring_clk` skew at 31.0 ps (98.5 in 1.0.1) and flat hold at +1.0 ps
-  (+5.9 inside the slices in 1.0.1).
+  `surviving_mutants`). The two that the gates first left (the quota
+  taken gate's test enable held high, and a counter high half's reset
+  term lost) are killed by the carry-reset case.
+- The SRAMs' hold check keeps the typical view's hold time at both corners:
+  `signoff`'s `sdc` check refuses an early check derate under 1.
 - Each partition's `ring_rst_n` must stay low for at least two `ring_clk`
   cycles, as the top's reset synchronizer ensures; a one-cycle partition
   ring reset is not verified (run 017).
@@ -253,6 +236,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make -k signoff` | Every level to GDS, `signoff run` on each, and the project's own checks (`own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make flat` | Flat timing of all levels with each level's parasitics, both modes and corners, and the clock tree report |
 | `make cells` | Hold-buffer and SLVT shares of every level |
+| `make check-tests` | The cell-share and floorplan checks on spoiled copies of the slice's databases, each of which they must fail |
 | `make placed-cells` | Placed cells of every level and the block, by class |
 | `make scan-flush-final` | Scan flush of all 28 chains through the final netlists |
 | `make four-state`, `make latency` | The project's own checks of reset and latency |
