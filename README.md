@@ -36,8 +36,8 @@ records, the pending list and this file.
 
 Release 1.1 adds clock gates to recover clock and register power, and takes
 in the corrections of the review of release 1.0.1. The behaviour at the
-ports is unchanged in every cycle: the locked testbench, model and cases
-pass as they are.
+ports is unchanged in every cycle but one: a write to `ID` now answers the
+ID (below). The locked testbench, model and cases pass as they are.
 
 - Clock gates. `rtl/hmu_clock_gate.v` wraps the kit's `ICGx2_ASAP7_75t_L`,
   whose test enable is `scan_en` at every level. There are 26 gates in each
