@@ -90,8 +90,8 @@ gates: both partitions signed off, and the top stopped in its eco stage
 (its slack and hold are those of the third eco pass). Run 025 takes
 run 024's build forward with the top's far clock leaves split and the eco
 stage's hold buffers by slack (its top rows are those of the eco stage). Run
-026 is the clean build of release 1.1 in the frozen outlines, signed off
-at every level.
+026 is the clean build of release 1.1 in the frozen outlines, with
+SIGNOFF PASS at every level.
 
 Run 001 compared SLVT settings in synthesis (its slack is after a quick
 placement without timing repair), run 002 sized the slice lists, and run

@@ -21,9 +21,9 @@ every level's rows of that build in `runs/signoff.csv`:
   from the committed checkout, with the record check judging: SIGNOFF
   PASS at every level (29, 28 and 30 checks).
 
-Release 1.1 is signed off. The project's own trunk-layer and hand-off
-checks fail and stay open in `signoff/pending` with their figures
-(below). Release 1.0.1 (commit
+Release 1.1 is not signed off: every level gives SIGNOFF PASS, and the
+project's own trunk-layer and hand-off checks fail (`signoff/pending`,
+below). Release 1.0.1 (commit
 c0a07cf, run 021) stays buildable from its commit. The table of targets
 below gives release 1.0.1's figures, and the table after it release 1.1's
 from run 026.
@@ -190,7 +190,7 @@ the sign-off of every level, and the project's own checks listed above.
 Closed in release 1.1: the RTL with its 255 clock gates, whose bench,
 coverage and mutants checks pass at every level with the locked bench;
 the write to `ID` answering the ID; every level built from a clean
-checkout in the frozen outlines and signed off with and without
+checkout in the frozen outlines, with SIGNOFF PASS with and without
 `--release` (run 026); the 30% cut of clock plus sequential power (53.0%,
 run 026); the hold-buffer share with the eco stage's buffers counted;
 corrections 1 (the check; two nets fail it, below), 2 (`ring_clk` skew
