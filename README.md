@@ -29,8 +29,32 @@ below gives release 1.0.1's figures, and the table after it release 1.1's
 from run 026.
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on the
-release commit 1c4a156 (10 min); the later commits change only the run
+release commit 1c4a156 (10 min), and on commit ec0ed65 (11 min), the one
+commit after the release that changes a test: the way-choice phase of the
+`backtoback` case (below). The other later commits change only the run
 records, the pending list and this file.
+
+## After release 1.1
+
+The `backtoback` case has a sixth phase, in an epoch of its own, that sets
+every way of a full set against every other in the way choice, with all
+four ways eligible (Murrelet-HMU Interface, section 4.3). For each ordered
+pair of ways a set of slice 1 holds the first way at the lowest count and
+the second next, and three more sets have a lower way winning a tie with
+each higher one. A new page decays the chosen way, on the set read from
+memory, and a second new page straight after replaces it, on the set
+handed over by the update before; the phase then reads the slice's
+`DROP_DECAY`, update and occupancy counters. The model records each way
+choice with its eligible ways, and `tests/cases/gen_cases.py` stops when
+the phase misses a pair. The RTL, the layouts and the figures of release
+1.1 are unchanged; the bench, coverage and mutants checks of every level
+pass with the phase (CI on commit ec0ed65), with the same eight survivors.
+`signoff`'s gatesim check with the phase was run on the synthesized
+netlists of the CI build of ec0ed65: every run of the slice and of the
+ingress passes from all four starts, and the check errs on the missing
+final databases. The final netlists and the top were not simulated with
+the phase, since no level has been built past synthesis since release
+1.1, so the gatesim check with it is not yet judged.
 
 ## Changes since release 1.0.1
 
@@ -209,10 +233,13 @@ Open (`signoff/pending`):
 - Flat hold inside the slices stays under the 15 ps aim of correction 7
   (`flat_hold_aim`): +4.5 ps in each slice's own sign-off.
 - Eight mutants of the release 1.1 RTL survive the mutants check that no
-  test at the ports can tell apart from the design (CI on commit bf2fdfc,
-  `surviving_mutants`). The two that the gates first left (the quota
+  test at the ports can tell apart from the design (CI on commits bf2fdfc
+  and ec0ed65, `surviving_mutants`). The two that the gates first left (the quota
   taken gate's test enable held high, and a counter high half's reset
   term lost) are killed by the carry-reset case.
+- The gatesim check has not been run with the way-choice phase on the
+  final netlists or at the top (above); the slice's and the ingress's
+  synthesized netlists pass it.
 - The SRAMs' hold check keeps the typical view's hold time at both corners:
   `signoff`'s `sdc` check refuses an early check derate under 1.
 - Each partition's `ring_rst_n` must stay low for at least two `ring_clk`
