@@ -125,7 +125,6 @@ class Slice:
         self.drop_decay = 0
         self.drop_noway = 0
         self.events = []
-        self.choices = []
 
     def update(self, host, tag, set_index, n):
         self.updates += 1
@@ -158,7 +157,6 @@ class Slice:
             self.events.append(("noway", host, tag, set_index, None))
             return
         w = min(pool, key=lambda i: (ways[i][2], i))
-        self.choices.append((w, {i: ways[i][2] for i in pool}))
         if ways[w][2] <= n:
             self.occ[ways[w][1]] -= 1
             self.occ[host] += 1

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gen_carry.py : writes to ID, rst_n after a counter carry, then a late
-#                quota write
+# gen_carry.py : writes to ID, rst_n after a counter carry, a late quota
+#                write, then full sets that set every way against every
+#                other
 # ============================================================================
 
 import os
@@ -13,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases as gc  # noqa: E402
 import gen_idwrite  # noqa: E402
+import gen_waychoice  # noqa: E402
 from gen_cases import hm  # noqa: E402
 
 # Records a head, past the carry of the low counter half
@@ -64,6 +66,12 @@ def build_carry(c):
     c.at(c.epoch_start + gc.QUIET_AFTER_END)
     c.rd(0, gc.REG_QUOTA, deadline=gc.NO_DEADLINE)
     c.rd(0, gc.REG_QUOTA_FIXED, deadline=gc.NO_DEADLINE)
+
+    # The way choice of slice 1 with all four ways eligible, in the same
+    # epoch (gen_waychoice.py). The signoff bench takes at most 12 runs, so
+    # this phase closes the carryreset case rather than a run of its own.
+    c.phase(6)
+    gen_waychoice.way_choice(c, 1, 1, gen_waychoice.shapes())
     c.end(0)
 
 

@@ -590,7 +590,7 @@ def build_quota(c):
 
 
 def build_backtoback(c):
-    c.config(20000)
+    c.config(16000)
     c.window(first=True)
     c.phase(1)
     c.wr(0, REG_QUOTA_CTRL, 1)
@@ -659,12 +659,8 @@ def build_backtoback(c):
     c.rd(6, REG_SLICE_UPDATES)
     c.rd(6, REG_OCCUPANCY + 3)
     c.end_epoch()
-    c.window()
-    c.phase(6)
-    victim_order(c, 1, 1, victim_shapes())
-    c.end_epoch()
-    c.reports(3, c.epoch_start + 1500)
-    c.end(3)
+    c.reports(2, c.epoch_start + 1500)
+    c.end(2)
 
 
 def free_run(c, slice_index, length):
@@ -714,70 +710,6 @@ def list_order(c):
     for rank, set_index in enumerate(sorted(c.rng.sample(free, 6))):
         for host, count in ((1, 1), (1, 1), (3, 300 - rank)):
             c.rec(2 * (rank % 2), host, c.page(0, set_index), count)
-
-
-# Full sets of one slice whose way choices set every way against every
-# other, with all four ways eligible: each ordered pair once with the first
-# way the lowest and the second next (counts 2 and 3, the rest 5), and each
-# lower way winning a tie with every higher one. A new page then decays the
-# chosen way, on the set read from memory, and a second new page straight
-# after replaces it, on the set handed over by the update before.
-def victim_shapes():
-    shapes = []
-    for lowest in range(4):
-        for second in range(4):
-            if second != lowest:
-                counts = [5] * 4
-                counts[lowest] = 2
-                counts[second] = 3
-                shapes.append(counts)
-    shapes += [[2, 2, 2, 2], [5, 2, 2, 2], [5, 5, 2, 2]]
-    return shapes
-
-
-def victim_pairs(choices):
-    met = set()
-    for chosen, pool in choices:
-        for other, count in pool.items():
-            if other != chosen:
-                met.add(("win", chosen, other, "strict" if pool[chosen] < count else "tie"))
-        rest = {way: count for way, count in pool.items() if way != chosen}
-        if rest:
-            met.add(("next", min(rest, key=lambda way: (rest[way], way)), chosen))
-    return met
-
-
-def victim_missing(choices):
-    needed = set()
-    for first in range(4):
-        for other in range(4):
-            if other != first:
-                needed.add(("win", first, other, "strict"))
-                needed.add(("next", first, other))
-                if first < other:
-                    needed.add(("win", first, other, "tie"))
-    return sorted(needed - victim_pairs(choices))
-
-
-def victim_order(c, head, slice_index, shapes):
-    free = [s for s in range(hm.SETS) if (slice_index, s) not in c.used]
-    sets = c.rng.sample(free, len(shapes))
-    for set_index, counts in zip(sets, shapes):
-        for way, count in enumerate(counts):
-            c.rec(head, way, c.page(slice_index, set_index), count)
-    fillers(c, head, 0, (slice_index + 1) % 4)
-    c.drain()
-    start = len(c.model.slices[slice_index].choices)
-    for set_index, counts in zip(sets, shapes):
-        host = (counts.index(min(counts)) + 1) % 4
-        c.rec(head, host, c.page(slice_index, set_index))
-        c.rec(head, host, c.page(slice_index, set_index))
-    c.drain()
-    missing = victim_missing(c.model.slices[slice_index].choices[start:])
-    if missing:
-        raise RuntimeError("%s: way choices miss %s" % (c.name, missing))
-    for reg in (REG_DROP_DECAY, REG_SLICE_UPDATES) + tuple(REG_OCCUPANCY + h for h in range(4)):
-        c.rd(4 + slice_index, reg)
 
 
 def busy_host(c, head, host, per_slice, low, high):
