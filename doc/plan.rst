@@ -645,4 +645,7 @@ were (section 6), and the unchanged testbench passes on the gated RTL.
 Release 1.1 also answers a write to ``ID`` with the ID and status 2
 (Murrelet-HMU Interface, section 7.1); the project's own case
 ``carryreset`` opens with writes to ``ID`` at nodes 0, 1 and each slice
-(``tests/cases/gen_idwrite.py``).
+(``tests/cases/gen_idwrite.py``). After the release the same case closes
+with a way-choice phase that sets every way of a full set of slice 1
+against every other, with all four ways eligible (Murrelet-HMU Interface,
+section 4.3; ``tests/cases/gen_waychoice.py``).

@@ -29,32 +29,47 @@ below gives release 1.0.1's figures, and the table after it release 1.1's
 from run 026.
 
 CI (`.ci/run`, which runs `make ci`) passed with an empty HOME on the
-release commit 1c4a156 (10 min), and on commit ec0ed65 (11 min), the one
-commit after the release that changes a test: the way-choice phase of the
-`backtoback` case (below). The other later commits change only the run
-records, the pending list and this file.
+release commit 1c4a156 (10 min), and on commit 269b912 (10 min), the one
+commit after the release that changes a test: the way-choice phase that
+closes the `carryreset` case (below). The other later commits change only
+the run records, the pending list, the plan and this file. A clone with no
+locked files beside it judges the `lock` check N/A; `signoff lock` and the
+`lock` check of each level, run in a clone beside the locked files, pass
+on 269b912.
 
 ## After release 1.1
 
-The `backtoback` case has a sixth phase, in an epoch of its own, that sets
-every way of a full set against every other in the way choice, with all
-four ways eligible (Murrelet-HMU Interface, section 4.3). For each ordered
-pair of ways a set of slice 1 holds the first way at the lowest count and
-the second next, and three more sets have a lower way winning a tie with
-each higher one. A new page decays the chosen way, on the set read from
-memory, and a second new page straight after replaces it, on the set
-handed over by the update before; the phase then reads the slice's
-`DROP_DECAY`, update and occupancy counters. The model records each way
-choice with its eligible ways, and `tests/cases/gen_cases.py` stops when
-the phase misses a pair. The RTL, the layouts and the figures of release
-1.1 are unchanged; the bench, coverage and mutants checks of every level
-pass with the phase (CI on commit ec0ed65), with the same eight survivors.
-`signoff`'s gatesim check with the phase was run on the synthesized
-netlists of the CI build of ec0ed65: every run of the slice and of the
-ingress passes from all four starts, and the check errs on the missing
-final databases. The final netlists and the top were not simulated with
-the phase, since no level has been built past synthesis since release
-1.1, so the gatesim check with it is not yet judged.
+The project's own case `carryreset` closes with a way-choice phase that
+sets every way of a full set against every other, with all four ways
+eligible (Murrelet-HMU Interface, section 4.3;
+`tests/cases/gen_waychoice.py`, called by `tests/cases/gen_carry.py`). For
+each ordered pair of ways a set of slice 1 holds the first way at the
+lowest count and the second next, and three more sets have a lower way
+winning a tie with each higher one. A new page decays the chosen way, on
+the set read from memory, and a second new page straight after replaces
+it, on the set handed over by the update before; the phase then reads the
+slice's `DROP_DECAY`, update and occupancy counters. The generator logs
+each way choice of the locked model, with its eligible ways, from the
+model's own events, and stops when the phase misses a pair. The model,
+`tests/cases/gen_cases.py` and the cases it writes are locked and
+unchanged; `signoff`'s bench takes at most 12 runs, so the phase has no run
+of its own.
+
+The RTL, the layouts and the figures of release 1.1 are unchanged. The
+bench, coverage and mutants checks of every level pass with the phase (CI
+on commit 269b912), with the same eight survivors, and the bound
+assertions pass in all 36 runs (`make assertions`). With any one of the 24
+lines of the pair-order logic removed (the 12 `beats` lines that are not
+constant and the 6 `forward_order` lines of `rtl/hmu_slice_update.v`, the
+6 `order` lines of `rtl/hmu_slice_match.v`), the bench fails on
+`carryreset`; five of these removals fail no other run. `signoff`'s
+gatesim check with the phase was run on the synthesized netlists of the CI
+build of 269b912: every run of the slice and of the ingress passes from
+all four starts, and the check errs on the missing final databases, and at
+the top on the missing partition views. The final netlists and the top
+were not simulated with the phase, since no level has been built past
+synthesis since release 1.1, so the gatesim check with it is not yet
+judged.
 
 ## Changes since release 1.0.1
 
@@ -114,7 +129,8 @@ ID (below). The locked testbench, model and cases pass as they are.
   at nodes 0, 1 and each slice (`tests/cases/gen_idwrite.py`, beside the
   locked generator, whose model leaves a refused write's data unchecked);
   `signoff`'s bench takes at most 12 runs, so they have no run of their
-  own.
+  own. After the release the case also closes with the way-choice phase
+  (above).
 - Frozen outlines. Each level's floorplan takes its die and core as the
   frozen constants of Murrelet-HMU Integration, section 1.1 (slice 89.424
   x 92.880 um, ingress 48.168 x 196.560 um, top 286.848 x 200.880 um),
@@ -234,7 +250,7 @@ Open (`signoff/pending`):
   (`flat_hold_aim`): +4.5 ps in each slice's own sign-off.
 - Eight mutants of the release 1.1 RTL survive the mutants check that no
   test at the ports can tell apart from the design (CI on commits bf2fdfc
-  and ec0ed65, `surviving_mutants`). The two that the gates first left (the quota
+  and 269b912, `surviving_mutants`). The two that the gates first left (the quota
   taken gate's test enable held high, and a counter high half's reset
   term lost) are killed by the carry-reset case.
 - The gatesim check has not been run with the way-choice phase on the
